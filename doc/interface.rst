@@ -310,19 +310,20 @@ Unit word (bit 63 clear):
    * - 27:21, 34:28, 41:35
      - WH0, WH1, WH2
      - Wiener horizontal taps 0 to 2 (signed), ``LrWiener[...][1]``
-   * - 45:42
+   * - 3:0
      - SET
      - self-guided parameter set, ``LrSgrSet``
-   * - 53:46
+   * - 11:4
      - XQD0
      - self-guided weight ``LrSgrXqd[0]`` (signed)
-   * - 61:54
+   * - 19:12
      - XQD1
      - self-guided weight ``LrSgrXqd[1]`` (signed)
 
-The taps and weights are the decoded values of the AV1 specification. The
-fourth Wiener tap is ``128 - 2 * (tap0 + tap1 + tap2)``. Fields of the other
-type are ignored.
+The self-guided fields share bits 19:0 with the Wiener taps, and TYPE tells
+which are meant. Bits 60:42 are zero. The taps and weights are the decoded
+values of the AV1 specification. The fourth Wiener tap is
+``128 - 2 * (tap0 + tap1 + tap2)``. A unit of type none ignores bits 41:0.
 
 Restored output (``dst_``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
