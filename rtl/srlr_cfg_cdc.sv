@@ -1,0 +1,188 @@
+// Configuration and status crossings between the register file (hclk) and the core (clk).
+// An accepted COMMIT copies the staging registers into the shadow set and raises a level request.
+// The core copies the shadow set when it takes a frame start while it sees the request and has
+// not acknowledged it, then raises the acknowledge, and the four-phase cycle closes as usual.
+// Status runs the other way with a free-running four-phase transfer of one status word.
+module srlr_cfg_cdc
+  import srlr_pkg::*;
+(
+  // register file side
+  input  logic        hclk,
+  input  logic        hresetn,
+  input  frame_cfg_t  staging,
+  input  logic        commit,
+  output logic        commit_rejected,
+  output logic        pending,
+  output logic        core_busy,
+  output logic [15:0] core_slice_count,
+  output logic        core_reset,
+  output logic        stream_error,
+  output logic        param_error,
+  output logic        order_error,
+
+  // core side
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        take,
+  output frame_cfg_t  cfg,
+  input  core_status_t status
+);
+
+  // configuration request, hclk side
+  // The acknowledge synchronizer resets to 1. After hresetn we therefore accept no commit until
+  // the acknowledge has been seen low, which keeps the shadow set still while a core that still
+  // sees the old request may copy it, and keeps a stale acknowledge from closing a new request.
+  frame_cfg_t shadow;
+  logic       cfg_req;
+  logic       cfg_ack;
+  logic       cfg_ack_seen;
+  logic       commit_accepted;
+
+  srlr_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b1)
+  ) u_cfg_ack_sync (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (cfg_ack),
+    .q     (cfg_ack_seen)
+  );
+
+  assign pending = cfg_req | cfg_ack_seen;
+  assign commit_accepted = commit & ~pending;
+  assign commit_rejected = commit & pending;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      cfg_req <= 1'b0;
+    end else begin
+      cfg_req <= pending ? cfg_req & ~cfg_ack_seen : commit;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (commit_accepted) begin
+      shadow <= staging;
+    end
+  end
+
+  // configuration request, clk side
+  // Nothing here is reset by rst_n, so a core reset never drops the acknowledge before the
+  // request falls. The state is defined by hresetn through the request.
+  logic cfg_req_seen;
+
+  srlr_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_cfg_req_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (cfg_req),
+    .q     (cfg_req_seen)
+  );
+
+  always_ff @(posedge clk) begin
+    cfg_ack <= cfg_req_seen & (cfg_ack | take);
+    if (take && cfg_req_seen && !cfg_ack) begin
+      cfg <= shadow;
+    end
+  end
+
+  // status word, clk side
+  // rst_n clears the error flags and sets the reset flag, but leaves the handshake alone. The
+  // register file can still be answering a request from before the reset several hclk cycles
+  // later, and a fresh request would take that late acknowledge as its own. The handshake is
+  // defined by hresetn through the acknowledge. Error flags move into the status word when a
+  // transfer starts and stay there until the acknowledge, so none is lost.
+  typedef struct packed {
+    logic        busy;
+    logic [15:0] slice_count;
+    logic        stream_error;
+    logic        param_error;
+    logic        order_error;
+    logic        core_reset;
+  } status_word_t;
+
+  status_word_t status_word;
+  logic         status_req;
+  logic         status_ack;
+  logic         status_ack_seen;
+  logic         status_launch;
+  logic [2:0]   error_flags;
+  logic [2:0]   error_events;
+  logic         reset_flag;
+
+  srlr_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_status_ack_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (status_ack),
+    .q     (status_ack_seen)
+  );
+
+  assign status_launch = ~status_req & ~status_ack_seen;
+  assign error_events = {status.stream_error, status.param_error, status.order_error};
+
+  always_ff @(posedge clk) begin
+    status_req <= ~status_ack_seen;
+    if (status_launch) begin
+      status_word.busy <= status.busy;
+      status_word.slice_count <= status.slice_count;
+      {status_word.stream_error, status_word.param_error, status_word.order_error} <= error_flags | error_events;
+      status_word.core_reset <= reset_flag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_flags <= '0;
+      reset_flag <= 1'b1;
+    end else if (status_launch) begin
+      error_flags <= '0;
+      reset_flag <= 1'b0;
+    end else begin
+      error_flags <= error_flags | error_events;
+    end
+  end
+
+  // status word, hclk side
+  logic status_req_seen;
+  logic status_capture;
+
+  srlr_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_status_req_sync (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (status_req),
+    .q     (status_req_seen)
+  );
+
+  assign status_capture = status_req_seen & ~status_ack;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      status_ack <= 1'b0;
+      core_busy <= 1'b0;
+      core_slice_count <= '0;
+      core_reset <= 1'b0;
+      stream_error <= 1'b0;
+      param_error <= 1'b0;
+      order_error <= 1'b0;
+    end else begin
+      status_ack <= status_req_seen;
+      if (status_capture) begin
+        core_busy <= status_word.busy;
+        core_slice_count <= status_word.slice_count;
+        core_reset <= status_word.core_reset;
+      end
+      stream_error <= status_capture & status_word.stream_error;
+      param_error <= status_capture & status_word.param_error;
+      order_error <= status_capture & status_word.order_error;
+    end
+  end
+
+endmodule
