@@ -1,0 +1,1287 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of srlr_top
+module srlr_tb;
+
+  localparam int LANES = 2;
+
+  localparam int REGS_DEPTH  = 4096;
+  localparam int LRP_DEPTH   = 65536;
+  localparam int CDEF_DEPTH  = 524288;
+  localparam int DST_DEPTH   = 524288;
+  localparam int MARKS_DEPTH = 8192;
+
+  // register map
+  localparam logic [11:0] ID_ADDR          = 12'h000;
+  localparam logic [11:0] COMMIT_ADDR      = 12'h004;
+  localparam logic [11:0] STATUS_ADDR      = 12'h008;
+  localparam logic [11:0] IRQ_STATUS_ADDR  = 12'h00C;
+  localparam logic [11:0] IRQ_ENABLE_ADDR  = 12'h010;
+  localparam logic [11:0] SLICE_COUNT_ADDR = 12'h014;
+  localparam logic [11:0] FORMAT_ADDR      = 12'h018;
+  localparam logic [11:0] LUMA_BASE        = 12'h100;
+  localparam logic [11:0] CHROMA_BASE      = 12'h180;
+  localparam logic [11:0] STEP_OFFSET      = 12'h00C;
+  localparam logic [11:0] INIT_POS_OFFSET  = 12'h010;
+  localparam logic [31:0] ID_VALUE         = 32'h534C5231;
+
+  localparam int STREAM_BIT   = 0;
+  localparam int PARAM_BIT    = 1;
+  localparam int ORDER_BIT    = 2;
+  localparam int REJECTED_BIT = 3;
+
+  localparam longint FRAME_BUDGET     = 8830000;
+  localparam longint WATCHDOG_CYCLES  = 60000;
+  localparam int     REPORT_LIMIT     = 12;
+
+  // clocks and resets
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+
+  // pixel input
+  logic                  cdef_valid = 1'b0;
+  wire                   cdef_ready;
+  logic [LANES*10-1:0]   cdef_data = '0;
+  logic                  cdef_eol = 1'b0;
+  logic                  cdef_eos = 1'b0;
+
+  // slice headers and unit words
+  logic                  lrp_valid = 1'b0;
+  wire                   lrp_ready;
+  logic [63:0]           lrp_data = '0;
+
+  // restored output
+  wire                   dst_valid;
+  logic                  dst_ready = 1'b0;
+  wire [LANES*10-1:0]    dst_data;
+  wire [LANES-1:0]       dst_keep;
+  wire                   dst_eol;
+  wire                   dst_eos;
+
+  // AHB-Lite
+  logic                  hsel = 1'b0;
+  logic [11:0]           haddr = '0;
+  logic [1:0]            htrans = 2'b00;
+  logic                  hwrite = 1'b0;
+  logic [2:0]            hsize = 3'd2;
+  logic [2:0]            hburst = 3'd0;
+  logic [3:0]            hprot = 4'b0011;
+  logic [31:0]           hwdata = '0;
+  wire                   hready;
+  wire                   hreadyout;
+  wire [31:0]            hrdata;
+  wire                   hresp;
+  wire                   irq;
+
+  // scan, idle in functional runs
+  logic                  scan_en = 1'b0;
+  logic                  scan_mode = 1'b0;
+  logic [16:0]           scan_in = '0;
+  wire [16:0]            scan_out;
+
+  // one slave on the bus, so its own HREADYOUT is the bus HREADY
+  assign hready = hreadyout;
+
+  srlr_top dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .hclk       (hclk),
+    .hresetn    (hresetn),
+    .cdef_valid (cdef_valid),
+    .cdef_ready (cdef_ready),
+    .cdef_data  (cdef_data),
+    .cdef_eol   (cdef_eol),
+    .cdef_eos   (cdef_eos),
+    .lrp_valid  (lrp_valid),
+    .lrp_ready  (lrp_ready),
+    .lrp_data   (lrp_data),
+    .dst_valid  (dst_valid),
+    .dst_ready  (dst_ready),
+    .dst_data   (dst_data),
+    .dst_keep   (dst_keep),
+    .dst_eol    (dst_eol),
+    .dst_eos    (dst_eos),
+    .hsel       (hsel),
+    .haddr      (haddr),
+    .htrans     (htrans),
+    .hwrite     (hwrite),
+    .hsize      (hsize),
+    .hburst     (hburst),
+    .hprot      (hprot),
+    .hwdata     (hwdata),
+    .hready     (hready),
+    .hreadyout  (hreadyout),
+    .hrdata     (hrdata),
+    .hresp      (hresp),
+    .irq        (irq),
+    .scan_en    (scan_en),
+    .scan_mode  (scan_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // run options
+  string  test_name  = "small";
+  string  reset_mode = "none";
+  int     stall_mode = 0;
+  int     error_mode = 0;
+  int     seed       = 1;
+  real    period_ns  = 0.943;
+
+  // case files; entry 0 of each holds the number of entries
+  logic [51:0] regs_mem  [0:REGS_DEPTH-1];
+  logic [63:0] lrp_mem   [0:LRP_DEPTH-1];
+  logic [21:0] cdef_mem  [0:CDEF_DEPTH-1];
+  logic [23:0] dst_mem   [0:DST_DEPTH-1];
+  logic [15:0] marks_mem [0:MARKS_DEPTH-1];
+  int regs_count  = 0;
+  int lrp_count   = 0;
+  int cdef_count  = 0;
+  int dst_count   = 0;
+  int marks_count = 0;
+  int frame_count = 0;
+  int eos_beat [0:MARKS_DEPTH-1];
+
+  // results
+  int errors = 0;
+  int mismatches = 0;
+
+  // cycle count and progress
+  longint cycle = 0;
+  longint last_progress = 0;
+  bit     watchdog_on = 1'b0;
+
+  // stream control, written by the host between clk edges
+  bit     input_hold = 1'b1;
+  int     frames_released = 0;
+  real    release_after [0:255];
+  int     hold_lrp_at = -1;
+  bit     lrp_holding = 1'b0;
+  bit     stall_gating = 1'b0;
+
+  logic [21:0] cdef_queue [$];
+  logic [63:0] lrp_queue [$];
+
+  // stream progress since the last restart
+  int     cdef_taken = 0;
+  int     cdef_slice = 0;
+  int     cdef_beat_in_slice = 0;
+  int     lrp_taken = 0;
+  int     lrp_headers_taken = 0;
+  int     lrp_frames_taken = 0;
+  longint first_input_cycle = -1;
+  longint first_header_cycle = -1;
+
+  // sink state
+  string  sink_phase = "first pass";
+  int     sink_index = 1;
+  int     sink_slice = 0;
+  int     sink_row = 0;
+  int     sink_column = 0;
+  longint eos_cycle [0:MARKS_DEPTH-1];
+
+  // reset guard: cycles in which ready and valid outputs must be low
+  bit     core_reset_seen = 1'b0;
+  int     core_low_edges = 0;
+  int     core_guard = 0;
+  wire    core_checks_on = core_reset_seen && core_guard == 0;
+  bit     ahb_reset_seen = 1'b0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 3 * REPORT_LIMIT)
+      $display("ERROR at %0.3f ns (clk cycle %0d): %s", $realtime, cycle, message);
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d check(s) failed, %0d beat mismatch(es)", errors, mismatches);
+      $display("BENCH FAIL");
+      $error("srlr_tb: %s failed", test_name);
+    end
+    $finish;
+  endtask
+
+  task automatic abort_run(string message);
+    fail(message);
+    finish_run();
+  endtask
+
+  function automatic string beat_text(logic [23:0] beat);
+    return $sformatf("eos=%0d eol=%0d keep=%02b pixels=(%0d, %0d)",
+                     beat[23], beat[22], beat[21:20], beat[9:0], beat[19:10]);
+  endfunction
+
+  // clocks at an asynchronous phase
+  initial begin
+    int period_ps;
+    int high_ps;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = int'(period_ns * 1000.0);
+    high_ps = period_ps / 2;
+    forever begin
+      #(high_ps / 1000.0) clk = 1'b1;
+      #((period_ps - high_ps) / 1000.0) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #0.317;
+    forever #1.25 hclk = ~hclk;
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // ---------------------------------------------------------------------------
+  // Core reset guard and output protocol
+
+  // A synchronous reset acts at the first edge that samples rst_n low, so the outputs
+  // are judged from the second one, and for two edges after rst_n is sampled high.
+  always @(posedge clk) begin
+    if (core_low_edges >= 1 || core_guard > 0) begin
+      if (cdef_ready) fail("cdef_ready high while rst_n is low or in the two cycles after it");
+      if (lrp_ready) fail("lrp_ready high while rst_n is low or in the two cycles after it");
+      if (dst_valid) fail("dst_valid high while rst_n is low or in the two cycles after it");
+    end
+    if (!rst_n) begin
+      core_reset_seen <= 1'b1;
+      core_low_edges <= core_low_edges < 2 ? core_low_edges + 1 : 2;
+      core_guard <= 2;
+    end else begin
+      core_low_edges <= 0;
+      if (core_guard > 0) core_guard <= core_guard - 1;
+    end
+  end
+
+  logic        dst_stalled = 1'b0;
+  logic [23:0] dst_stalled_beat = '0;
+
+  always @(posedge clk) begin
+    if (core_checks_on && dst_stalled) begin
+      if (!dst_valid)
+        fail("dst_valid dropped before its beat moved");
+      else if ({dst_eos, dst_eol, dst_keep, dst_data} != dst_stalled_beat)
+        fail($sformatf("dst beat changed while stalled: was %s, now %s", beat_text(dst_stalled_beat),
+                       beat_text({dst_eos, dst_eol, dst_keep, dst_data})));
+    end
+    dst_stalled <= core_checks_on && rst_n && dst_valid && !dst_ready;
+    dst_stalled_beat <= {dst_eos, dst_eol, dst_keep, dst_data};
+  end
+
+  // AHB slave rules, judged once hresetn has acted
+  always @(posedge hclk) begin
+    if (ahb_reset_seen) begin
+      if (!hreadyout) fail("hreadyout low");
+      if (hresp) fail("hresp not OKAY");
+    end
+    if (!hresetn) ahb_reset_seen <= 1'b1;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pixel driver
+
+  int cdef_gap = 0;
+  longint cdef_gate_until = -1;
+  bit cdef_moved;
+  bit cdef_free;
+
+  always @(posedge clk) begin
+    cdef_moved = cdef_valid && cdef_ready;
+    if (cdef_moved) begin
+      if (cdef_queue.size() == 0) begin
+        fail("cdef beat accepted with nothing queued");
+      end else begin
+        if (first_input_cycle < 0) first_input_cycle = cycle;
+        if (cdef_queue[0][21]) begin
+          cdef_slice++;
+          cdef_beat_in_slice = 0;
+        end else begin
+          cdef_beat_in_slice++;
+        end
+        void'(cdef_queue.pop_front());
+        cdef_taken++;
+      end
+      last_progress = cycle;
+    end
+
+    if (cdef_moved || !cdef_valid) begin
+      cdef_free = !input_hold && cdef_queue.size() > 0;
+
+      // parameters ahead: even slices wait for their header, then a while longer
+      if (cdef_free && stall_gating && cdef_beat_in_slice == 0 && cdef_slice % 2 == 0) begin
+        if (lrp_headers_taken <= cdef_slice) begin
+          cdef_free = 1'b0;
+          cdef_gate_until = -1;
+        end else begin
+          if (cdef_gate_until < 0) cdef_gate_until = cycle + longint'($urandom_range(0, 200));
+          if (cycle < cdef_gate_until) cdef_free = 1'b0;
+        end
+      end
+
+      // starvation
+      if (cdef_free && stall_mode != 0) begin
+        if (cdef_gap > 0) begin
+          cdef_gap--;
+          cdef_free = 1'b0;
+        end else if ($urandom_range(0, 999) < 3) begin
+          cdef_gap = $urandom_range(50, 400);
+          cdef_free = 1'b0;
+        end else if ($urandom_range(0, 99) < 25) begin
+          cdef_gap = $urandom_range(0, 3);
+          cdef_free = 1'b0;
+        end
+      end
+
+      if (cdef_free) begin
+        cdef_valid <= 1'b1;
+        {cdef_eos, cdef_eol, cdef_data} <= cdef_queue[0];
+        if (cdef_beat_in_slice == 0) cdef_gate_until = -1;
+      end else begin
+        cdef_valid <= 1'b0;
+      end
+    end
+
+    // a core reset abandons the beat on the port
+    if (input_hold) cdef_valid <= 1'b0;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Parameter driver
+
+  int lrp_gap = 0;
+  longint lrp_gate_until = -1;
+  bit lrp_moved;
+  bit lrp_free;
+  int lrp_frame;
+
+  always @(posedge clk) begin
+    lrp_moved = lrp_valid && lrp_ready;
+    if (lrp_moved) begin
+      if (lrp_queue.size() == 0) begin
+        fail("lrp word accepted with nothing queued");
+      end else begin
+        if (lrp_queue[0][63]) begin
+          if (first_header_cycle < 0) first_header_cycle = cycle;
+          lrp_headers_taken++;
+          if (lrp_queue[0][60]) lrp_frames_taken++;
+          lrp_gate_until = -1;
+        end
+        void'(lrp_queue.pop_front());
+        lrp_taken++;
+      end
+      last_progress = cycle;
+    end
+
+    if (lrp_moved || !lrp_valid) begin
+      lrp_free = !input_hold && lrp_queue.size() > 0;
+      lrp_holding = 1'b0;
+
+      if (lrp_free && lrp_taken == hold_lrp_at) begin
+        lrp_free = 1'b0;
+        lrp_holding = 1'b1;
+      end
+
+      // a frame's first header waits for that frame's COMMIT, and 10 ns more
+      if (lrp_free && lrp_queue[0][63] && lrp_queue[0][60]) begin
+        lrp_frame = lrp_frames_taken;
+        if (lrp_frame >= frames_released || lrp_frame > 255)
+          lrp_free = 1'b0;
+        else if ($realtime < release_after[lrp_frame])
+          lrp_free = 1'b0;
+      end
+
+      // parameters behind: odd slices wait until their pixels have started
+      if (lrp_free && stall_gating && lrp_queue[0][63] && lrp_headers_taken % 2 == 1) begin
+        if (cdef_slice < lrp_headers_taken || (cdef_slice == lrp_headers_taken && cdef_beat_in_slice == 0)) begin
+          lrp_free = 1'b0;
+          lrp_gate_until = -1;
+        end else begin
+          if (lrp_gate_until < 0) lrp_gate_until = cycle + longint'($urandom_range(0, 200));
+          if (cycle < lrp_gate_until) lrp_free = 1'b0;
+        end
+      end
+
+      if (lrp_free && stall_mode != 0) begin
+        if (lrp_gap > 0) begin
+          lrp_gap--;
+          lrp_free = 1'b0;
+        end else if ($urandom_range(0, 999) < 3) begin
+          lrp_gap = $urandom_range(50, 400);
+          lrp_free = 1'b0;
+        end else if ($urandom_range(0, 99) < 25) begin
+          lrp_gap = $urandom_range(0, 3);
+          lrp_free = 1'b0;
+        end
+      end
+
+      if (lrp_free) begin
+        lrp_valid <= 1'b1;
+        lrp_data <= lrp_queue[0];
+      end else begin
+        lrp_valid <= 1'b0;
+      end
+    end
+
+    if (input_hold) lrp_valid <= 1'b0;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Output sink: every beat against dst.hex
+
+  int          dst_stall = 0;
+  logic [23:0] expected_beat;
+  logic [23:0] got_beat;
+  logic [15:0] beat_mark;
+
+  always @(posedge clk) begin
+    if (core_checks_on && dst_valid && dst_ready) begin
+      got_beat = {dst_eos, dst_eol, dst_keep, dst_data};
+      if (sink_index > dst_count) begin
+        fail($sformatf("dst beat beyond the %0d expected: %s", dst_count, beat_text(got_beat)));
+      end else begin
+        expected_beat = dst_mem[sink_index];
+        beat_mark = marks_mem[sink_slice + 1];
+        if (got_beat != expected_beat) begin
+          mismatches++;
+          if (mismatches <= REPORT_LIMIT)
+            $display("MISMATCH dst beat %0d (%s, frame %0d, %s %0d, row %0d, column +%0d): got %s, expected %s",
+                     sink_index, sink_phase, beat_mark[15:8], beat_mark[1] ? string'("tail pass, output pass") : string'("output pass"),
+                     sink_slice, sink_row, sink_column, beat_text(got_beat), beat_text(expected_beat));
+        end
+        if (expected_beat[23]) begin
+          eos_cycle[sink_slice] = cycle;
+          sink_slice++;
+          sink_row = 0;
+          sink_column = 0;
+        end else if (expected_beat[22]) begin
+          sink_row++;
+          sink_column = 0;
+        end else begin
+          sink_column += LANES;
+        end
+        sink_index++;
+      end
+      last_progress = cycle;
+    end
+
+    // backpressure
+    if (stall_mode == 0) begin
+      dst_ready <= 1'b1;
+    end else if (dst_stall > 0) begin
+      dst_stall--;
+      dst_ready <= 1'b0;
+    end else if ($urandom_range(0, 999) < 4) begin
+      dst_stall = $urandom_range(20, 300);
+      dst_ready <= 1'b0;
+    end else begin
+      dst_ready <= $urandom_range(0, 99) < 65;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Watchdog
+
+  always @(posedge clk) begin
+    if (watchdog_on && cycle - last_progress > WATCHDOG_CYCLES) begin
+      watchdog_on = 1'b0;
+      abort_run($sformatf("watchdog: no beat moved for %0d cycles in the %s; dst %0d of %0d beats, cdef %0d taken with %0d queued, lrp %0d taken with %0d queued, %0d frame header(s) taken of %0d released",
+                          WATCHDOG_CYCLES, sink_phase, sink_index - 1, dst_count, cdef_taken, cdef_queue.size(),
+                          lrp_taken, lrp_queue.size(), lrp_frames_taken, frames_released));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // AHB-Lite master
+
+  // Responses are sampled by a process on the edge itself. A task that resumes after
+  // @(posedge hclk) can see the slave's next values, so the tasks wait for this event.
+  logic        sampled_hreadyout = 1'b1;
+  logic        sampled_hresp = 1'b0;
+  logic [31:0] sampled_hrdata = '0;
+  event        hclk_sampled;
+
+  always @(posedge hclk) begin
+    sampled_hreadyout = hreadyout;
+    sampled_hresp = hresp;
+    sampled_hrdata = hrdata;
+    -> hclk_sampled;
+  end
+
+  task automatic wait_hready();
+    int waits = 0;
+    @(hclk_sampled);
+    while (!sampled_hreadyout) begin
+      if (++waits > 32) abort_run("AHB transfer held by hreadyout for 32 cycles");
+      @(hclk_sampled);
+    end
+  endtask
+
+  // One single transfer. Unless the caller has just seen an hclk edge, we wait for one
+  // first, because a drive from a delay that ends on an edge would race the slave.
+  task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              input logic [2:0] size, input bit aligned, output logic [31:0] read_data);
+    if (!aligned) @(hclk_sampled);
+    if (stall_mode != 0) begin
+      hburst <= 3'($urandom_range(0, 7));
+      hprot <= 4'($urandom_range(0, 15));
+    end
+    hsel <= 1'b1;
+    haddr <= address;
+    htrans <= 2'b10;
+    hwrite <= write;
+    hsize <= size;
+    wait_hready();
+    hsel <= 1'b0;
+    htrans <= 2'b00;
+    hwrite <= 1'b0;
+    hwdata <= write ? data : 32'h0;
+    wait_hready();
+    read_data = sampled_hrdata;
+    if (sampled_hresp) fail($sformatf("ERROR response to the %s of 0x%03x", write ? "write" : "read", address));
+  endtask
+
+  // A write whose data phase carries the address phase of a read of the same register,
+  // so the read must see the new value.
+  task automatic ahb_write_then_read(input logic [11:0] address, input logic [31:0] data,
+                                     output logic [31:0] read_data);
+    @(hclk_sampled);
+    hsel <= 1'b1;
+    haddr <= address;
+    htrans <= 2'b10;
+    hwrite <= 1'b1;
+    hsize <= 3'd2;
+    wait_hready();
+    hwrite <= 1'b0;
+    hwdata <= data;
+    wait_hready();
+    if (sampled_hresp) fail($sformatf("ERROR response to the write of 0x%03x", address));
+    hsel <= 1'b0;
+    htrans <= 2'b00;
+    hwdata <= 32'h0;
+    wait_hready();
+    read_data = sampled_hrdata;
+    if (sampled_hresp) fail($sformatf("ERROR response to the read of 0x%03x", address));
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    ahb_transfer(1'b1, address, data, 3'd2, 1'b0, unused);
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] data);
+    ahb_transfer(1'b0, address, 32'h0, 3'd2, 1'b0, data);
+  endtask
+
+  task automatic ahb_expect(input logic [11:0] address, input logic [31:0] mask,
+                            input logic [31:0] value, input string what);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if ((data & mask) != (value & mask))
+      fail($sformatf("%s: read 0x%08x from 0x%03x, expected 0x%08x under mask 0x%08x",
+                     what, data, address, value, mask));
+  endtask
+
+  task automatic wait_not_pending();
+    logic [31:0] status;
+    forever begin
+      ahb_read(STATUS_ADDR, status);
+      if (!status[0]) break;
+      #100;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register-write player
+
+  task automatic write_frame_staging(input int frame);
+    for (int i = 1; i <= regs_count; i++)
+      if (int'(regs_mem[i][51:44]) == frame && regs_mem[i][43:32] != COMMIT_ADDR)
+        ahb_write(regs_mem[i][43:32], regs_mem[i][31:0]);
+  endtask
+
+  task automatic release_frame(input int frame);
+    release_after[frame] = $realtime + 10.0 + period_ns;
+    frames_released = frame + 1;
+  endtask
+
+  // The set is committed only when no commit is pending, and checked not rejected.
+  task automatic commit_frame(input int frame);
+    logic [31:0] irq_status;
+    wait_not_pending();
+    ahb_write(COMMIT_ADDR, 32'h1);
+    release_frame(frame);
+    ahb_read(IRQ_STATUS_ADDR, irq_status);
+    if (irq_status[REJECTED_BIT])
+      fail($sformatf("COMMIT of frame %0d rejected although STATUS.PENDING was clear", frame));
+  endtask
+
+  task automatic play_frames(input int first_frame);
+    for (int frame = first_frame; frame < frame_count; frame++) begin
+      write_frame_staging(frame);
+      commit_frame(frame);
+    end
+  endtask
+
+  function automatic logic [31:0] frame_register(input int frame, input logic [11:0] address);
+    logic [31:0] value = 32'h0;
+    for (int i = 1; i <= regs_count; i++)
+      if (int'(regs_mem[i][51:44]) == frame && regs_mem[i][43:32] == address)
+        value = regs_mem[i][31:0];
+    return value;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Stream restart and completion
+
+  // Called between clk edges with both drivers idle or held.
+  task automatic restart_streams();
+    cdef_queue.delete();
+    lrp_queue.delete();
+    for (int i = 1; i <= cdef_count; i++) cdef_queue.push_back(cdef_mem[i]);
+    for (int i = 1; i <= lrp_count; i++) lrp_queue.push_back(lrp_mem[i]);
+    cdef_taken = 0;
+    cdef_slice = 0;
+    cdef_beat_in_slice = 0;
+    cdef_gate_until = -1;
+    lrp_taken = 0;
+    lrp_headers_taken = 0;
+    lrp_frames_taken = 0;
+    lrp_gate_until = -1;
+    first_input_cycle = -1;
+    first_header_cycle = -1;
+    sink_index = 1;
+    sink_slice = 0;
+    sink_row = 0;
+    sink_column = 0;
+    last_progress = cycle;
+  endtask
+
+  task automatic wait_case_done(input string phase);
+    while (sink_index <= dst_count || cdef_queue.size() > 0 || lrp_queue.size() > 0)
+      @(negedge clk);
+    repeat (400) @(negedge clk);
+    if (mismatches > 0)
+      $display("%s: %0d beat mismatch(es) so far", phase, mismatches);
+  endtask
+
+  task automatic wait_quiet(input int cycles);
+    longint start;
+    start = last_progress;
+    forever begin
+      repeat (cycles) @(negedge clk);
+      if (last_progress == start) break;
+      start = last_progress;
+    end
+  endtask
+
+  // Slices and tail passes in one pass of the case.
+  function automatic int case_slices();
+    int count = 0;
+    for (int m = 1; m <= marks_count; m++) if (!marks_mem[m][1]) count++;
+    return count;
+  endfunction
+
+  function automatic int case_tails();
+    return marks_count - case_slices();
+  endfunction
+
+  // BUSY read halfway through the third output pass, long after its status transfer
+  task automatic check_busy_in_slice();
+    int middle;
+    logic [31:0] status;
+    if (marks_count < 3) return;
+    middle = (eos_beat[1] + eos_beat[2]) / 2;
+    if (sink_index > middle) return;
+    while (sink_index < middle) @(negedge clk);
+    ahb_read(STATUS_ADDR, status);
+    if (!status[1]) fail($sformatf("STATUS.BUSY clear at output beat %0d, in the middle of a slice", middle));
+  endtask
+
+  task automatic final_checks(input int passes, input bit check_slice_count);
+    logic [31:0] data;
+    int slices;
+    int tails;
+    wait_quiet(500);
+    #1000;
+    ahb_expect(IRQ_STATUS_ADDR, 32'hF, 32'h0, "IRQ_STATUS after a clean stream");
+    if (irq) fail("irq high after a clean stream");
+    ahb_expect(STATUS_ADDR, 32'h2, 32'h0, "STATUS.BUSY with the core idle");
+    if (check_slice_count) begin
+      slices = passes * case_slices();
+      tails = passes * case_tails();
+      ahb_read(SLICE_COUNT_ADDR, data);
+      if (data[15:0] != 16'(slices) && data[15:0] != 16'(slices + tails))
+        fail($sformatf("SLICE_COUNT %0d, expected %0d slices (or %0d with tail passes)",
+                       data[15:0], slices, slices + tails));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Case loading
+
+  function automatic bit file_exists(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case();
+    string base;
+    int eos_count;
+    int top_frame;
+    int ff_headers;
+    base = {"tests/cases/", test_name, "/"};
+    foreach (regs_mem[i]) regs_mem[i] = '0;
+    foreach (marks_mem[i]) marks_mem[i] = '0;
+    if (!file_exists({base, "regs.hex"}) || !file_exists({base, "lrp.hex"}) || !file_exists({base, "cdef.hex"}) ||
+        !file_exists({base, "dst.hex"}) || !file_exists({base, "marks.hex"}))
+      abort_run({"case files missing under ", base});
+    $readmemh({base, "regs.hex"}, regs_mem);
+    $readmemh({base, "lrp.hex"}, lrp_mem);
+    $readmemh({base, "cdef.hex"}, cdef_mem);
+    $readmemh({base, "dst.hex"}, dst_mem);
+    $readmemh({base, "marks.hex"}, marks_mem);
+    regs_count = int'(regs_mem[0]);
+    lrp_count = int'(lrp_mem[0]);
+    cdef_count = int'(cdef_mem[0]);
+    dst_count = int'(dst_mem[0]);
+    marks_count = int'(marks_mem[0]);
+    if (regs_count >= REGS_DEPTH || lrp_count >= LRP_DEPTH || cdef_count >= CDEF_DEPTH ||
+        dst_count >= DST_DEPTH || marks_count >= MARKS_DEPTH)
+      abort_run({"case too large for the bench's arrays: ", base});
+    if (regs_count == 0 || lrp_count == 0 || cdef_count == 0 || dst_count == 0)
+      abort_run({"empty case file under ", base});
+
+    top_frame = 0;
+    for (int i = 1; i <= regs_count; i++)
+      if (int'(regs_mem[i][51:44]) > top_frame) top_frame = int'(regs_mem[i][51:44]);
+    frame_count = top_frame + 1;
+    ff_headers = 0;
+    for (int i = 1; i <= lrp_count; i++)
+      if (lrp_mem[i][63] && lrp_mem[i][60]) ff_headers++;
+    if (ff_headers != frame_count)
+      abort_run($sformatf("%0d FRAME_FIRST headers for %0d committed frames", ff_headers, frame_count));
+
+    eos_count = 0;
+    for (int i = 1; i <= dst_count; i++)
+      if (dst_mem[i][23]) begin
+        if (eos_count < MARKS_DEPTH) eos_beat[eos_count] = i;
+        eos_count++;
+      end
+    if (eos_count != marks_count)
+      abort_run($sformatf("dst.hex has %0d slice ends, marks.hex %0d", eos_count, marks_count));
+    $display("case %s: %0d register writes in %0d frame(s), %0d parameter words, %0d pixel beats, %0d output beats in %0d passes",
+             test_name, regs_count, frame_count, lrp_count, cdef_count, dst_count, marks_count);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Throughput figures
+
+  longint slice_cycles = 0;
+  longint tail_cycles = 0;
+  longint first_cycles = 0;
+
+  task automatic measure_figures();
+    longint interval;
+    longint start;
+    for (int m = 1; m < marks_count; m++) begin
+      interval = eos_cycle[m] - eos_cycle[m - 1];
+      if (marks_mem[m + 1][0] && interval > slice_cycles) slice_cycles = interval;
+      if (marks_mem[m + 1][1] && interval > tail_cycles) tail_cycles = interval;
+      if (marks_mem[m + 1][1:0] == 2'b00 && marks_mem[m][1] && interval > first_cycles) first_cycles = interval;
+    end
+    // the run's first slice, from the later of its first pixel and its header
+    start = first_input_cycle > first_header_cycle ? first_input_cycle : first_header_cycle;
+    if (eos_cycle[0] - start > first_cycles) first_cycles = eos_cycle[0] - start;
+  endtask
+
+  // 4K120 4:2:0 frame: a luma plane of 3840 x 2160 in stripes of 64 rows offset by 8, and two
+  // chroma planes of 1920 x 1080 in stripes of 32 rows offset by 4. Every stripe is charged as
+  // a full one, its first slice with the measured fill beyond a slice, and a chroma pass with
+  // 37 of the 69 row passes of a luma one.
+  function automatic longint frame_cycles(input longint slice, input longint first, input longint tail,
+                                          input longint ratio);
+    longint luma_stripes = (2160 + 8 + 63) / 64;
+    longint chroma_stripes = (1080 + 4 + 31) / 32;
+    longint luma_slices = (3840 / ratio) / 64;
+    longint chroma_slices = (1920 / ratio) / 64;
+    longint fill = first > slice ? first - slice : 0;
+    longint chroma_slice = (slice * 37 + 68) / 69;
+    longint chroma_tail = (tail * 37 + 68) / 69;
+    longint luma = luma_stripes * (luma_slices * slice + fill + tail);
+    longint chroma = 2 * chroma_stripes * (chroma_slices * chroma_slice + fill + chroma_tail);
+    return luma + chroma;
+  endfunction
+
+  task automatic report_figures(input int ratio);
+    longint frame;
+    string suffix;
+    measure_figures();
+    suffix = ratio == 2 ? "" : "_1to1";
+    if (slice_cycles == 0) fail("no full slice inside a stripe to measure");
+    if (tail_cycles == 0) fail("no tail pass to measure");
+    $display("FIGURE slice_cycles%s %0d", suffix, slice_cycles);
+    $display("FIGURE tail_cycles%s %0d", suffix, tail_cycles);
+    $display("FIGURE first_slice_cycles%s %0d", suffix, first_cycles);
+    frame = frame_cycles(slice_cycles, first_cycles, tail_cycles, ratio);
+    $display("FIGURE frame_cycles_%0dto1 %0d", ratio, frame);
+    if (ratio == 2 && slice_cycles > 4900)
+      $display("slice_cycles %0d is above the 4,900-cycle goal", slice_cycles);
+    if (frame > FRAME_BUDGET)
+      fail($sformatf("4K120 4:2:0 frame at %0d:1 takes %0d cycles, above %0d", ratio, frame, FRAME_BUDGET));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets in mid-traffic
+
+  task automatic core_reset_and_replay();
+    @(negedge clk);
+    input_hold = 1'b1;
+    rst_n = 1'b0;
+    repeat (3) @(negedge clk);
+    restart_streams();
+
+    // present both streams from inside the reset so that the first cycles after it are tried
+    input_hold = 1'b0;
+    repeat (5) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // The first reset keeps the set in use; the second comes with a COMMIT of the same set
+  // pending, which the replay's first header must take.
+  task automatic run_core_reset();
+    int trigger;
+    if (frame_count != 1) abort_run("the rst_n run needs a single-frame case");
+    write_frame_staging(0);
+    commit_frame(0);
+    trigger = dst_count / 3 > 2 ? dst_count / 3 : 2;
+    while (sink_index <= trigger) @(negedge clk);
+    $display("rst_n asserted after %0d output beats, no COMMIT pending", sink_index - 1);
+    core_reset_and_replay();
+    sink_phase = "first replay after rst_n";
+
+    while (lrp_frames_taken < 1) @(negedge clk);
+    wait_not_pending();
+    write_frame_staging(0);
+    ahb_write(COMMIT_ADDR, 32'h1);
+    ahb_expect(STATUS_ADDR, 32'h1, 32'h1, "STATUS.PENDING after a COMMIT in mid-frame");
+    while (sink_index <= trigger) @(negedge clk);
+    $display("rst_n asserted after %0d output beats, COMMIT pending", sink_index - 1);
+    core_reset_and_replay();
+    sink_phase = "second replay after rst_n";
+    wait_case_done("replay after rst_n");
+    ahb_expect(STATUS_ADDR, 32'h1, 32'h0, "STATUS.PENDING once the replay's first header has taken the set");
+    final_checks(1, 1'b1);
+  endtask
+
+  task automatic run_ahb_reset();
+    int trigger;
+    logic [31:0] data;
+    if (frame_count != 1) abort_run("the hresetn run needs a single-frame case");
+    write_frame_staging(0);
+    commit_frame(0);
+
+    // a different set, pending while frame 0 streams on
+    wait_not_pending();
+    write_frame_staging(0);
+    ahb_write(LUMA_BASE + INIT_POS_OFFSET, frame_register(0, LUMA_BASE + INIT_POS_OFFSET) ^ 32'h155);
+    ahb_write(CHROMA_BASE + INIT_POS_OFFSET, frame_register(0, CHROMA_BASE + INIT_POS_OFFSET) ^ 32'h155);
+    ahb_write(COMMIT_ADDR, 32'h1);
+    ahb_expect(STATUS_ADDR, 32'h1, 32'h1, "STATUS.PENDING after a COMMIT with no frame header to take it");
+    ahb_write(COMMIT_ADDR, 32'h1);
+    ahb_expect(IRQ_STATUS_ADDR, 32'h1 << REJECTED_BIT, 32'h1 << REJECTED_BIT, "IRQ_STATUS.REJECTED after a second COMMIT");
+    ahb_write(IRQ_ENABLE_ADDR, 32'hF);
+    ahb_write(FORMAT_ADDR, frame_register(0, FORMAT_ADDR) ^ 32'h1);
+    repeat (2) @(hclk_sampled);
+    if (!irq) fail("irq low with IRQ_STATUS.REJECTED set and enabled");
+
+    trigger = dst_count / 3 > 2 ? dst_count / 3 : 2;
+    while (sink_index <= trigger) @(hclk_sampled);
+    ahb_expect(STATUS_ADDR, 32'h1, 32'h1, "STATUS.PENDING before hresetn");
+
+    // hresetn alone, then a write in the first cycle after it
+    $display("hresetn asserted after %0d output beats", sink_index - 1);
+    if (sink_index > dst_count) fail("the frame ended before hresetn, so it was not applied in mid-traffic");
+    @(hclk_sampled);
+    hresetn <= 1'b0;
+    repeat (4) @(hclk_sampled);
+    hresetn <= 1'b1;
+    ahb_transfer(1'b1, IRQ_ENABLE_ADDR, 32'h5, 3'd2, 1'b1, data);
+    ahb_expect(IRQ_ENABLE_ADDR, 32'hF, 32'h5, "IRQ_ENABLE written in the first cycle after hresetn");
+    ahb_expect(ID_ADDR, 32'hFFFF_FFFF, ID_VALUE, "ID after hresetn");
+    ahb_expect(IRQ_STATUS_ADDR, 32'hF, 32'h0, "IRQ_STATUS after hresetn");
+    ahb_expect(FORMAT_ADDR, 32'h1, 32'h0, "FORMAT after hresetn");
+    if (irq) fail("irq high after hresetn");
+    ahb_write(IRQ_ENABLE_ADDR, 32'h0);
+
+    // the core finishes the frame with the set it holds
+    wait_case_done("frame across hresetn");
+
+    // program again and run the case as the next frame
+    write_frame_staging(0);
+    @(negedge clk);
+    restart_streams();
+    sink_phase = "next frame after hresetn";
+    frames_released = 0;
+    input_hold = 1'b0;
+    commit_frame(0);
+    wait_case_done("frame after hresetn");
+    final_checks(2, 1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // COMMIT around slice boundaries
+
+  task automatic run_commit();
+    int first_header;
+    int second_header;
+    int words;
+    int frame_one_slice;
+    int middle_beat;
+    logic [31:0] saved;
+    logic [31:0] status;
+
+    if (frame_count < 3) abort_run("the commit case needs three frames");
+
+    // second header of frame 0, counted in words taken
+    first_header = -1;
+    second_header = -1;
+    words = 0;
+    for (int i = 1; i <= lrp_count; i++) begin
+      if (lrp_mem[i][63]) begin
+        if (first_header < 0) first_header = words;
+        else if (second_header < 0 && !lrp_mem[i][60]) second_header = words;
+      end
+      words++;
+    end
+    if (second_header < 0) abort_run("frame 0 of the commit case has a single slice");
+
+    // middle of frame 1's first slice
+    frame_one_slice = -1;
+    for (int m = 1; m <= marks_count; m++)
+      if (frame_one_slice < 0 && marks_mem[m][15:8] == 8'd1) frame_one_slice = m - 1;
+    if (frame_one_slice < 1) abort_run("no output slice of frame 1 in marks.hex");
+    middle_beat = (eos_beat[frame_one_slice - 1] + eos_beat[frame_one_slice]) / 2;
+
+    ahb_write(IRQ_ENABLE_ADDR, 32'h1 << REJECTED_BIT);
+    hold_lrp_at = second_header;
+    write_frame_staging(0);
+    commit_frame(0);
+
+    // frame 1 committed just before the second slice header of frame 0
+    wait_not_pending();
+    write_frame_staging(1);
+    while (!lrp_holding) @(hclk_sampled);
+    ahb_write(COMMIT_ADDR, 32'h1);
+    hold_lrp_at = -1;
+    release_frame(1);
+    $display("frame 1 committed at clk cycle %0d, before the header of frame 0's second slice", cycle);
+    ahb_expect(IRQ_STATUS_ADDR, 32'hF, 32'h0, "IRQ_STATUS after the COMMIT of frame 1");
+
+    // frame 2 committed in the middle of frame 1's first output slice
+    wait_not_pending();
+    write_frame_staging(2);
+    while (sink_index < middle_beat) @(hclk_sampled);
+    ahb_write(COMMIT_ADDR, 32'h1);
+    $display("frame 2 committed at clk cycle %0d, at output beat %0d", cycle, sink_index);
+    ahb_expect(IRQ_STATUS_ADDR, 32'hF, 32'h0, "IRQ_STATUS after the COMMIT of frame 2");
+
+    // a COMMIT while that one is pending must bounce and leave the set alone
+    saved = frame_register(2, LUMA_BASE + INIT_POS_OFFSET);
+    ahb_write(LUMA_BASE + INIT_POS_OFFSET, saved ^ 32'h155);
+    ahb_write(COMMIT_ADDR, 32'h1);
+    ahb_read(STATUS_ADDR, status);
+    if (!status[0]) fail("STATUS.PENDING clear after a rejected COMMIT, with frame 2's header held back");
+    ahb_expect(IRQ_STATUS_ADDR, 32'hF, 32'h1 << REJECTED_BIT, "IRQ_STATUS after a COMMIT while one is pending");
+    if (!irq) fail("irq low with IRQ_STATUS.REJECTED set and enabled");
+    ahb_write(LUMA_BASE + INIT_POS_OFFSET, saved);
+    ahb_write(IRQ_STATUS_ADDR, 32'h1 << REJECTED_BIT);
+    ahb_expect(IRQ_STATUS_ADDR, 32'hF, 32'h0, "IRQ_STATUS after clearing REJECTED");
+    repeat (2) @(hclk_sampled);
+    if (irq) fail("irq high after IRQ_STATUS was cleared");
+    release_frame(2);
+
+    wait_case_done("three frames");
+    final_checks(1, 1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Malformed streams
+
+  int slice0_lrp_end;
+  int slice0_cdef_end;
+  int slice0_first_eol;
+
+  localparam int CLEAN = 0;
+  localparam int NO_EOL = 1;
+  localparam int EARLY_EOL = 2;
+  localparam int EARLY_EOS = 3;
+
+  // The case's first slice of pixels, clean or with one fault in its first row. An early
+  // cdef_eos ends the slice's pixels there, as a short stream would.
+  task automatic push_slice0_pixels(input int fault);
+    logic [21:0] beat;
+    for (int i = 1; i <= slice0_cdef_end; i++) begin
+      beat = cdef_mem[i];
+      if (fault == NO_EOL && i == slice0_first_eol) beat[20] = 1'b0;
+      if (fault == EARLY_EOL && i == slice0_first_eol / 2) beat[20] = 1'b1;
+      if (fault == EARLY_EOS && i == slice0_first_eol) beat[21] = 1'b1;
+      cdef_queue.push_back(beat);
+      if (fault == EARLY_EOS && i == slice0_first_eol) break;
+    end
+  endtask
+
+  task automatic push_slice0_params(input logic [63:0] header, input logic [63:0] first_unit);
+    lrp_queue.push_back(header);
+    lrp_queue.push_back(first_unit);
+    for (int i = 3; i <= slice0_lrp_end; i++) lrp_queue.push_back(lrp_mem[i]);
+  endtask
+
+  task automatic begin_scenario(input string name);
+    wait_quiet(2000);
+    @(negedge clk);
+    cdef_queue.delete();
+    lrp_queue.delete();
+    sink_index = 1;
+    sink_slice = 0;
+    sink_row = 0;
+    sink_column = 0;
+    sink_phase = name;
+    last_progress = cycle;
+    $display("malformed stream: %s", name);
+  endtask
+
+  task automatic wait_streams_taken(input string name);
+    int waited;
+    waited = 0;
+    while ((cdef_queue.size() > 0 || lrp_queue.size() > 0) && waited < 30000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (cdef_queue.size() > 0 || lrp_queue.size() > 0)
+      abort_run($sformatf("%s: %0d pixel beat(s) and %0d parameter word(s) never taken", name,
+                          cdef_queue.size(), lrp_queue.size()));
+  endtask
+
+  task automatic end_scenario(input int bit_index, input string name);
+    logic [31:0] irq_status;
+    int polls;
+    polls = 0;
+    forever begin
+      ahb_read(IRQ_STATUS_ADDR, irq_status);
+      if (irq_status[bit_index] || polls > 600) break;
+      polls++;
+      #50;
+    end
+    if (!irq_status[bit_index])
+      fail($sformatf("%s: IRQ_STATUS bit %0d never set (IRQ_STATUS 0x%x)", name, bit_index, irq_status));
+    else if (irq_status[3:0] != 4'(1 << bit_index))
+      fail($sformatf("%s: IRQ_STATUS 0x%x, expected only bit %0d", name, irq_status[3:0], bit_index));
+    repeat (2) @(hclk_sampled);
+    if (!irq) fail($sformatf("%s: irq low with its IRQ_STATUS bit set and enabled", name));
+
+    // the rest of the stripe must be taken and dropped
+    wait_streams_taken(name);
+    wait_quiet(2000);
+    ahb_write(IRQ_STATUS_ADDR, 32'hF);
+    ahb_expect(IRQ_STATUS_ADDR, 32'hF, 32'h0, {name, ": IRQ_STATUS after clearing"});
+    repeat (2) @(hclk_sampled);
+    if (irq) fail({name, ": irq high after IRQ_STATUS was cleared"});
+  endtask
+
+  task automatic run_errors();
+    int headers;
+    logic [63:0] unit_word;
+    logic [63:0] bad_word;
+    logic [63:0] not_first;
+    logic [63:0] bad_header;
+
+    slice0_lrp_end = 0;
+    headers = 0;
+    for (int i = 1; i <= lrp_count && slice0_lrp_end == 0; i++) begin
+      if (lrp_mem[i][63]) headers++;
+      if (headers == 2) slice0_lrp_end = i - 1;
+    end
+    if (slice0_lrp_end == 0) slice0_lrp_end = lrp_count;
+    if (slice0_lrp_end < 2) abort_run("slice 0 of the case has no unit word");
+    unit_word = lrp_mem[2];
+    slice0_cdef_end = 0;
+    slice0_first_eol = 0;
+    for (int i = 1; i <= cdef_count && slice0_cdef_end == 0; i++) begin
+      if (cdef_mem[i][20] && slice0_first_eol == 0) slice0_first_eol = i;
+      if (cdef_mem[i][21]) slice0_cdef_end = i;
+    end
+    if (!lrp_mem[1][63] || !lrp_mem[1][59] || lrp_mem[1][58])
+      abort_run("the case must open with a STRIPE_FIRST slice that is not STRIPE_LAST");
+
+    write_frame_staging(0);
+    commit_frame(0);
+    frames_released = 256;
+    ahb_write(IRQ_ENABLE_ADDR, 32'hF);
+    input_hold = 1'b0;
+
+    // a stripe must start after reset
+    not_first = lrp_mem[1];
+    not_first[60] = 1'b0;
+    not_first[59] = 1'b0;
+    begin_scenario("stripe that opens without STRIPE_FIRST");
+    push_slice0_params(not_first, unit_word);
+    push_slice0_pixels(CLEAN);
+    end_scenario(ORDER_BIT, "no STRIPE_FIRST");
+
+    // pixel rows of the wrong length
+    begin_scenario("cdef_eol missing on the first row");
+    push_slice0_params(lrp_mem[1], unit_word);
+    push_slice0_pixels(NO_EOL);
+    end_scenario(STREAM_BIT, "missing cdef_eol");
+    ahb_expect(STATUS_ADDR, 32'h1, 32'h0, "STATUS.PENDING once frame 0's header was taken");
+
+    begin_scenario("cdef_eol in the middle of the first row");
+    push_slice0_params(lrp_mem[1], unit_word);
+    push_slice0_pixels(EARLY_EOL);
+    end_scenario(STREAM_BIT, "early cdef_eol");
+
+    begin_scenario("cdef_eos at the end of the first row");
+    push_slice0_params(lrp_mem[1], unit_word);
+    push_slice0_pixels(EARLY_EOS);
+    end_scenario(STREAM_BIT, "early cdef_eos");
+
+    // bad parameter words
+    begin_scenario("unit word where a header is expected");
+    lrp_queue.push_back(unit_word);
+    for (int i = 2; i <= slice0_lrp_end; i++) lrp_queue.push_back(lrp_mem[i]);
+    push_slice0_pixels(CLEAN);
+    end_scenario(PARAM_BIT, "unit word for a header");
+
+    begin_scenario("unit word of TYPE 3");
+    bad_word = unit_word;
+    bad_word[62:61] = 2'd3;
+    push_slice0_params(lrp_mem[1], bad_word);
+    push_slice0_pixels(CLEAN);
+    end_scenario(PARAM_BIT, "TYPE 3");
+
+    begin_scenario("header of PLANE 3");
+    bad_word = lrp_mem[1];
+    bad_word[62:61] = 2'd3;
+    push_slice0_params(bad_word, unit_word);
+    push_slice0_pixels(CLEAN);
+    end_scenario(PARAM_BIT, "PLANE 3");
+
+    // during the recovery a slice without STRIPE_FIRST is dropped with no new error
+    begin_scenario("slice without STRIPE_FIRST while the stripe is dropped");
+    push_slice0_params(not_first, unit_word);
+    push_slice0_pixels(CLEAN);
+    wait_streams_taken("slice without STRIPE_FIRST while dropping");
+    wait_quiet(2000);
+    ahb_expect(IRQ_STATUS_ADDR, 32'hF, 32'h0, "IRQ_STATUS after a slice dropped in recovery");
+
+    begin_scenario("header of another stripe in mid-stripe");
+    push_slice0_params(lrp_mem[1], unit_word);
+    push_slice0_pixels(CLEAN);
+    wait_streams_taken("first slice before the stray header");
+    wait_quiet(2000);
+    bad_header = lrp_mem[1];
+    bad_header[60] = 1'b0;
+    bad_header[59] = 1'b0;
+    bad_header[55:48] = bad_header[55:48] + 8'd1;
+    bad_header[12:0] = bad_header[12:0] + 13'd64;
+    push_slice0_params(bad_header, unit_word);
+    push_slice0_pixels(CLEAN);
+    end_scenario(ORDER_BIT, "header of another stripe");
+
+    // the whole case, clean
+    ahb_write(IRQ_ENABLE_ADDR, 32'h0);
+    wait_quiet(2000);
+    @(negedge clk);
+    restart_streams();
+    sink_phase = "clean run after the malformed streams";
+    $display("clean run after the malformed streams");
+    wait_case_done("clean run after errors");
+    final_checks(1, 1'b0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Main sequence
+
+  initial begin
+    string value;
+    logic [31:0] step;
+    logic [31:0] data;
+    if ($value$plusargs("test=%s", value)) test_name = value;
+    if ($value$plusargs("reset=%s", value)) reset_mode = value;
+    void'($value$plusargs("stall=%d", stall_mode));
+    void'($value$plusargs("error=%d", error_mode));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    foreach (release_after[i]) release_after[i] = 0.0;
+    foreach (eos_cycle[i]) eos_cycle[i] = 0;
+    load_case();
+
+    // both resets, each in its own clock
+    repeat (12) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (6) @(hclk_sampled);
+    hresetn <= 1'b1;
+    @(hclk_sampled);
+
+    ahb_expect(ID_ADDR, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    ahb_expect(STATUS_ADDR, 32'h2, 32'h0, "STATUS.BUSY after reset");
+    ahb_expect(IRQ_STATUS_ADDR, 32'hF, 32'h0, "IRQ_STATUS after reset");
+    ahb_expect(12'h0FC, 32'hFFFF_FFFF, 32'h0, "an unused address");
+
+    // only word transfers have an effect
+    ahb_transfer(1'b1, IRQ_ENABLE_ADDR, 32'hF, 3'd0, 1'b0, data);
+    ahb_expect(IRQ_ENABLE_ADDR, 32'hF, 32'h0, "IRQ_ENABLE after a byte write");
+    ahb_transfer(1'b0, ID_ADDR, 32'h0, 3'd1, 1'b0, data);
+    if (data != 32'h0) fail($sformatf("halfword read of ID returned 0x%08x, not zero", data));
+    ahb_write_then_read(IRQ_ENABLE_ADDR, 32'hA, data);
+    if (data[3:0] != 4'hA) fail($sformatf("IRQ_ENABLE read 0x%08x right behind a write of 0xA", data));
+    ahb_write(IRQ_ENABLE_ADDR, 32'h0);
+
+    @(negedge clk);
+    restart_streams();
+    stall_gating = stall_mode != 0 && reset_mode == "none" && error_mode == 0;
+    watchdog_on = 1'b1;
+    if (error_mode != 0) begin
+      cdef_queue.delete();
+      lrp_queue.delete();
+      run_errors();
+    end else begin
+      input_hold = 1'b0;
+      if (reset_mode == "core") begin
+        run_core_reset();
+      end else if (reset_mode == "ahb") begin
+        run_ahb_reset();
+      end else if (test_name == "commit") begin
+        run_commit();
+      end else begin
+        play_frames(0);
+        check_busy_in_slice();
+        wait_case_done(test_name);
+        final_checks(1, 1'b1);
+        if (stall_mode == 0 && (test_name == "workload" || test_name == "sustained_1to1")) begin
+          step = frame_register(0, LUMA_BASE + STEP_OFFSET);
+          if (test_name == "workload" && step != 32'd8192) fail("the workload case is not 2:1");
+          if (test_name == "sustained_1to1" && step != 32'd16384) fail("the sustained_1to1 case is not 1:1");
+          report_figures(step == 32'd8192 ? 2 : 1);
+        end
+      end
+    end
+    watchdog_on = 1'b0;
+    if (mismatches > 0) fail($sformatf("%0d restored beat(s) differ from the model", mismatches));
+    finish_run();
+  end
+
+  // overall limit, far beyond any case
+  initial begin
+    #5000000;
+    abort_run("simulation time limit");
+  end
+
+endmodule
