@@ -39,7 +39,20 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=sustained_1to1",
+      "+test=yuv_9to8",
+      "+test=sgr_edges",
+      "+test=frame_edges",
+      "+test=commit",
+      "+test=small +stall=1",
+      "+test=small +reset=core",
+      "+test=small +reset=ahb",
+      "+test=small +error=1",
+      "+test=yuv_9to8 +stall=1",
+      "+test=frame_edges +reset=ahb"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/srlr_model.py",
