@@ -8,7 +8,7 @@ package srlr_pkg;
   // fixed pipeline latencies, in clk cycles from a unit's registered input to its registered output
   localparam int UPSCALE_LATENCY  = 4;
   localparam int WIENER_V_LATENCY = 4;
-  localparam int SGR_LATENCY      = 17;
+  localparam int SGR_LATENCY      = 19;
 
   // one plane bank of the frame configuration
   typedef struct packed {

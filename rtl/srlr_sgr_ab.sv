@@ -1,7 +1,7 @@
 // One A/B pipeline of the self-guided filter for a fixed box radius. It takes the box sum and
 // the box sum of squares of one column and returns the pair (A, B) of the AV1 box filter
-// process for the given parameter set, eight cycles later. The two wide products (p * s and
-// (256 - a2) * b * oneOverN) are each split over two stages, and a2 comes from a table of z.
+// process for the given parameter set, eight cycles later. The product p * s is kept in
+// carry-save form for one stage, and 256 - a2 comes from a table of z.
 module srlr_sgr_ab #(
   parameter int RADIUS   = 2,
   parameter int TAG_BITS = 1
@@ -22,10 +22,24 @@ module srlr_sgr_ab #(
 
   localparam int N        = (2 * RADIUS + 1) * (2 * RADIUS + 1);
   localparam int ONE_BY_X = ((1 << 12) + N / 2) / N;
-  localparam int P_BITS   = (RADIUS == 2) ? 26 : 23;
   localparam int S_BITS   = (RADIUS == 2) ? 8 : 12;
-  localparam int S_LOW    = S_BITS / 2;
-  localparam int S_HIGH   = S_BITS - S_LOW;
+
+  // Widths from the largest box sums, n * 1023^2 and n * 1023 at 10 bits (a rounded by 4 and d
+  // by 2) and n * 255^2 and n * 255 at 8 bits. Radius 2 gives a <= 1,635,202 (21 bits),
+  // d <= 6,394 (13), b <= 25,575 (15) and a * n, d * d <= 40,880,050 (26). Radius 1 gives
+  // a <= 588,673 (20), d <= 2,302 (12), b <= 9,207 (14) and a * n, d * d <= 5,299,204 (23).
+  localparam int A_BITS   = (RADIUS == 2) ? 21 : 20;
+  localparam int D_BITS   = (RADIUS == 2) ? 13 : 12;
+  localparam int B_BITS   = (RADIUS == 2) ? 15 : 14;
+  localparam int P_BITS   = (RADIUS == 2) ? 26 : 23;
+
+  // We saturate p to SAT_BITS before p * s. Any larger p gives z = 255 anyway, because even the
+  // smallest s of the radius (22 and 863) makes (2^24 - 1) * 22 and (2^19 - 1) * 863 exceed
+  // 255 << 20.
+  localparam int SAT_BITS = (RADIUS == 2) ? 24 : 19;
+
+  // (256 - a2) * b is at most 255 * 25,575 = 6,521,625 (23 bits)
+  localparam int W_BITS   = B_BITS + 8;
 
   // epsilon of each parameter set for this radius, from the specification's Sgr_Params table
   function automatic int epsilon(input int set);
@@ -70,7 +84,7 @@ module srlr_sgr_ab #(
   endfunction
 
   typedef logic [16*S_BITS-1:0] scale_table_t;
-  typedef logic [256*9-1:0] a2_table_t;
+  typedef logic [256*8-1:0] weight_table_t;
 
   function automatic scale_table_t build_scales();
     scale_table_t table_out;
@@ -88,19 +102,86 @@ module srlr_sgr_ab #(
     return table_out;
   endfunction
 
-  // a2 for z = 0 .. 255, where 255 stands for every z of 255 and above
-  function automatic a2_table_t build_a2();
-    a2_table_t table_out;
-    table_out[8:0] = 9'd1;
+  // 256 - a2 for z = 0 .. 255, where 255 stands for every z of 255 and above. a2 runs from 1 at
+  // z = 0 to 256 at saturation, so the table holds 8 bits and no subtraction sits in front of
+  // the product.
+  function automatic weight_table_t build_weights();
+    weight_table_t table_out;
+    table_out[7:0] = 8'd255;
     for (int z = 1; z < 255; z++) begin
-      table_out[z*9 +: 9] = 9'(((z << 8) + z / 2) / (z + 1));
+      table_out[z*8 +: 8] = 8'(256 - ((z << 8) + z / 2) / (z + 1));
     end
-    table_out[255*9 +: 9] = 9'd256;
+    table_out[255*8 +: 8] = 8'd0;
     return table_out;
   endfunction
 
   localparam scale_table_t SCALE = build_scales();
-  localparam a2_table_t    A2    = build_a2();
+  localparam weight_table_t WEIGHT = build_weights();
+
+  // Carry-save reduction of up to twenty rows to two, in seven levels of full adders. Rows that
+  // are zero fold away in synthesis.
+  function automatic logic [63:0] compress(input logic [19:0][31:0] rows);
+    logic [19:0][31:0] level;
+    int                count;
+    level = rows;
+    count = 20;
+    for (int step = 0; step < 7; step++) begin
+      logic [19:0][31:0] next;
+      int                kept;
+      next = '0;
+      kept = 0;
+      for (int i = 0; i < 20; i += 3) begin
+        if (i + 2 < count) begin
+          next[kept]   = level[i] ^ level[i+1] ^ level[i+2];
+          next[kept+1] = ((level[i] & level[i+1]) | (level[i] & level[i+2])
+                       | (level[i+1] & level[i+2])) << 1;
+          kept += 2;
+        end else begin
+          if (i < count) begin
+            next[kept] = level[i];
+            kept += 1;
+          end
+          if (i + 1 < count) begin
+            next[kept] = level[i+1];
+            kept += 1;
+          end
+        end
+      end
+      level = next;
+      count = kept;
+    end
+    return {level[1], level[0]};
+  endfunction
+
+  // square as the diagonal plus the doubled cross products
+  function automatic logic [2*D_BITS-1:0] square(input logic [D_BITS-1:0] x);
+    logic [2*D_BITS-1:0] total;
+    total = '0;
+    for (int i = 0; i < D_BITS; i++) begin
+      logic [2*D_BITS-1:0] row;
+      row   = ((2*D_BITS)'(x) >> (i + 1)) << (2 * i + 2);
+      total = total + (x[i] ? row + ((2*D_BITS)'(1) << (2 * i)) : '0);
+    end
+    return total;
+  endfunction
+
+  // the constant n and oneOverN products as shifts and adds (455 = 512 - 64 + 8 - 1)
+  function automatic logic [P_BITS-1:0] times_n(input logic [A_BITS-1:0] a);
+    if (RADIUS == 2) begin
+      return (P_BITS'(a) << 4) + (P_BITS'(a) << 3) + P_BITS'(a);
+    end else begin
+      return (P_BITS'(a) << 3) + P_BITS'(a);
+    end
+  endfunction
+
+  function automatic logic [W_BITS+9:0] times_one_by_x(input logic [W_BITS-1:0] w);
+    if (RADIUS == 2) begin
+      return ((W_BITS+10)'(w) << 7) + ((W_BITS+10)'(w) << 5) + ((W_BITS+10)'(w) << 2);
+    end else begin
+      return ((W_BITS+10)'(w) << 9) - ((W_BITS+10)'(w) << 6) + ((W_BITS+10)'(w) << 3)
+           - (W_BITS+10)'(w);
+    end
+  endfunction
 
   logic [8:1] valid;
   logic [TAG_BITS-1:0] tag [8:1];
@@ -124,17 +205,17 @@ module srlr_sgr_ab #(
   assign out_tag   = tag[8];
 
   // rounded sums
-  logic [20:0]         a_round;
-  logic [12:0]         d_round;
-  logic [S_BITS-1:0]   scale1;
-  logic [14:0]         b_sum [1:5];
+  logic [A_BITS-1:0] a_round;
+  logic [D_BITS-1:0] d_round;
+  logic [S_BITS-1:0] scale1;
+  logic [B_BITS-1:0] b_sum [1:6];
 
   always_ff @(posedge clk) begin
-    a_round <= bits10 ? 21'((in_a + 25'd8) >> 4) : 21'(in_a);
-    d_round <= bits10 ? 13'((in_b + 15'd2) >> 2) : 13'(in_b);
-    scale1  <= SCALE[in_set*S_BITS +: S_BITS];
-    b_sum[1] <= in_b;
-    for (int k = 2; k <= 5; k++) begin
+    a_round  <= bits10 ? A_BITS'((in_a + 25'd8) >> 4) : A_BITS'(in_a);
+    d_round  <= bits10 ? D_BITS'((in_b + 15'd2) >> 2) : D_BITS'(in_b);
+    scale1   <= SCALE[in_set*S_BITS +: S_BITS];
+    b_sum[1] <= B_BITS'(in_b);
+    for (int k = 2; k <= 6; k++) begin
       b_sum[k] <= b_sum[k-1];
     end
   end
@@ -145,74 +226,79 @@ module srlr_sgr_ab #(
   logic [S_BITS-1:0] scale2;
 
   always_ff @(posedge clk) begin
-    a_times_n <= P_BITS'(a_round * N);
-    d_squared <= P_BITS'(d_round * d_round);
+    a_times_n <= times_n(a_round);
+    d_squared <= P_BITS'(square(d_round));
     scale2    <= scale1;
   end
 
-  // p
-  logic [P_BITS-1:0] p_value;
-  logic [S_BITS-1:0] scale3;
+  // p, saturated
+  logic [P_BITS-1:0]   p_full;
+  logic [SAT_BITS-1:0] p_value;
+  logic [S_BITS-1:0]   scale3;
+
+  assign p_full = a_times_n - d_squared;
 
   always_ff @(posedge clk) begin
-    p_value <= (a_times_n > d_squared) ? a_times_n - d_squared : '0;
-    scale3  <= scale2;
+    if (a_times_n <= d_squared) begin
+      p_value <= '0;
+    end else if (|p_full[P_BITS-1:SAT_BITS]) begin
+      p_value <= '1;
+    end else begin
+      p_value <= p_full[SAT_BITS-1:0];
+    end
+    scale3 <= scale2;
   end
 
-  // p * s in two halves
-  logic [P_BITS+S_LOW-1:0]  ps_low;
-  logic [P_BITS+S_HIGH-1:0] ps_high;
+  // p * s + 2^19 in carry-save form, below 2^32 since (2^24 - 1) * 140 + 2^19 is
+  logic [31:0] z_sum;
+  logic [31:0] z_carry;
 
   always_ff @(posedge clk) begin
-    ps_low  <= p_value * scale3[S_LOW-1:0];
-    ps_high <= p_value * scale3[S_BITS-1:S_LOW];
+    logic [19:0][31:0] rows;
+    logic [63:0]       pair;
+    rows = '0;
+    for (int j = 0; j < S_BITS; j++) begin
+      rows[j] = scale3[j] ? 32'(p_value) << j : '0;
+    end
+    rows[S_BITS] = 32'd1 << 19;
+    pair    = compress(rows);
+    z_sum   <= pair[31:0];
+    z_carry <= pair[63:32];
   end
 
-  // z, saturated at 255
-  logic [P_BITS+S_BITS:0] ps_sum;
-  logic [P_BITS+S_BITS-20:0] z_full;
+  // z = Round2(p * s, 20), saturated at 255
   logic [7:0] z_clamped;
 
-  always_comb begin
-    ps_sum = (P_BITS+S_BITS+1)'(ps_low) + ((P_BITS+S_BITS+1)'(ps_high) << S_LOW) + (1 << 19);
-    z_full = ps_sum[P_BITS+S_BITS:20];
+  always_ff @(posedge clk) begin
+    logic [31:0] ps;
+    ps = z_sum + z_carry;
+    z_clamped <= (ps[31:20] >= 12'd255) ? 8'd255 : ps[27:20];
   end
+
+  // 256 - a2
+  logic [7:0] weight;
 
   always_ff @(posedge clk) begin
-    z_clamped <= (z_full >= 255) ? 8'd255 : z_full[7:0];
+    weight <= WEIGHT[z_clamped*8 +: 8];
   end
 
-  // a2 and b * oneOverN
-  logic [8:0]  a2;
-  logic [21:0] b_scaled;
+  // (256 - a2) * b
+  logic [W_BITS-1:0] weighted_b;
+  logic [8:0]        a2_late;
 
   always_ff @(posedge clk) begin
-    a2       <= A2[z_clamped*9 +: 9];
-    b_scaled <= 22'(b_sum[5] * ONE_BY_X);
+    weighted_b <= weight * b_sum[6];
+    a2_late    <= 9'd256 - 9'(weight);
   end
 
-  // (256 - a2) * b * oneOverN in two halves
-  logic [7:0]  weight;
-  logic [25:0] wb_low;
-  logic [25:0] wb_high;
-  logic [8:0]  a2_late;
+  // times oneOverN, then Round2 by 12
+  logic [W_BITS+9:0] wb_sum;
 
-  assign weight = 8'(9'd256 - a2);
-
-  always_ff @(posedge clk) begin
-    wb_low  <= b_scaled * weight[3:0];
-    wb_high <= b_scaled * weight[7:4];
-    a2_late <= a2;
-  end
-
-  // Round2 by 12
-  logic [30:0] wb_sum;
-
-  assign wb_sum = 31'(wb_low) + (31'(wb_high) << 4) + 31'd2048;
+  assign wb_sum = times_one_by_x(weighted_b) + (W_BITS+10)'(2048);
 
   always_ff @(posedge clk) begin
     out_a <= a2_late;
-    out_b <= wb_sum[29:12];
+    out_b <= 18'(wb_sum >> 12);
   end
 
 endmodule

@@ -32,19 +32,49 @@ module srlr_sgr_box (
 );
 
   // The sums leave as flat vectors, with group g and lane (or column) l of entry e at 4e + 2g + l.
-
   // Groups: 0 is radius 1 around row o (window rows 2-4), 1 is radius 1 around row o+1 (rows 3-5),
   // 2 is radius 2 around row o+1 (rows 2-6). Window rows 0 and 1 feed only stored A/B rows.
-  function automatic int first_row(input int group);
-    return (group == 1) ? 3 : 2;
-  endfunction
 
-  function automatic int last_row(input int group);
-    return group + 4;
-  endfunction
-
+  // Five squares of 10-bit pixels sum to at most 5,232,645 and five pixels to 5,115, which fit
+  // 23 and 13 bits. A radius-2 box of squares is at most 26,163,225 (25 bits), a radius-1 box
+  // 9,418,761 (24 bits), and the pixel boxes 25,575 and 9,207 (15 and 14 bits).
   typedef logic [22:0] vsq_t;
   typedef logic [12:0] vsum_t;
+
+  // Square as the diagonal plus the doubled cross products, about half the partial products of a
+  // general multiplier.
+  function automatic logic [19:0] square(input logic [9:0] x);
+    logic [19:0] total;
+    total = '0;
+    for (int i = 0; i < 10; i++) begin
+      logic [19:0] row;
+      row   = (20'(x) >> (i + 1)) << (2 * i + 2);
+      total = total + (x[i] ? row + (20'd1 << (2 * i)) : 20'd0);
+    end
+    return total;
+  endfunction
+
+  // Vertical sums of the three groups from window rows 2-6, sharing rows 3 and 4. The result is
+  // {sum2, sum1, sum0, sq2, sq1, sq0}.
+  function automatic logic [107:0] vertical(input logic [4:0][19:0] sq, input logic [4:0][9:0] pix);
+    logic [21:0] mid_sq;
+    logic [11:0] mid_sum;
+    vsq_t        sq0;
+    vsq_t        sq1;
+    vsq_t        sq2;
+    vsum_t       sum0;
+    vsum_t       sum1;
+    vsum_t       sum2;
+    mid_sq  = 22'(sq[1]) + 22'(sq[2]);
+    mid_sum = 12'(pix[1]) + 12'(pix[2]);
+    sq0     = 23'(mid_sq) + 23'(sq[0]);
+    sq1     = 23'(mid_sq) + 23'(sq[3]);
+    sq2     = sq0 + 23'(sq[3]) + 23'(sq[4]);
+    sum0    = 13'(mid_sum) + 13'(pix[0]);
+    sum1    = 13'(mid_sum) + 13'(pix[3]);
+    sum2    = sum0 + 13'(pix[3]) + 13'(pix[4]);
+    return {sum2, sum1, sum0, sq2, sq1, sq0};
+  endfunction
 
   // context rows (window rows 2-6)
   logic [9:0]  ctx_pix [5][6];
@@ -55,7 +85,7 @@ module srlr_sgr_box (
   always_comb begin
     for (int c = 0; c < 6; c++) begin
       new_pix[c] = ctx_pixels[10*c +: 10];
-      new_sq[c]  = ctx_pixels[10*c +: 10] * ctx_pixels[10*c +: 10];
+      new_sq[c]  = square(ctx_pixels[10*c +: 10]);
     end
   end
 
@@ -106,21 +136,21 @@ module srlr_sgr_box (
 
   always_ff @(posedge clk) begin
     if (ctx_step1) begin
-      for (int g = 0; g < 3; g++) begin
-        for (int c = 0; c < 6; c++) begin
-          vsq_t  sq_total;
-          vsum_t pix_total;
-          sq_total  = '0;
-          pix_total = '0;
-          for (int t = 2; t < 7; t++) begin
-            if (t >= first_row(g) && t <= last_row(g)) begin
-              sq_total  = sq_total + vsq_t'(ctx_sq[t-2][c]);
-              pix_total = pix_total + vsum_t'(ctx_pix[t-2][c]);
-            end
-          end
-          ctx_vsq[g][c]  <= sq_total;
-          ctx_vsum[g][c] <= pix_total;
+      for (int c = 0; c < 6; c++) begin
+        logic [4:0][19:0] column_sq;
+        logic [4:0][9:0]  column_pix;
+        logic [107:0]     v;
+        for (int r = 0; r < 5; r++) begin
+          column_sq[r]  = ctx_sq[r][c];
+          column_pix[r] = ctx_pix[r][c];
         end
+        v = vertical(column_sq, column_pix);
+        ctx_vsq[0][c]  <= v[22:0];
+        ctx_vsq[1][c]  <= v[45:23];
+        ctx_vsq[2][c]  <= v[68:46];
+        ctx_vsum[0][c] <= v[81:69];
+        ctx_vsum[1][c] <= v[94:82];
+        ctx_vsum[2][c] <= v[107:95];
       end
       for (int c = 0; c < 3; c++) begin
         ctx_centre[c] <= ctx_pix[1][c+3];
@@ -131,18 +161,23 @@ module srlr_sgr_box (
   // context box sums of the columns A_k-4 and A_k-3 (groups 1 and 2)
   always_ff @(posedge clk) begin
     if (ctx_step2) begin
-      for (int col = 0; col < 2; col++) begin
-        ctx_a[25*(4*ctx_tag2+col) +: 25]   <= 25'(ctx_vsq[1][col+1]) + 25'(ctx_vsq[1][col+2])
-                                            + 25'(ctx_vsq[1][col+3]);
-        ctx_b[15*(4*ctx_tag2+col) +: 15]   <= 15'(ctx_vsum[1][col+1]) + 15'(ctx_vsum[1][col+2])
-                                            + 15'(ctx_vsum[1][col+3]);
-        ctx_a[25*(4*ctx_tag2+2+col) +: 25] <= 25'(ctx_vsq[2][col]) + 25'(ctx_vsq[2][col+1])
-                                            + 25'(ctx_vsq[2][col+2]) + 25'(ctx_vsq[2][col+3])
-                                            + 25'(ctx_vsq[2][col+4]);
-        ctx_b[15*(4*ctx_tag2+2+col) +: 15] <= 15'(ctx_vsum[2][col]) + 15'(ctx_vsum[2][col+1])
-                                            + 15'(ctx_vsum[2][col+2]) + 15'(ctx_vsum[2][col+3])
-                                            + 15'(ctx_vsum[2][col+4]);
-      end
+      logic [23:0] inner_sq;
+      logic [13:0] inner_sum;
+      logic [24:0] wide_sq;
+      logic [14:0] wide_sum;
+      inner_sq  = 24'(ctx_vsq[1][2]) + 24'(ctx_vsq[1][3]);
+      inner_sum = 14'(ctx_vsum[1][2]) + 14'(ctx_vsum[1][3]);
+      ctx_a[25*(4*ctx_tag2) +: 25]   <= 25'(inner_sq) + 25'(ctx_vsq[1][1]);
+      ctx_b[15*(4*ctx_tag2) +: 15]   <= 15'(inner_sum) + 15'(ctx_vsum[1][1]);
+      ctx_a[25*(4*ctx_tag2+1) +: 25] <= 25'(inner_sq) + 25'(ctx_vsq[1][4]);
+      ctx_b[15*(4*ctx_tag2+1) +: 15] <= 15'(inner_sum) + 15'(ctx_vsum[1][4]);
+      wide_sq  = 25'(ctx_vsq[2][1]) + 25'(ctx_vsq[2][2]) + 25'(ctx_vsq[2][3]) + 25'(ctx_vsq[2][4]);
+      wide_sum = 15'(ctx_vsum[2][1]) + 15'(ctx_vsum[2][2]) + 15'(ctx_vsum[2][3])
+               + 15'(ctx_vsum[2][4]);
+      ctx_a[25*(4*ctx_tag2+2) +: 25] <= wide_sq + 25'(ctx_vsq[2][0]);
+      ctx_b[15*(4*ctx_tag2+2) +: 15] <= wide_sum + 15'(ctx_vsum[2][0]);
+      ctx_a[25*(4*ctx_tag2+3) +: 25] <= wide_sq + 25'(ctx_vsq[2][5]);
+      ctx_b[15*(4*ctx_tag2+3) +: 15] <= wide_sum + 15'(ctx_vsum[2][5]);
     end
   end
 
@@ -176,7 +211,7 @@ module srlr_sgr_box (
     for (int t = 2; t < 7; t++) begin
       for (int l = 0; l < 2; l++) begin
         pix1[t-2][l] <= ev_pixels[(2*t+l)*10 +: 10];
-        sq1[t-2][l]  <= ev_pixels[(2*t+l)*10 +: 10] * ev_pixels[(2*t+l)*10 +: 10];
+        sq1[t-2][l]  <= square(ev_pixels[(2*t+l)*10 +: 10]);
       end
     end
   end
@@ -189,17 +224,21 @@ module srlr_sgr_box (
   logic [9:0] centre2 [2];
 
   always_comb begin
-    for (int g = 0; g < 3; g++) begin
-      for (int l = 0; l < 2; l++) begin
-        vsq_next[g][l]  = '0;
-        vsum_next[g][l] = '0;
-        for (int t = 2; t < 7; t++) begin
-          if (t >= first_row(g) && t <= last_row(g)) begin
-            vsq_next[g][l]  = vsq_next[g][l] + vsq_t'(sq1[t-2][l]);
-            vsum_next[g][l] = vsum_next[g][l] + vsum_t'(pix1[t-2][l]);
-          end
-        end
+    for (int l = 0; l < 2; l++) begin
+      logic [4:0][19:0] column_sq;
+      logic [4:0][9:0]  column_pix;
+      logic [107:0]     v;
+      for (int r = 0; r < 5; r++) begin
+        column_sq[r]  = sq1[r][l];
+        column_pix[r] = pix1[r][l];
       end
+      v = vertical(column_sq, column_pix);
+      vsq_next[0][l]  = v[22:0];
+      vsq_next[1][l]  = v[45:23];
+      vsq_next[2][l]  = v[68:46];
+      vsum_next[0][l] = v[81:69];
+      vsum_next[1][l] = v[94:82];
+      vsum_next[2][l] = v[107:95];
     end
   end
 
@@ -261,22 +300,31 @@ module srlr_sgr_box (
     end
   end
 
-  // box sums, and those of the previous event for the boundary unit
+  // box sums, the two lanes sharing their common columns, and those of the previous event for
+  // the boundary unit
   always_ff @(posedge clk) begin
     if (valid2) begin
-      for (int l = 0; l < 2; l++) begin
-        for (int g = 0; g < 2; g++) begin
-          box_a[25*(2*g+l) +: 25] <= 25'(window_sq[g][l+1]) + 25'(window_sq[g][l+2])
-                                   + 25'(window_sq[g][l+3]);
-          box_b[15*(2*g+l) +: 15] <= 15'(window_sum[g][l+1]) + 15'(window_sum[g][l+2])
-                                   + 15'(window_sum[g][l+3]);
-        end
-        box_a[25*(4+l) +: 25] <= 25'(window_sq[2][l]) + 25'(window_sq[2][l+1])
-                               + 25'(window_sq[2][l+2]) + 25'(window_sq[2][l+3])
-                               + 25'(window_sq[2][l+4]);
-        box_b[15*(4+l) +: 15] <= 15'(window_sum[2][l]) + 15'(window_sum[2][l+1])
-                               + 15'(window_sum[2][l+2]) + 15'(window_sum[2][l+3])
-                               + 15'(window_sum[2][l+4]);
+      for (int g = 0; g < 2; g++) begin
+        logic [23:0] inner_sq;
+        logic [13:0] inner_sum;
+        inner_sq  = 24'(window_sq[g][2]) + 24'(window_sq[g][3]);
+        inner_sum = 14'(window_sum[g][2]) + 14'(window_sum[g][3]);
+        box_a[25*(2*g) +: 25]   <= 25'(inner_sq) + 25'(window_sq[g][1]);
+        box_b[15*(2*g) +: 15]   <= 15'(inner_sum) + 15'(window_sum[g][1]);
+        box_a[25*(2*g+1) +: 25] <= 25'(inner_sq) + 25'(window_sq[g][4]);
+        box_b[15*(2*g+1) +: 15] <= 15'(inner_sum) + 15'(window_sum[g][4]);
+      end
+      begin
+        logic [24:0] wide_sq;
+        logic [14:0] wide_sum;
+        wide_sq  = 25'(window_sq[2][1]) + 25'(window_sq[2][2]) + 25'(window_sq[2][3])
+                 + 25'(window_sq[2][4]);
+        wide_sum = 15'(window_sum[2][1]) + 15'(window_sum[2][2]) + 15'(window_sum[2][3])
+                 + 15'(window_sum[2][4]);
+        box_a[25*4 +: 25] <= wide_sq + 25'(window_sq[2][0]);
+        box_b[15*4 +: 15] <= wide_sum + 15'(window_sum[2][0]);
+        box_a[25*5 +: 25] <= wide_sq + 25'(window_sq[2][5]);
+        box_b[15*5 +: 15] <= wide_sum + 15'(window_sum[2][5]);
       end
       prev_a <= first2 ? ctx_a[100*tag2 +: 100] : box_a[149:50];
       prev_b <= first2 ? ctx_b[60*tag2 +: 60] : box_b[89:30];

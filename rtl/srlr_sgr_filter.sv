@@ -30,7 +30,7 @@ module srlr_sgr_filter (
   output logic [19:0]   out_pixels
 );
 
-  localparam int DEPTH      = 16;
+  localparam int DEPTH      = 18;
   localparam int SLOT       = 3;
   localparam int AB_OUT     = 11;
   localparam int MAX_EDGES  = 4;
@@ -94,14 +94,55 @@ module srlr_sgr_filter (
     return t;
   endfunction
 
-  function automatic logic [14:0] weigh_a(input trio_t t, input logic [2:0] side,
-                                          input logic [2:0] centre);
-    return 15'(side) * (15'(t.left.a) + 15'(t.right.a)) + 15'(centre) * 15'(t.mid.a);
+  // Every weighted sum has weights adding up to 32, so A sums reach 32 * 256 = 8,192 (14 bits)
+  // and B sums 32 * 261,119 = 8,355,808 (23 bits). B itself is at most
+  // Round2(255 * 25,575 * 164, 12) = 261,119 for radius 2 and 260,804 for radius 1.
+  typedef struct packed {
+    logic [9:0]  a_side;
+    logic [8:0]  a_centre;
+    logic [18:0] b_side;
+    logic [17:0] b_centre;
+  } pair_t;
+
+  function automatic pair_t side_and_centre(input trio_t t);
+    pair_t p;
+    p.a_side   = 10'(t.left.a) + 10'(t.right.a);
+    p.a_centre = t.mid.a;
+    p.b_side   = 19'(add_fast(32'(t.left.b), 32'(t.right.b)));
+    p.b_centre = t.mid.b;
+    return p;
   endfunction
 
-  function automatic logic [23:0] weigh_b(input trio_t t, input logic [2:0] side,
-                                          input logic [2:0] centre);
-    return 24'(side) * (24'(t.left.b) + 24'(t.right.b)) + 24'(centre) * 24'(t.mid.b);
+  // Rows of side * (left + right) + centre * mid for up to two neighbourhoods, with the weights
+  // 3, 4, 5 and 6 as shifts. Rows 8 and up stay free for the caller.
+  function automatic logic [19:0][31:0] weight_rows_a(input pair_t p, input int side,
+                                                      input int centre, input pair_t q,
+                                                      input int q_side, input int q_centre);
+    logic [19:0][31:0] rows;
+    rows    = '0;
+    rows[0] = (side == 4) ? 32'(p.a_side) << 2 : 32'(p.a_side);
+    rows[1] = (side == 4) ? '0 : (side == 3) ? 32'(p.a_side) << 1 : 32'(p.a_side) << 2;
+    rows[2] = (centre == 4) ? 32'(p.a_centre) << 2 : 32'(p.a_centre) << 1;
+    rows[3] = (centre == 4) ? '0 : 32'(p.a_centre) << 2;
+    rows[4] = (q_side == 4) ? 32'(q.a_side) << 2 : (q_side == 0) ? '0 : 32'(q.a_side);
+    rows[5] = (q_side == 3) ? 32'(q.a_side) << 1 : '0;
+    rows[6] = (q_centre == 4) ? 32'(q.a_centre) << 2 : '0;
+    return rows;
+  endfunction
+
+  function automatic logic [19:0][31:0] weight_rows_b(input pair_t p, input int side,
+                                                      input int centre, input pair_t q,
+                                                      input int q_side, input int q_centre);
+    logic [19:0][31:0] rows;
+    rows    = '0;
+    rows[0] = (side == 4) ? 32'(p.b_side) << 2 : 32'(p.b_side);
+    rows[1] = (side == 4) ? '0 : (side == 3) ? 32'(p.b_side) << 1 : 32'(p.b_side) << 2;
+    rows[2] = (centre == 4) ? 32'(p.b_centre) << 2 : 32'(p.b_centre) << 1;
+    rows[3] = (centre == 4) ? '0 : 32'(p.b_centre) << 2;
+    rows[4] = (q_side == 4) ? 32'(q.b_side) << 2 : (q_side == 0) ? '0 : 32'(q.b_side);
+    rows[5] = (q_side == 3) ? 32'(q.b_side) << 1 : '0;
+    rows[6] = (q_centre == 4) ? 32'(q.b_centre) << 2 : '0;
+    return rows;
   endfunction
 
   function automatic logic has_radius2(input logic [3:0] set);
@@ -110,6 +151,69 @@ module srlr_sgr_filter (
 
   function automatic logic has_radius1(input logic [3:0] set);
     return set < 4'd14;
+  endfunction
+
+  // Carry-save reduction of up to twenty rows to two, in seven levels of full adders. Rows that
+  // are zero fold away in synthesis.
+  function automatic logic [63:0] compress(input logic [19:0][31:0] rows);
+    logic [19:0][31:0] level;
+    int                count;
+    level = rows;
+    count = 20;
+    for (int step = 0; step < 7; step++) begin
+      logic [19:0][31:0] next;
+      int                kept;
+      next = '0;
+      kept = 0;
+      for (int i = 0; i < 20; i += 3) begin
+        if (i + 2 < count) begin
+          next[kept]   = level[i] ^ level[i+1] ^ level[i+2];
+          next[kept+1] = ((level[i] & level[i+1]) | (level[i] & level[i+2])
+                       | (level[i+1] & level[i+2])) << 1;
+          kept += 2;
+        end else begin
+          if (i < count) begin
+            next[kept] = level[i];
+            kept += 1;
+          end
+          if (i + 1 < count) begin
+            next[kept] = level[i+1];
+            kept += 1;
+          end
+        end
+      end
+      level = next;
+      count = kept;
+    end
+    return {level[1], level[0]};
+  endfunction
+
+  // Kogge-Stone adder. We write the carry tree out because the stock mapping turns a plain + into
+  // a ripple chain that alone takes most of a cycle at 26 bits.
+  function automatic logic [31:0] add_fast(input logic [31:0] x, input logic [31:0] y);
+    logic [31:0] g;
+    logic [31:0] p;
+    g = x & y;
+    p = x ^ y;
+    for (int d = 1; d < 32; d = d * 2) begin
+      logic [31:0] g_next;
+      logic [31:0] p_next;
+      g_next = g;
+      p_next = p;
+      for (int i = d; i < 32; i++) begin
+        g_next[i] = g[i] | (p[i] & g[i-d]);
+        p_next[i] = p[i] & p[i-d];
+      end
+      g = g_next;
+      p = p_next;
+    end
+    return x ^ y ^ {g[30:0], 1'b0};
+  endfunction
+
+  function automatic logic [31:0] sum_rows(input logic [19:0][31:0] rows);
+    logic [63:0] pair;
+    pair = compress(rows);
+    return add_fast(pair[31:0], pair[63:32]);
   endfunction
 
   // Pass starts wait in a queue until the last pass has begun its events, because the core may
@@ -567,23 +671,18 @@ module srlr_sgr_filter (
     end
   end
 
-  // first weighting stage: the rows computed in this pass
-  ab_t         main_prev [3][2];
-  ab_t         fa_p [3][2];
-  ab_t         fa_x [3];
-  ab_t         fa_y [3];
-  logic [14:0] r1_part_a [2];
-  logic [23:0] r1_part_b [2];
-  logic [14:0] r2_part_a [2];
-  logic [23:0] r2_part_b [2];
-  logic [14:0] r1_part_a_next [2];
-  logic [23:0] r1_part_b_next [2];
-  logic [14:0] r2_part_a_next [2];
-  logic [23:0] r2_part_b_next [2];
-  ab_t         fb_edge_r1 [2];
-  ab_t         fb_edge_r2 [2];
-  ab_t         fb_ctx_r1 [2];
-  ab_t         fb_ctx_r2 [2];
+  // The weighting takes three stages. The neighbourhoods of the rows computed in the pass are
+  // selected first and reduced to the sum of the two side values and the centre value, so the
+  // bank and neighbourhood multiplexers never share a cycle with the weighted sum.
+  ab_t   main_prev [3][2];
+  ab_t   fa_p [3][2];
+  ab_t   fa_x [3];
+  ab_t   fa_y [3];
+  pair_t comp_pair [3][2];
+  ab_t   fb_edge_r1 [2];
+  ab_t   fb_edge_r2 [2];
+  ab_t   fb_ctx_r1 [2];
+  ab_t   fb_ctx_r2 [2];
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
@@ -597,30 +696,21 @@ module srlr_sgr_filter (
     fa_y[1] = side_ab[1];
     fa_x[2] = side_ab[2];
     fa_y[2] = side_ab[3];
+  end
 
-    for (int l = 0; l < 2; l++) begin
-      trio_t row_o;
-      trio_t row_below;
-      trio_t row_r2;
-      row_o     = neighbourhood(l[0], fa_p[0][0], fa_p[0][1], main_ab[0], main_ab[1],
-                                fa_x[0], fa_y[0], fa_info.edge_before, fa_info.edge_inside);
-      row_below = neighbourhood(l[0], fa_p[1][0], fa_p[1][1], main_ab[2], main_ab[3],
-                                fa_x[1], fa_y[1], fa_info.edge_before, fa_info.edge_inside);
-      row_r2    = neighbourhood(l[0], fa_p[2][0], fa_p[2][1], main_ab[4], main_ab[5],
-                                fa_x[2], fa_y[2], fa_info.edge_before, fa_info.edge_inside);
-      r1_part_a_next[l] = weigh_a(row_o, 3'd4, 3'd4) + weigh_a(row_below, 3'd3, 3'd4);
-      r1_part_b_next[l] = weigh_b(row_o, 3'd4, 3'd4) + weigh_b(row_below, 3'd3, 3'd4);
-      r2_part_a_next[l] = fa_info.odd ? '0 : weigh_a(row_r2, 3'd5, 3'd6);
-      r2_part_b_next[l] = fa_info.odd ? '0 : weigh_b(row_r2, 3'd5, 3'd6);
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 3; g++) begin
+      for (int l = 0; l < 2; l++) begin
+        comp_pair[g][l] <= side_and_centre(neighbourhood(l[0], fa_p[g][0], fa_p[g][1],
+                                                         main_ab[2*g], main_ab[2*g+1], fa_x[g],
+                                                         fa_y[g], fa_info.edge_before,
+                                                         fa_info.edge_inside));
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
-      r1_part_a[l]  <= r1_part_a_next[l];
-      r1_part_b[l]  <= r1_part_b_next[l];
-      r2_part_a[l]  <= r2_part_a_next[l];
-      r2_part_b[l]  <= r2_part_b_next[l];
       fb_edge_r1[l] <= edge_r1_above[edge_slot[1:0]][l];
       fb_edge_r2[l] <= edge_r2[edge_slot[1:0]][l];
       fb_ctx_r1[l]  <= ctx_r1_above[l];
@@ -647,7 +737,7 @@ module srlr_sgr_filter (
     end
   end
 
-  // second weighting stage: the rows read back from the stores
+  // weighted sums of the computed rows, and the neighbourhoods of the rows read from the stores
   event_info_t fb_info;
   ab_t         r1_word [2];
   ab_t         r2_word [2];
@@ -655,10 +745,12 @@ module srlr_sgr_filter (
   ab_t         r2_word_prev [2];
   ab_t         fb_p1 [2];
   ab_t         fb_p2 [2];
-  logic [14:0] sum_a_r1 [2];
-  logic [23:0] sum_b_r1 [2];
-  logic [14:0] sum_a_r2 [2];
-  logic [23:0] sum_b_r2 [2];
+  logic [13:0] r1_part_a [2];
+  logic [22:0] r1_part_b [2];
+  logic [13:0] r2_part_a [2];
+  logic [22:0] r2_part_b [2];
+  pair_t       stored_r1 [2];
+  pair_t       stored_r2 [2];
 
   assign fb_info    = info[AB_OUT+1];
   assign r1_word[0] = r1_rd_data[26:0];
@@ -681,21 +773,45 @@ module srlr_sgr_filter (
       end
     end
     for (int l = 0; l < 2; l++) begin
-      trio_t row_above;
-      trio_t row_r2;
-      row_above = neighbourhood(l[0], fb_p1[0], fb_p1[1], r1_word[0], r1_word[1], fb_edge_r1[0],
-                                fb_edge_r1[1], fb_info.edge_before, fb_info.edge_inside);
-      row_r2    = neighbourhood(l[0], fb_p2[0], fb_p2[1], r2_word[0], r2_word[1], fb_edge_r2[0],
-                                fb_edge_r2[1], fb_info.edge_before, fb_info.edge_inside);
-      sum_a_r1[l] <= r1_part_a[l] + weigh_a(row_above, 3'd3, 3'd4);
-      sum_b_r1[l] <= r1_part_b[l] + weigh_b(row_above, 3'd3, 3'd4);
-      sum_a_r2[l] <= r2_part_a[l] + weigh_a(row_r2, 3'd5, 3'd6);
-      sum_b_r2[l] <= r2_part_b[l] + weigh_b(row_r2, 3'd5, 3'd6);
+      r1_part_a[l] <= 14'(sum_rows(weight_rows_a(comp_pair[0][l], 4, 4, comp_pair[1][l], 3, 4)));
+      r1_part_b[l] <= 23'(sum_rows(weight_rows_b(comp_pair[0][l], 4, 4, comp_pair[1][l], 3, 4)));
+      r2_part_a[l] <= fb_info.odd ? '0 : 14'(sum_rows(weight_rows_a(comp_pair[2][l], 5, 6, '0, 0, 0)));
+      r2_part_b[l] <= fb_info.odd ? '0 : 23'(sum_rows(weight_rows_b(comp_pair[2][l], 5, 6, '0, 0, 0)));
+      stored_r1[l] <= side_and_centre(neighbourhood(l[0], fb_p1[0], fb_p1[1], r1_word[0],
+                                                    r1_word[1], fb_edge_r1[0], fb_edge_r1[1],
+                                                    fb_info.edge_before, fb_info.edge_inside));
+      stored_r2[l] <= side_and_centre(neighbourhood(l[0], fb_p2[0], fb_p2[1], r2_word[0],
+                                                    r2_word[1], fb_edge_r2[0], fb_edge_r2[1],
+                                                    fb_info.edge_before, fb_info.edge_inside));
+    end
+  end
+
+  // whole weighted sums
+  logic [13:0] sum_a_r1 [2];
+  logic [22:0] sum_b_r1 [2];
+  logic [13:0] sum_a_r2 [2];
+  logic [22:0] sum_b_r2 [2];
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      logic [19:0][31:0] rows;
+      rows        = weight_rows_a(stored_r1[l], 3, 4, '0, 0, 0);
+      rows[19]    = 32'(r1_part_a[l]);
+      sum_a_r1[l] <= 14'(sum_rows(rows));
+      rows        = weight_rows_b(stored_r1[l], 3, 4, '0, 0, 0);
+      rows[19]    = 32'(r1_part_b[l]);
+      sum_b_r1[l] <= 23'(sum_rows(rows));
+      rows        = weight_rows_a(stored_r2[l], 5, 6, '0, 0, 0);
+      rows[19]    = 32'(r2_part_a[l]);
+      sum_a_r2[l] <= 14'(sum_rows(rows));
+      rows        = weight_rows_b(stored_r2[l], 5, 6, '0, 0, 0);
+      rows[19]    = 32'(r2_part_b[l]);
+      sum_b_r2[l] <= 23'(sum_rows(rows));
     end
   end
 
   // output-row pixels, from the slot stage to the products
-  localparam int CENTRE_DELAY = AB_OUT + 2 - SLOT;
+  localparam int CENTRE_DELAY = AB_OUT + 3 - SLOT;
 
   logic [9:0] centre_q [CENTRE_DELAY:1][2];
 
@@ -714,8 +830,8 @@ module srlr_sgr_filter (
   logic [19:0] r1_high [2];
   logic [19:0] r2_low [2];
   logic [19:0] r2_high [2];
-  logic [23:0] r1_b_c [2];
-  logic [23:0] r2_b_c [2];
+  logic [22:0] r1_b_c [2];
+  logic [22:0] r2_b_c [2];
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
@@ -729,13 +845,15 @@ module srlr_sgr_filter (
     end
   end
 
-  // box filter outputs F, Round2 by 9 (by 8 on the odd rows of radius 2)
+  // Box filter outputs F, Round2 by 9 (by 8 on the odd rows of radius 2). The weighted sums are
+  // at most 32 * 256 = 8,192 for A and 32 * 261,119 for B, so F <= (8,192 * 1,023 + 8,355,808
+  // + 256) >> 9 = 32,688 and fits 15 bits.
   event_info_t fd_info;
   logic [9:0]  u_d [2];
-  logic [16:0] flt_r1 [2];
-  logic [16:0] flt_r2 [2];
+  logic [14:0] flt_r1 [2];
+  logic [14:0] flt_r2 [2];
 
-  assign fd_info = info[AB_OUT+3];
+  assign fd_info = info[AB_OUT+4];
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
@@ -745,66 +863,97 @@ module srlr_sgr_filter (
       v1 = 26'(r1_low[l]) + (26'(r1_high[l]) << 5) + 26'(r1_b_c[l]) + 26'd256;
       v2 = 26'(r2_low[l]) + (26'(r2_high[l]) << 5) + 26'(r2_b_c[l])
          + (fd_info.odd ? 26'd128 : 26'd256);
-      flt_r1[l] <= 17'(v1 >> 9);
-      flt_r2[l] <= fd_info.odd ? 17'(v2 >> 8) : 17'(v2 >> 9);
+      flt_r1[l] <= 15'(v1 >> 9);
+      flt_r2[l] <= fd_info.odd ? 15'(v2 >> 8) : 15'(v2 >> 9);
     end
   end
 
-  // projection products
+  // Projection differences. With w2 = 128 - w0 - w1 the sum w0 * F0 + w1 * u + w2 * F1 equals
+  // 128 * F1 + w0 * (F0 - F1) + w1 * (u - F1), which needs two 8-bit products instead of three
+  // wider ones. A radius that the set skips uses u << 4 for its F.
   event_info_t        fe_info;
-  logic signed [25:0] proj0 [2];
-  logic signed [23:0] proj1 [2];
-  logic signed [27:0] proj2 [2];
+  logic signed [15:0] diff0 [2];
+  logic signed [15:0] diff1 [2];
+  logic [14:0]        base [2];
 
-  logic [31:0]        fe_xqd;
-
-  assign fe_info = info[AB_OUT+4];
-  assign fe_xqd  = fe_info.xqd;
+  assign fe_info = info[AB_OUT+5];
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
-      logic [3:0]         set;
-      logic signed [7:0]  w0;
-      logic signed [7:0]  w1;
-      logic signed [9:0]  w2;
-      logic signed [17:0] u16;
-      logic signed [17:0] flt0;
-      logic signed [17:0] flt1;
-      set  = (l == 1) ? fe_info.key1[3:0] : fe_info.key0[3:0];
-      w0   = fe_xqd[16*l +: 8];
-      w1   = fe_xqd[16*l+8 +: 8];
-      w2   = 10'sd128 - 10'(w0) - 10'(w1);
-      u16  = $signed({4'd0, u_d[l], 4'd0});
-      flt0 = has_radius2(set) ? $signed({1'b0, flt_r2[l]}) : u16;
-      flt1 = has_radius1(set) ? $signed({1'b0, flt_r1[l]}) : u16;
-      proj0[l] <= w0 * flt0;
-      proj1[l] <= w1 * u16;
-      proj2[l] <= w2 * flt1;
+      logic [3:0]  set;
+      logic [14:0] u16;
+      logic [14:0] flt0;
+      logic [14:0] flt1;
+      set      = (l == 1) ? fe_info.key1[3:0] : fe_info.key0[3:0];
+      u16      = {1'b0, u_d[l], 4'd0};
+      flt0     = has_radius2(set) ? flt_r2[l] : u16;
+      flt1     = has_radius1(set) ? flt_r1[l] : u16;
+      diff0[l] <= $signed({1'b0, flt0}) - $signed({1'b0, flt1});
+      diff1[l] <= $signed({1'b0, u16}) - $signed({1'b0, flt1});
+      base[l]  <= flt1;
+    end
+  end
+
+  // Projection sum 128 * F1 + w0 * (F0 - F1) + w1 * (u - F1) + 2^10 in carry-save form. Each
+  // signed 8-bit weight gives seven rows and a negated top row, whose +1 rides in bit 0 of a
+  // constant row. The sum stays within 26 bits and sign.
+  event_info_t fg_info;
+  logic [25:0] proj_sum [2];
+  logic [25:0] proj_carry [2];
+  logic [31:0] fg_xqd;
+
+  assign fg_info = info[AB_OUT+6];
+  assign fg_xqd  = fg_info.xqd;
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      logic [7:0]        w0;
+      logic [7:0]        w1;
+      logic [31:0]       d0;
+      logic [31:0]       d1;
+      logic [19:0][31:0] rows;
+      logic [63:0]       pair;
+      w0 = fg_xqd[16*l +: 8];
+      w1 = fg_xqd[16*l+8 +: 8];
+      d0 = 32'(diff0[l]);
+      d1 = 32'(diff1[l]);
+      rows = '0;
+      for (int i = 0; i < 7; i++) begin
+        rows[i]   = w0[i] ? d0 << i : '0;
+        rows[8+i] = w1[i] ? d1 << i : '0;
+      end
+      rows[7]  = w0[7] ? ~(d0 << 7) : '0;
+      rows[15] = w1[7] ? ~(d1 << 7) : '0;
+      rows[16] = {17'd0, base[l], 7'd0} | 32'(w0[7]);
+      rows[17] = 32'd1024 | 32'(w1[7]);
+      pair = compress(rows);
+      proj_sum[l]   <= pair[25:0];
+      proj_carry[l] <= pair[57:32];
     end
   end
 
   // Round2 by 11 and clip
   event_info_t ff_info;
 
-  assign ff_info = info[AB_OUT+5];
+  assign ff_info = info[AB_OUT+7];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= valid_q[AB_OUT+5] && ff_info.output_row;
+      out_valid <= valid_q[AB_OUT+7] && ff_info.output_row;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
-      logic signed [28:0] total;
-      logic signed [17:0] rounded;
-      total   = 29'(proj0[l]) + 29'(proj1[l]) + 29'(proj2[l]) + 29'sd1024;
-      rounded = 18'(total >>> 11);
+      logic signed [25:0] total;
+      logic signed [14:0] rounded;
+      total   = 26'(add_fast(32'(proj_sum[l]), 32'(proj_carry[l])));
+      rounded = 15'(total >>> 11);
       if (rounded < 0) begin
         out_pixels[10*l +: 10] <= '0;
-      end else if (rounded > (bits10 ? 18'sd1023 : 18'sd255)) begin
+      end else if (rounded > (bits10 ? 15'sd1023 : 15'sd255)) begin
         out_pixels[10*l +: 10] <= bits10 ? 10'd1023 : 10'd255;
       end else begin
         out_pixels[10*l +: 10] <= 10'(rounded);

@@ -10,7 +10,6 @@ sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 
 from model import av1_lr  # noqa: E402
 
-SGR_LATENCY = 17
 QUEUE = 8
 
 # stimulus word, from the least significant bit
@@ -255,7 +254,7 @@ def build(args):
         stripe += 1
 
     cycles = layout(rng, passes, args.mode)
-    for _ in range(SGR_LATENCY + 4):
+    for _ in range(args.latency + 4):
         cycles.append({})
     expected = [c["expect"] for c in cycles if "expect" in c]
 
@@ -270,7 +269,7 @@ def build(args):
         cut = event_cycles[events_before]
         first_run = first_run[:cut]
         kept = [c["expect"] for i, c in enumerate(first_run)
-                if "expect" in c and i + SGR_LATENCY < cut]
+                if "expect" in c and i + args.latency < cut]
         cycles = first_run + [{"reset": 1} for _ in range(4)] + cycles
         expected = kept + expected
 
@@ -295,6 +294,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--latency", type=int, required=True, help="SGR_LATENCY of the package")
     parser.add_argument("--bitdepth", type=int, default=10, choices=[8, 10])
     parser.add_argument("--width", type=int, default=200)
     parser.add_argument("--height", type=int, default=60)

@@ -2,18 +2,22 @@
 # Unit bench of the self-guided filter, failing when any case fails or the wrong-set case passes
 set -eu
 
-root=$(cd "$(dirname "$0")/../../.." && pwd)
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
 build=${SGR_BUILD:-$root/build/sgr}
+rtl=${SGR_RTL:-$root/rtl}
+pkg=${SGR_PKG:-$rtl/srlr_pkg.sv}
+latency=$(sed -n "s/.*localparam int SGR_LATENCY *= *\([0-9]*\);.*/\1/p" "$pkg")
 mkdir -p "$build"
 
 verilator --binary --timing --assert -j "${SGR_JOBS:-3}" -Wno-fatal -Wno-lint -Wno-style \
   --top-module sgr_unit_tb --Mdir "$build/obj" -o sgr_unit_tb \
-  "$root/rtl/srlr_pkg.sv" "$root/tb/models/fakeregfile_128x64.sv" "$root/rtl/srlr_rf_128x64.sv" \
-  "$root/rtl/srlr_sgr_ab.sv" "$root/rtl/srlr_sgr_box.sv" "$root/rtl/srlr_sgr_filter.sv" \
-  "$root/tests/unit/sgr/sgr_unit_tb.sv" > "$build/verilator.log" 2>&1 || {
+  "$pkg" "$root/tb/models/fakeregfile_128x64.sv" "$rtl/srlr_rf_128x64.sv" \
+  "$rtl/srlr_sgr_ab.sv" "$rtl/srlr_sgr_box.sv" "$rtl/srlr_sgr_filter.sv" \
+  "$here/sgr_unit_tb.sv" > "$build/verilator.log" 2>&1 || {
   cat "$build/verilator.log"; exit 1; }
 
-gen="python3 $root/tests/unit/sgr/gen_vectors.py"
+gen="python3 $here/gen_vectors.py --latency $latency"
 status=0
 
 run_case() {
@@ -54,9 +58,9 @@ done
 
 # Four-state run of two cases under Icarus, where an unknown output pixel or out_valid fails.
 iverilog -g2012 -s sgr_unit_tb -o "$build/sgr_unit_tb.vvp" \
-  "$root/rtl/srlr_pkg.sv" "$root/tb/models/fakeregfile_128x64.sv" "$root/rtl/srlr_rf_128x64.sv" \
-  "$root/rtl/srlr_sgr_ab.sv" "$root/rtl/srlr_sgr_box.sv" "$root/rtl/srlr_sgr_filter.sv" \
-  "$root/tests/unit/sgr/sgr_unit_tb.sv" > "$build/iverilog.log" 2>&1 || {
+  "$pkg" "$root/tb/models/fakeregfile_128x64.sv" "$rtl/srlr_rf_128x64.sv" \
+  "$rtl/srlr_sgr_ab.sv" "$rtl/srlr_sgr_box.sv" "$rtl/srlr_sgr_filter.sv" \
+  "$here/sgr_unit_tb.sv" > "$build/iverilog.log" 2>&1 || {
   cat "$build/iverilog.log"; exit 1; }
 for name in bits10_short_stripe bits8_early_narrow; do
   if vvp -n "$build/sgr_unit_tb.vvp" +case="$build/$name" > "$build/$name.icarus.log" 2>&1 \
