@@ -176,9 +176,15 @@ module srlr_in_port #(
   assign word_done = pack_beat && (pack_count == 2'd2 || in_eol);
   assign row_base = LOW_BASE + (in_parity ? 8'd22 : 8'd0) + (in_low_row ? LOW_ROW_WORDS : 8'd0);
 
+  // Partial writes use constant offsets. Yosys writes a variable-offset write back out as a
+  // part-select with a negative base, which Verilator reads as zero in the mutants check.
   always_comb begin
     word_data = pack_data;
-    word_data[pack_count*20 +: 20] = in_data;
+    for (int i = 0; i < 3; i++) begin
+      if (pack_count == 2'(i)) begin
+        word_data[i*20 +: 20] = in_data;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -213,7 +219,11 @@ module srlr_in_port #(
     if (!rst_n) begin
       low_beats <= '0;
     end else if (pack_beat && in_eol) begin
-      low_beats[{in_parity, in_low_row}*6 +: 6] <= beat_count + 6'd1;
+      for (int i = 0; i < 4; i++) begin
+        if ({in_parity, in_low_row} == 2'(i)) begin
+          low_beats[i*6 +: 6] <= beat_count + 6'd1;
+        end
+      end
     end
   end
 

@@ -167,17 +167,24 @@ module srlr_sgr_box (
       logic [14:0] wide_sum;
       inner_sq  = 24'(ctx_vsq[1][2]) + 24'(ctx_vsq[1][3]);
       inner_sum = 14'(ctx_vsum[1][2]) + 14'(ctx_vsum[1][3]);
-      ctx_a[25*(4*ctx_tag2) +: 25]   <= 25'(inner_sq) + 25'(ctx_vsq[1][1]);
-      ctx_b[15*(4*ctx_tag2) +: 15]   <= 15'(inner_sum) + 15'(ctx_vsum[1][1]);
-      ctx_a[25*(4*ctx_tag2+1) +: 25] <= 25'(inner_sq) + 25'(ctx_vsq[1][4]);
-      ctx_b[15*(4*ctx_tag2+1) +: 15] <= 15'(inner_sum) + 15'(ctx_vsum[1][4]);
       wide_sq  = 25'(ctx_vsq[2][1]) + 25'(ctx_vsq[2][2]) + 25'(ctx_vsq[2][3]) + 25'(ctx_vsq[2][4]);
       wide_sum = 15'(ctx_vsum[2][1]) + 15'(ctx_vsum[2][2]) + 15'(ctx_vsum[2][3])
                + 15'(ctx_vsum[2][4]);
-      ctx_a[25*(4*ctx_tag2+2) +: 25] <= wide_sq + 25'(ctx_vsq[2][0]);
-      ctx_b[15*(4*ctx_tag2+2) +: 15] <= wide_sum + 15'(ctx_vsum[2][0]);
-      ctx_a[25*(4*ctx_tag2+3) +: 25] <= wide_sq + 25'(ctx_vsq[2][5]);
-      ctx_b[15*(4*ctx_tag2+3) +: 15] <= wide_sum + 15'(ctx_vsum[2][5]);
+
+      // Each half is written at a constant offset, because a part-select with a variable base
+      // comes back from Yosys with a negative base that Verilator reads as zero.
+      for (int tag = 0; tag < 2; tag++) begin
+        if (ctx_tag2 == 1'(tag)) begin
+          ctx_a[25*(4*tag) +: 25]   <= 25'(inner_sq) + 25'(ctx_vsq[1][1]);
+          ctx_b[15*(4*tag) +: 15]   <= 15'(inner_sum) + 15'(ctx_vsum[1][1]);
+          ctx_a[25*(4*tag+1) +: 25] <= 25'(inner_sq) + 25'(ctx_vsq[1][4]);
+          ctx_b[15*(4*tag+1) +: 15] <= 15'(inner_sum) + 15'(ctx_vsum[1][4]);
+          ctx_a[25*(4*tag+2) +: 25] <= wide_sq + 25'(ctx_vsq[2][0]);
+          ctx_b[15*(4*tag+2) +: 15] <= wide_sum + 15'(ctx_vsum[2][0]);
+          ctx_a[25*(4*tag+3) +: 25] <= wide_sq + 25'(ctx_vsq[2][5]);
+          ctx_b[15*(4*tag+3) +: 15] <= wide_sum + 15'(ctx_vsum[2][5]);
+        end
+      end
     end
   end
 

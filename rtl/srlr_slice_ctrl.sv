@@ -1077,9 +1077,13 @@ module srlr_slice_ctrl
     end
   end
 
+  // Words are written at constant offsets. Yosys writes a variable-offset write back out as a
+  // part-select with a negative base, which Verilator reads as zero in the mutants check.
   always_ff @(posedge clk) begin
-    if (ctx_rvalid) begin
-      ctx_buffer[ctx_received*64 +: 64] <= ctx_rdata;
+    for (int w = 0; w < 3; w++) begin
+      if (ctx_rvalid && ctx_received == 2'(w)) begin
+        ctx_buffer[w*64 +: 64] <= ctx_rdata;
+      end
     end
   end
 
