@@ -253,7 +253,16 @@ module srlr_out_port
       fifo_mem[wrap(wr_ptr, 2'd1)] <= beat1;
     end
     if (fifo_read) begin
-      {dst_eos, dst_eol, dst_keep, dst_data} <= fifo_mem[rd_ptr];
+      dst_data <= fifo_mem[rd_ptr][19:0];
+    end
+  end
+
+  // beat flags are reset, so that no control output is unknown before the first beat
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      {dst_eos, dst_eol, dst_keep} <= '0;
+    end else if (fifo_read) begin
+      {dst_eos, dst_eol, dst_keep} <= fifo_mem[rd_ptr][23:20];
     end
   end
 
