@@ -62,6 +62,10 @@ build memories_tb rtl/srlr_rf_64x64.sv rtl/srlr_rf_128x64.sv rtl/srlr_ram_256x64
 build sync_gate_tb rtl/srlr_sync.sv rtl/srlr_clock_gate.sv tests/unit/icg_model.sv tests/unit/sync_gate_tb.sv \
   && run sync_gate_tb sync_gate
 
+# lower-row interlock of the input port (second review, case 1)
+build in_port_interlock_tb rtl/srlr_pkg.sv rtl/srlr_in_port.sv tests/unit/in_port_interlock_tb.sv \
+  && run in_port_interlock_tb in_port_interlock
+
 # register file and crossings, several clock phases
 if build cfg_cdc_tb rtl/srlr_pkg.sv rtl/srlr_sync.sv rtl/srlr_ahb_regs.sv rtl/srlr_cfg_cdc.sv tests/unit/cfg_cdc_tb.sv; then
   for seed in 1 2 3 4 5 6 7 8; do

@@ -1,0 +1,44 @@
+#!/bin/bash
+# The project's test command: model, units, bench and sign-off function checks, then the flow through placement.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+misses=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "pass  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    misses+=("$name")
+    echo "FAIL  $name ($((SECONDS - start)) s), last lines of build/ci/$name.log:"
+    tail -n 25 "build/ci/$name.log"
+  fi
+}
+
+cases_current() {
+  python3 model/gen_cases.py && git diff --exit-code --stat -- tests/cases
+}
+
+
+step model_tests python3 -m pytest -q tests/test_model.py
+step cases_current cases_current
+step unit_tests tests/unit/run.sh build/ci/unit
+step sgr_unit_tests env SGR_BUILD="$PWD/build/ci/sgr" tests/unit/sgr/run.sh
+step reset_x env OUT="$PWD/build/ci/reset_x" tests/reset_x/run.sh
+step signoff_function signoff run signoff/srlr.toml --only lock,design,bench,mutants --out build/ci/signoff_function
+step flow_through_placement make ci-flow
+
+echo
+for name in "${misses[@]}"; do
+  echo "missed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
