@@ -1,0 +1,174 @@
+Design review record
+====================
+
+The architecture plan was reviewed twice before and during the RTL work by
+reading it against the requirements and working concrete cases through it.
+Each finding below gives the failing case, the fix that the specification now
+carries, and the test or run that covers it. The state column says what the
+latest run of that test showed on commit 66cbaa8 (``signoff run --only
+lock,design,bench,mutants`` and the unit tests); a finding stays open until its
+test passes.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 30 14 8
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - state
+   * - DR1
+     - high
+     - 2:1, second slice, self-guided unit: the first restored column needs
+       radius-2 A/B from six pixel columns of the previous slice on all seven
+       window rows, which the row buffers no longer hold. A/B also span 130
+       columns against 128 stored.
+     - The self-guided unit keeps the left-context pixels of the seven window
+       rows in flip-flops that rotate with the row buffers. The two A/B
+       columns beyond the stored 128 are kept in flip-flops.
+     - bench run ``sgr_edges`` (both frames) and ``workload``
+     - passed
+   * - DR2
+     - high
+     - Radius 1 weights A/B of three rows. Reading two stored rows for two
+       columns a clock needs 108 bits a clock from a 64-bit port.
+     - Radius-1 A/B of rows i and i+1 are computed in the pass; row i is
+       stored and read back as i-1 in the next pass (54 bits a clock).
+     - bench run ``workload``: ``slice_cycles`` within the 4,900-cycle goal
+     - passed (4,659 cycles)
+   * - DR3
+     - high
+     - Two self-guided units with sets 0 and 9 meet at column 64. Column 63
+       needs A/B at column 64 under set 0, column 64 needs A/B at 63 under
+       set 9. One stored value per column gives both wrong.
+     - A time-shared boundary A/B unit computes the neighbour set's values for
+       the two columns next to a unit edge; each output column uses only A/B
+       of its own set.
+     - bench run ``sgr_edges``: set 0 next to 9, set 10 next to 14, none and
+       Wiener next to self-guided, inside a slice and across slices
+     - passed
+   * - DR4
+     - high
+     - 3840 columns at 2:1: the last slice restores up to column 3829 and
+       columns 3830 to 3839 are never output.
+     - A tail pass after each stripe's last slice re-upscales the kept source
+       context with the right-edge clamp and restores the last columns.
+     - bench runs ``frame_edges``, ``yuv_9to8``, ``workload``
+       (``tail_cycles``)
+     - passed (10-column tail at 2:1)
+   * - DR5
+     - high
+     - 4:2:0 at 9:8: chroma has its own step and initial position. With one
+       register set a Cb slice is filtered with luma phases.
+     - Luma and chroma register banks; the slice header names the plane.
+     - bench run ``yuv_9to8`` (Y, Cb, Cr interleaved by stripe)
+     - passed
+   * - DR6
+     - high
+     - The copy pass makes 69 passes a slice. With a two-entry input buffer
+       the lower edge rows block the input for 64 cycles, and with 6-cycle
+       row turns the budget has 6 cycles of margin.
+     - An input FIFO of one source row, lower edge rows sent to the context
+       store, row turns of at most 2 cycles, ``slice_cycles`` measured inside
+       a stripe and ``tail_cycles`` apart.
+     - bench runs ``workload`` and ``sustained_1to1``: slice cycles and the
+       4K120 frame-cycle assertions
+     - passed (7.36 M and 7.88 M cycles)
+   * - DR7
+     - medium
+     - Software changes the step and then the tile edges of the next frame
+       while the current frame runs. Live registers mix the two frames.
+     - Staging registers, COMMIT into a shadow set, and the core takes the
+       set only at a slice header marked first of a frame.
+     - bench run ``commit``; ``small +reset=ahb`` and ``small +reset=core``
+     - passed
+   * - DR8
+     - medium
+     - LANES = 4 needs 4 source pixels a clock from 2-pixel beats and
+       100 bits a clock from a 64-bit macro.
+     - Pixel ports are LANES x 10 bits and memories are banked
+       ceil(LANES / 2) ways. LANES = 2 is the built configuration.
+     - trial synthesis record in the run records
+     - LANES = 2 synthesized; see the run records
+   * - DR9
+     - medium
+     - Port registers behind the idle clock gate arrive 70 to 80 ps after the
+       mean clock arrival, outside the sign-off port skew window.
+     - Port registers are never behind a clock gate and are balanced to the
+       mean arrival; the clock root is near the southwest corner.
+     - sign-off timing (clocks and ports) in ``func`` at every corner
+     - open, no clock tree yet
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 30 14 8
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - state
+   * - R2-1
+     - high
+     - 9:8, 3840 columns: the last slice is 11 beats a row. Its two lower
+       edge rows reach the context store while the previous slice still reads
+       its own lower rows there.
+     - The lower edge row area of the context store is double-buffered by
+       slice parity, and the input holds ``cdef_ready`` low if the area it
+       needs is still in use.
+     - the input port's interlock unit test; the bench's ``yuv_9to8`` run has
+       a narrow last slice, but the one-row input FIFO never lets its lower
+       rows run far enough ahead to need the interlock
+     - passed in the unit test
+   * - R2-2
+     - high
+     - Luma, Cb and Cr slices interleaved slice by slice overwrite each
+       other's left context in the context store.
+     - The slices of one stripe of one plane arrive consecutively; a header
+       of another plane or stripe before the stripe ends is an ORDER error.
+     - bench run ``small +error=1``; ``yuv_9to8`` interleaves by stripe
+     - passed
+   * - R2-3
+     - medium
+     - Registers behind a clock gate whose enable is low during reset never
+       see their synchronous reset and keep random valid bits.
+     - Every clock-gate enable is forced on while reset is active and for 15
+       cycles after it. The self-guided unit's gate is also held on through
+       every pass and for 1,023 cycles after, because the unit returned wrong
+       pixels when its clock stopped between passes; that defect is open.
+     - gate-level simulation from random and all-ones starts (sign-off
+       gatesim); four-state reset simulation
+     - four-state check passed; gate-level simulation not run yet
+   * - R2-4
+     - high
+     - A second COMMIT while one is pending stalls the AHB fabric until the
+       next frame starts, which may never come.
+     - ``hreadyout`` is never held low. A COMMIT while pending completes at
+       once, changes nothing and sets IRQ_STATUS.REJECTED.
+     - bench run ``commit``; the register file's unit test
+     - passed
+   * - R2-5
+     - medium
+     - ``hresetn`` while a COMMIT is pending clears the request and the
+       shadow set together, and the core may copy a cleared or torn set.
+     - The shadow set has no reset, and after ``hresetn`` no new commit is
+       accepted until the core's acknowledge has been seen low.
+     - the register file's unit test; bench run ``small +reset=ahb``
+     - passed
+   * - R2-6
+     - medium
+     - 1:1, first slice: 57 restored columns make 29 beats and the last one
+       holds one real pixel, which ``dst_`` cannot mark.
+     - ``dst_keep`` marks the real pixels of each beat; rows are never packed
+       across slices.
+     - every bench run compares ``dst_keep``
+     - passed
