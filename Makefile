@@ -1,0 +1,98 @@
+# Croaker-SRLR build
+
+include flow/config.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD_DIR ?= build/srlr
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC   = constraints/func.sdc
+SHIFT_SDC  = constraints/shift.sdc
+FLOW_DIR   = flow
+PYTHON    ?= python3
+
+export FLOW_HOME PLATFORM_DIR DESIGN_NAME THREADS LIB_DIR SC_LIBS MACRO_LIBS DFF_LIB TECH_LEF SC_LEFS MACRO_LEFS MACROS
+export DONT_USE_CELLS ABC_CLOCK_PS ABC_DRIVER ABC_LOAD_FF TIEHI_CELL TIELO_CELL BUF_CELL RTL_FILES
+export CORE_UTIL ASPECT_RATIO CORE_MARGIN MACRO_HALO ROWBUF_CHANNEL TAP_CELL TAP_DISTANCE PIN_LAYER_H PIN_LAYER_V
+export SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY SETUP_MARGIN FUNC_SDC SHIFT_SDC FLOW_DIR LOOP_REGISTERS LOOP_SLACK_MIN_PS REPAIR_TIMING_ARGS PLACE_DONT_USE
+
+# settings that each stage reads, stamped with its input files
+SYNTH_SETTINGS = DESIGN_NAME SC_LIBS MACRO_LIBS DFF_LIB DONT_USE_CELLS ABC_CLOCK_PS ABC_DRIVER ABC_LOAD_FF TIEHI_CELL TIELO_CELL BUF_CELL
+FLOORPLAN_SETTINGS = SC_LIBS MACRO_LIBS TECH_LEF SC_LEFS MACRO_LEFS MACROS CORE_UTIL ASPECT_RATIO CORE_MARGIN MACRO_HALO \
+  ROWBUF_CHANNEL TAP_CELL TAP_DISTANCE PIN_LAYER_H PIN_LAYER_V SIGNAL_LAYERS CLOCK_LAYERS PLACE_DONT_USE TIEHI_CELL TIELO_CELL
+PLACE_SETTINGS = SC_LIBS MACRO_LIBS SIGNAL_LAYERS CLOCK_LAYERS PLACE_DONT_USE PLACE_DENSITY SETUP_MARGIN \
+  REPAIR_TIMING_ARGS LOOP_REGISTERS
+settings = $(foreach name,$(1),'$(name)=$($(name))')
+
+OPENROAD = openroad -no_init -exit
+ODB_PYTHON = openroad -python -no_init -exit
+STAMP = flow/stamp.sh
+
+SYNTH = $(BUILD_DIR)/synth
+FLOORPLAN = $(BUILD_DIR)/floorplan
+PLACE = $(BUILD_DIR)/place
+
+.PHONY: synth floorplan place checks test-checks early ci-flow FORCE
+
+FORCE:
+
+synth: $(SYNTH)/synth.v
+floorplan: $(FLOORPLAN)/floorplan.odb
+place: $(PLACE)/place.odb
+
+# synthesis
+$(SYNTH)/inputs.sha: FORCE
+	@$(STAMP) $@ $(RTL_FILES) flow/synth.tcl flow/cell_counts.py $(call settings,$(SYNTH_SETTINGS))
+
+$(SYNTH)/synth.v: $(SYNTH)/inputs.sha
+	STAGE_DIR=$(@D) yosys -q -l $(@D)/synth.log -c flow/synth.tcl
+	$(PYTHON) flow/cell_counts.py $(@D)/synth_stat.json > $(@D)/cell_counts.txt
+	cat $(@D)/cell_counts.txt
+
+# floorplan: outline and rows, notch, macros, pins, taps and power grid
+$(FLOORPLAN)/inputs.sha: $(SYNTH)/synth.v FORCE
+	@$(STAMP) $@ $(SYNTH)/synth.v $(FUNC_SDC) flow/load.tcl flow/floorplan.tcl flow/notch.py flow/macros.py flow/pins.py \
+	  flow/scan_swap.py flow/pdn.tcl $(call settings,$(FLOORPLAN_SETTINGS))
+
+$(FLOORPLAN)/floorplan.odb: $(FLOORPLAN)/inputs.sha
+	STAGE_DIR=$(@D) INPUT_NETLIST=$(SYNTH)/synth.v $(OPENROAD) -log $(@D)/1_init.log flow/floorplan.tcl
+	$(ODB_PYTHON) flow/notch.py $(@D)/floorplan_init.odb $(@D)/floorplan_notch.odb 2>&1 | tee $(@D)/2_notch.log
+	$(ODB_PYTHON) flow/macros.py $(@D)/floorplan_notch.odb $(@D)/floorplan_macros.odb 2>&1 | tee $(@D)/3_macros.log
+	$(ODB_PYTHON) flow/pins.py $(@D)/floorplan_macros.odb $(@D)/floorplan_pins.odb 2>&1 | tee $(@D)/4_pins.log
+	$(ODB_PYTHON) flow/scan_swap.py $(@D)/floorplan_pins.odb $(@D)/floorplan_scan.odb 2>&1 | tee $(@D)/5_scan.log
+	STAGE_DIR=$(@D) INPUT_DB=$(@D)/floorplan_scan.odb $(OPENROAD) -log $(@D)/6_pdn.log flow/pdn.tcl
+
+# placement: global (timing-driven), repair at the slow corner, detailed
+$(PLACE)/inputs.sha: $(FLOORPLAN)/floorplan.odb FORCE
+	@$(STAMP) $@ $(FLOORPLAN)/floorplan.odb $(FUNC_SDC) flow/load.tcl flow/place_initial.tcl flow/scan_stitch.py \
+	  flow/place_global.tcl flow/place.tcl flow/checks.tcl \
+	  $(call settings,$(PLACE_SETTINGS))
+
+$(PLACE)/place.odb: $(PLACE)/inputs.sha
+	STAGE_DIR=$(@D) INPUT_DB=$(FLOORPLAN)/floorplan.odb $(OPENROAD) -log $(@D)/1_initial.log flow/place_initial.tcl
+	$(ODB_PYTHON) flow/scan_stitch.py $(@D)/place_initial.odb $(@D)/place_stitched.odb 2>&1 | tee $(@D)/2_stitch.log
+	STAGE_DIR=$(@D) INPUT_DB=$(@D)/place_stitched.odb $(OPENROAD) -log $(@D)/3_global.log flow/place_global.tcl
+	STAGE_DIR=$(@D) INPUT_DB=$(@D)/place_global.odb QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(@D)/4_place.log flow/place.tcl
+
+# the project's own floorplan, Vt and loop checks on the placed database
+checks: $(PLACE)/place.odb
+	$(ODB_PYTHON) scripts/l_utilization.py $(PLACE)/place.odb
+	$(ODB_PYTHON) scripts/check_floorplan.py $(PLACE)/place.odb
+	$(ODB_PYTHON) scripts/vt_share.py $(PLACE)/place.odb
+	INPUT_DB=$(PLACE)/place.odb $(OPENROAD) scripts/loop_slack.tcl
+
+# each check must fail on a bad input
+test-checks: $(PLACE)/place.odb
+	tests/checks/bad_cases.sh $(PLACE)/place.odb
+
+early: $(PLACE)/place.odb
+	signoff run signoff/srlr.toml --early $(PLACE)/place.odb -j $(THREADS)
+
+ci-flow: place checks test-checks early
+
+# the project's test command, which CI runs through .ci/run
+.PHONY: test
+test:
+	tests/run_all.sh

@@ -1,0 +1,58 @@
+# Croaker-SRLR flow settings, by stage
+
+# platform
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+DESIGN_NAME   = srlr_top
+THREADS       = 8
+
+# libraries
+VT_LIST      = LVT RVT SLVT
+PRIMARY_VT   = L
+LIB_CORNER   = SS
+LIB_DIR      = $(PLATFORM_DIR)/lib/NLDM
+MACROS       = fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64
+TECH_LEF     = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SC_LEFS      = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS   = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+MACRO_LIBS   = $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+SC_LIBS      = $(foreach vt,$(VT_LIST),$(foreach group,AO_$(vt)_$(LIB_CORNER)_nldm_211120.lib.gz INVBUF_$(vt)_$(LIB_CORNER)_nldm_220122.lib.gz OA_$(vt)_$(LIB_CORNER)_nldm_211120.lib.gz SIMPLE_$(vt)_$(LIB_CORNER)_nldm_211120.lib.gz SEQ_$(vt)_$(LIB_CORNER)_nldm_220123.lib,$(LIB_DIR)/asap7sc7p5t_$(group)))
+DFF_LIB      = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_$(LIB_CORNER)_nldm_220123.lib
+
+# synthesis at the slow corner
+# DFFHQx4 has no scan twin, so flops map to DFFHQN, which SDFH replaces one for one.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ABC_CLOCK_PS   = 943
+ABC_DRIVER     = BUFx2_ASAP7_75t_L
+ABC_LOAD_FF    = 3.898
+TIEHI_CELL     = TIEHIx1_ASAP7_75t_L H
+TIELO_CELL     = TIELOx1_ASAP7_75t_L L
+BUF_CELL       = BUFx2_ASAP7_75t_L A Y
+
+# floorplan
+CORE_UTIL      = 0.54
+ASPECT_RATIO   = 1.5
+CORE_MARGIN    = 1.08
+MACRO_HALO     = 2.0
+ROWBUF_CHANNEL = 14.0
+TAP_CELL       = TAPCELL_ASAP7_75t_L
+TAP_DISTANCE   = 25
+PIN_LAYER_H    = M4
+PIN_LAYER_V    = M5
+SIGNAL_LAYERS  = M2-M7
+CLOCK_LAYERS   = M5-M7
+
+# placement and repair
+# Scan flops may be resized from here on, DFFHQx4 stays barred.
+PLACE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+# Cells need 63% of the free core. The placer suggests 0.70 to 0.79 for 90% to 80% use of the free space.
+PLACE_DENSITY  = 0.75
+SETUP_MARGIN   = 0
+# Setup repair stops after 600 iterations, about 20 minutes at 170,000 cells.
+REPAIR_TIMING_ARGS = -repair_tns 100 -max_iterations 600
+
+# reports
+# window-advance loop: the stepper's lane fractions (their compare gives the carry), the lane-1 offset, and the
+# window's pixels and pixel count, which the carry shifts
+LOOP_REGISTERS = u_phase_stepper.frac0* u_phase_stepper.frac1* offset1$$* u_src_window.count* u_src_window.pixel*
+# least setup slack of the loop at placement, the milestone's bound on the whole block
+LOOP_SLACK_MIN_PS = -47

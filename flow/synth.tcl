@@ -1,0 +1,61 @@
+# Synthesis of srlr_top at the slow corner
+yosys -import
+
+set out $::env(STAGE_DIR)
+
+# cells and memories as black boxes
+foreach lib [concat $::env(SC_LIBS) $::env(MACRO_LIBS)] {
+  read_liberty -lib -ignore_miss_func $lib
+}
+
+set dont_use {}
+foreach pattern $::env(DONT_USE_CELLS) {
+  lappend dont_use -dont_use $pattern
+}
+
+# design
+read_slang -D SYNTHESIS --top $::env(DESIGN_NAME) --ignore-assertions {*}$::env(RTL_FILES)
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# generic synthesis, no fine-grained ABC or adder cells
+synth -flatten -top $::env(DESIGN_NAME) -noabc -run :fine
+synth -top $::env(DESIGN_NAME) -noabc -run fine:
+chformal -remove
+delete t:\$print
+opt -purge
+
+# Flops take the name of the register bit they hold, so equivalence matches them by name.
+splitnets
+yosys rename -wire t:*dff* t:*DFF*
+opt -purge
+
+# flops, then logic
+dfflibmap -liberty $::env(DFF_LIB) {*}$dont_use
+opt
+setundef -zero
+
+set constraints $out/abc.constr
+set fh [open $constraints w]
+puts $fh "set_driving_cell $::env(ABC_DRIVER)"
+puts $fh "set_load $::env(ABC_LOAD_FF)"
+close $fh
+
+set lib_args {}
+foreach lib $::env(SC_LIBS) {
+  lappend lib_args -liberty $lib
+}
+# The platform's area script maps for delay (map -B 0.9, then buffering and sizing). On this design it left 27 ps of
+# negative slack before placement, against 166 ps with the speed script, in fewer cells and half the time.
+abc -script $::env(FLOW_HOME)/scripts/abc_area.script {*}$lib_args {*}$dont_use -constr $constraints -D $::env(ABC_CLOCK_PS)
+
+# netlist clean-up
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$::env(TIEHI_CELL) -locell {*}$::env(TIELO_CELL)
+insbuf -buf {*}$::env(BUF_CELL)
+check -assert -mapped
+
+# reports and netlist
+tee -o $out/synth_stat.txt stat {*}$lib_args
+tee -q -o $out/synth_stat.json stat -json {*}$lib_args
+write_verilog -noattr -noexpr -nohex -nodec $out/synth.v

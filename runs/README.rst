@@ -1,0 +1,52 @@
+Runs
+====
+
+Each run that decided something has a record here. Timing is at the slow
+corner (SS, 0.63 V, 100 C) with 5% derates on cells and nets, 10% on the
+memories and the specification's uncertainties, as the flow's reports give
+it. Before the clock tree, clocks are ideal. Hold is not judged before the
+clock tree. Utilization is over the L-shaped area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - R1 (first synthesis)
+     - synthesis
+     - -222.4
+     - -202.7
+     - --
+     - --
+     - --
+     - 21,078 um2 cells, 54.0%
+   * - R2 (ABC script)
+     - synthesis
+     - -27.4
+     - -0.04
+     - --
+     - --
+     - --
+     - 20,808 um2 cells
+   * - R3 (synthesis and outline)
+     - floorplan
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 20,782 um2 cells, 53.9%; 57.8% with scan, taps and ties
+   * - R4 (global placement)
+     - global placement; timing-driven mode stopped, plain mode diverged
+     - -165 after repair_design
+     - -81.6
+     - --
+     - 19.1%, 18.4%, then 10.0% with the step cap
+     - --
+     - --

@@ -1,0 +1,50 @@
+# Setup slack of the window-advance loop, register by register, at the slow corner on the placed database
+source $::env(FLOW_DIR)/load.tcl
+read_constraints $::env(FUNC_SDC)
+estimate_parasitics -placement
+
+# The loop closes in one core cycle with no exception. Before the clock tree the bound is the placement target.
+set bound $::env(LOOP_SLACK_MIN_PS)
+
+set registers {}
+foreach pattern $::env(LOOP_REGISTERS) {
+  set matched [get_cells -quiet $pattern]
+  if {[llength $matched] == 0} {
+    puts "FAIL: no register matches $pattern"
+    exit 1
+  }
+  lappend registers {*}$matched
+}
+
+set worst ""
+set failed 0
+foreach register [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $registers] {
+  set name [get_full_name $register]
+  set slack ""
+  foreach pin [get_pins -of_objects $register] {
+    if {[get_property $pin lib_pin_name] eq "D"} {
+      set slack [get_property $pin slack_max]
+    }
+  }
+  if {$slack eq "" || $slack > 1e20} {
+    puts "FAIL: $name has no timed data input"
+    set failed 1
+    continue
+  }
+  puts [format "%-60s %8.1f ps" $name $slack]
+  if {$worst eq "" || $slack < $worst} {
+    set worst $slack
+  }
+  if {$slack < $bound} {
+    set failed 1
+  }
+}
+
+report_checks -path_delay max -from $registers -to $registers -format full_clock_expanded -digits 1
+puts [format "window-advance loop worst setup slack %.1f ps (bound %.1f ps)" $worst $bound]
+if {$failed} {
+  puts "FAIL"
+  exit 1
+}
+puts "PASS"
+exit 0
