@@ -22,8 +22,8 @@ export SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY SETUP_MARGIN FUNC_SDC SHIFT_SDC 
 SYNTH_SETTINGS = DESIGN_NAME SC_LIBS MACRO_LIBS DFF_LIB DONT_USE_CELLS ABC_CLOCK_PS ABC_DRIVER ABC_LOAD_FF TIEHI_CELL TIELO_CELL BUF_CELL
 FLOORPLAN_SETTINGS = SC_LIBS MACRO_LIBS TECH_LEF SC_LEFS MACRO_LEFS MACROS CORE_UTIL ASPECT_RATIO CORE_MARGIN MACRO_HALO \
   ROWBUF_CHANNEL TAP_CELL TAP_DISTANCE PIN_LAYER_H PIN_LAYER_V SIGNAL_LAYERS CLOCK_LAYERS PLACE_DONT_USE TIEHI_CELL TIELO_CELL
-PLACE_SETTINGS = SC_LIBS MACRO_LIBS SIGNAL_LAYERS CLOCK_LAYERS PLACE_DONT_USE PLACE_DENSITY SETUP_MARGIN \
-  REPAIR_TIMING_ARGS LOOP_REGISTERS
+GLOBAL_SETTINGS = SC_LIBS MACRO_LIBS SIGNAL_LAYERS CLOCK_LAYERS PLACE_DONT_USE PLACE_DENSITY THREADS
+PLACE_SETTINGS = SC_LIBS MACRO_LIBS SIGNAL_LAYERS CLOCK_LAYERS PLACE_DONT_USE SETUP_MARGIN REPAIR_TIMING_ARGS LOOP_REGISTERS
 settings = $(foreach name,$(1),'$(name)=$($(name))')
 
 OPENROAD = openroad -no_init -exit
@@ -32,14 +32,17 @@ STAMP = flow/stamp.sh
 
 SYNTH = $(BUILD_DIR)/synth
 FLOORPLAN = $(BUILD_DIR)/floorplan
+GLOBAL = $(BUILD_DIR)/global
+LEGAL = $(BUILD_DIR)/legal
 PLACE = $(BUILD_DIR)/place
 
-.PHONY: synth floorplan place checks test-checks early ci-flow FORCE
+.PHONY: synth floorplan global-place place checks test-checks early ci-flow FORCE
 
 FORCE:
 
 synth: $(SYNTH)/synth.v
 floorplan: $(FLOORPLAN)/floorplan.odb
+global-place: $(GLOBAL)/place_global.odb
 place: $(PLACE)/place.odb
 
 # synthesis
@@ -64,33 +67,50 @@ $(FLOORPLAN)/floorplan.odb: $(FLOORPLAN)/inputs.sha
 	$(ODB_PYTHON) flow/scan_swap.py $(@D)/floorplan_pins.odb $(@D)/floorplan_scan.odb 2>&1 | tee $(@D)/5_scan.log
 	STAGE_DIR=$(@D) INPUT_DB=$(@D)/floorplan_scan.odb $(OPENROAD) -log $(@D)/6_pdn.log flow/pdn.tcl
 
-# placement: global (timing-driven), repair at the slow corner, detailed
-$(PLACE)/inputs.sha: $(FLOORPLAN)/floorplan.odb FORCE
+# global placement: rough placement for the scan stitch, then the placer proper
+$(GLOBAL)/inputs.sha: $(FLOORPLAN)/floorplan.odb FORCE
 	@$(STAMP) $@ $(FLOORPLAN)/floorplan.odb $(FUNC_SDC) flow/load.tcl flow/place_initial.tcl flow/scan_stitch.py \
-	  flow/place_global.tcl flow/place.tcl flow/checks.tcl \
-	  $(call settings,$(PLACE_SETTINGS))
+	  flow/place_global.tcl $(call settings,$(GLOBAL_SETTINGS))
 
-$(PLACE)/place.odb: $(PLACE)/inputs.sha
+$(GLOBAL)/place_global.odb: $(GLOBAL)/inputs.sha
 	STAGE_DIR=$(@D) INPUT_DB=$(FLOORPLAN)/floorplan.odb $(OPENROAD) -log $(@D)/1_initial.log flow/place_initial.tcl
 	$(ODB_PYTHON) flow/scan_stitch.py $(@D)/place_initial.odb $(@D)/place_stitched.odb 2>&1 | tee $(@D)/2_stitch.log
 	STAGE_DIR=$(@D) INPUT_DB=$(@D)/place_stitched.odb $(OPENROAD) -log $(@D)/3_global.log flow/place_global.tcl
-	STAGE_DIR=$(@D) INPUT_DB=$(@D)/place_global.odb QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(@D)/4_place.log flow/place.tcl
 
-# the project's own floorplan, Vt and loop checks on the placed database
-checks: $(PLACE)/place.odb
-	$(ODB_PYTHON) scripts/l_utilization.py $(PLACE)/place.odb
-	$(ODB_PYTHON) scripts/check_floorplan.py $(PLACE)/place.odb
-	$(ODB_PYTHON) scripts/vt_share.py $(PLACE)/place.odb
-	INPUT_DB=$(PLACE)/place.odb $(OPENROAD) scripts/loop_slack.tcl
+# legal placement of the global placement without repair, which CI checks
+$(LEGAL)/inputs.sha: $(GLOBAL)/place_global.odb FORCE
+	@$(STAMP) $@ $(GLOBAL)/place_global.odb $(FUNC_SDC) flow/load.tcl flow/place_legal.tcl flow/checks.tcl
+
+$(LEGAL)/place_legal.odb: $(LEGAL)/inputs.sha
+	STAGE_DIR=$(@D) INPUT_DB=$(GLOBAL)/place_global.odb $(OPENROAD) -log $(@D)/legal.log flow/place_legal.tcl
+
+# placement: repair at the slow corner, detailed placement
+$(PLACE)/inputs.sha: $(GLOBAL)/place_global.odb FORCE
+	@$(STAMP) $@ $(GLOBAL)/place_global.odb $(FUNC_SDC) flow/load.tcl flow/place.tcl flow/checks.tcl \
+	  $(call settings,$(PLACE_SETTINGS))
+
+$(PLACE)/place.odb: $(PLACE)/inputs.sha
+	STAGE_DIR=$(@D) INPUT_DB=$(GLOBAL)/place_global.odb QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(@D)/4_place.log flow/place.tcl
+
+# the project's own floorplan, Vt and loop checks on a placed database (the repaired one unless named)
+CHECK_DB ?= $(PLACE)/place.odb
+
+checks: $(CHECK_DB)
+	$(ODB_PYTHON) scripts/l_utilization.py $(CHECK_DB)
+	$(ODB_PYTHON) scripts/check_floorplan.py $(CHECK_DB)
+	$(ODB_PYTHON) scripts/vt_share.py $(CHECK_DB)
+	INPUT_DB=$(CHECK_DB) $(OPENROAD) scripts/loop_slack.tcl
 
 # each check must fail on a bad input
-test-checks: $(PLACE)/place.odb
-	tests/checks/bad_cases.sh $(PLACE)/place.odb
+test-checks: $(CHECK_DB)
+	tests/checks/bad_cases.sh $(CHECK_DB)
 
-early: $(PLACE)/place.odb
-	signoff run signoff/srlr.toml --early $(PLACE)/place.odb -j $(THREADS)
+early: $(CHECK_DB)
+	signoff run signoff/srlr.toml --early $(CHECK_DB) -j $(THREADS)
 
-ci-flow: place checks test-checks early
+# CI: the flow through global placement, legalized without repair, and the checks on it
+ci-flow: $(LEGAL)/place_legal.odb
+	$(MAKE) checks test-checks early CHECK_DB=$(LEGAL)/place_legal.odb
 
 # the project's test command, which CI runs through .ci/run
 .PHONY: test

@@ -47,7 +47,8 @@ PLACE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 # Cells need 63% of the free core. The placer suggests 0.70 to 0.79 for 90% to 80% use of the free space.
 PLACE_DENSITY  = 0.75
 SETUP_MARGIN   = 0
-# Setup repair stops after 600 iterations, about 20 minutes at 170,000 cells.
+# The iteration bound holds only for setup repair's first phase, which took 22 minutes at 165,000 cells. The
+# endpoint phase after it runs on unbounded.
 REPAIR_TIMING_ARGS = -repair_tns 100 -max_iterations 600
 
 # reports

@@ -45,8 +45,16 @@ clock tree. Utilization is over the L-shaped area.
    * - R4 (global placement)
      - global placement; timing-driven mode stopped, plain mode diverged
      - -165 after repair_design
-     - -81.6
+     - -81.6 (by start point)
      - --
      - 19.1%, 18.4%, then 10.0% with the step cap
      - --
      - --
+   * - R5 (placement and repair)
+     - setup repair, stopped before detailed placement
+     - -55.1 (before legalization)
+     - -5.7 (by endpoint)
+     - --
+     - 10.0%
+     - --
+     - 58.1% without repair buffers

@@ -39,9 +39,10 @@ the placer diverged and went back to an earlier iteration with 19% overflow::
 The movable cells fill 62.9% of the free core (the core less the notch, the
 memories and the taps), so a target of 0.68 left the placer almost no room.
 After that placement, WNS was -381 ps, and -165 ps once repair_design had run
-(TNS -81.6 ns, 3,859 failing endpoints). Setup repair then gained about 3 ps a
-minute (to -146.6 ps after six minutes), on paths in the self-guided filter
-such as ``u_sgr_filter.g_side[0].g_lane[1].u_ab.d_squared[22]``.
+(TNS by start point -81.6 ns, 3,859 failing endpoints). Setup repair then
+gained about 3 ps a minute (to -146.6 ps after six minutes), on paths in
+the self-guided filter such as
+``u_sgr_filter.g_side[0].g_lane[1].u_ab.d_squared[22]``.
 
 A second plain run at a target density of 0.75 diverged in the same way, at
 13% overflow, with HPWL jumping by a quarter in ten iterations::

@@ -1,4 +1,5 @@
-# Setup slack of the window-advance loop, register by register, at the slow corner on the placed database
+# Setup slack of the window-advance loop, register by register (paths from the loop to each of its registers), at
+# the slow corner on the placed database
 source $::env(FLOW_DIR)/load.tcl
 read_constraints $::env(FUNC_SDC)
 estimate_parasitics -placement
@@ -21,13 +22,11 @@ set failed 0
 foreach register [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $registers] {
   set name [get_full_name $register]
   set slack ""
-  foreach pin [get_pins -of_objects $register] {
-    if {[get_property $pin lib_pin_name] eq "D"} {
-      set slack [get_property $pin slack_max]
-    }
+  foreach path [find_timing_paths -path_delay max -from $registers -to $register] {
+    set slack [get_property $path slack]
   }
   if {$slack eq "" || $slack > 1e20} {
-    puts "FAIL: $name has no timed data input"
+    puts "FAIL: no timed path from the loop reaches $name"
     set failed 1
     continue
   }

@@ -25,3 +25,9 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops are swapped to scan flip-flops after the floorplan and stitched after placement"
