@@ -15,7 +15,7 @@ TECH_LEF     = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 SC_LEFS      = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS   = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 MACRO_LIBS   = $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
-SC_LIBS      = $(foreach vt,$(VT_LIST),$(foreach group,AO_$(vt)_$(LIB_CORNER)_nldm_211120.lib.gz INVBUF_$(vt)_$(LIB_CORNER)_nldm_220122.lib.gz OA_$(vt)_$(LIB_CORNER)_nldm_211120.lib.gz SIMPLE_$(vt)_$(LIB_CORNER)_nldm_211120.lib.gz SEQ_$(vt)_$(LIB_CORNER)_nldm_220123.lib,$(LIB_DIR)/asap7sc7p5t_$(group)))
+CELL_LIBS      = $(foreach vt,$(VT_LIST),$(foreach group,AO_$(vt)_$(LIB_CORNER)_nldm_211120.lib.gz INVBUF_$(vt)_$(LIB_CORNER)_nldm_220122.lib.gz OA_$(vt)_$(LIB_CORNER)_nldm_211120.lib.gz SIMPLE_$(vt)_$(LIB_CORNER)_nldm_211120.lib.gz SEQ_$(vt)_$(LIB_CORNER)_nldm_220123.lib,$(LIB_DIR)/asap7sc7p5t_$(group)))
 DFF_LIB      = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_$(LIB_CORNER)_nldm_220123.lib
 
 # synthesis at the slow corner

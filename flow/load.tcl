@@ -3,7 +3,7 @@ set_thread_count $::env(THREADS)
 
 # Liberty, cells before memories so that the session works in ps and fF
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-foreach lib [concat $::env(SC_LIBS) $::env(MACRO_LIBS)] {
+foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
   read_liberty $lib
 }
 

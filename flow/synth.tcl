@@ -4,7 +4,7 @@ yosys -import
 set out $::env(STAGE_DIR)
 
 # cells and memories as black boxes
-foreach lib [concat $::env(SC_LIBS) $::env(MACRO_LIBS)] {
+foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
   read_liberty -lib -ignore_miss_func $lib
 }
 
@@ -41,7 +41,7 @@ puts $fh "set_load $::env(ABC_LOAD_FF)"
 close $fh
 
 set lib_args {}
-foreach lib $::env(SC_LIBS) {
+foreach lib $::env(CELL_LIBS) {
   lappend lib_args -liberty $lib
 }
 # The platform's area script maps for delay (map -B 0.9, then buffering and sizing). On this design it left 27 ps of
