@@ -47,9 +47,9 @@ PLACE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 # Cells need 63% of the free core. The placer suggests 0.70 to 0.79 for 90% to 80% use of the free space.
 PLACE_DENSITY  = 0.75
 SETUP_MARGIN   = 0
-# Setup repair works on the worst path only. Its TNS phase ran for over 45 minutes at 165,000 cells while WNS
-# stayed where the first 300 iterations had left it.
-REPAIR_TIMING_ARGS = -repair_tns 0 -max_iterations 600
+# The iteration bound holds only for setup repair's first phase. The endpoint phase after it runs on unbounded: about
+# 25 minutes at 155,000 cells (run R6).
+REPAIR_TIMING_ARGS = -repair_tns 100 -max_iterations 600
 
 # reports
 # window-advance loop: the stepper's lane fractions (their compare gives the carry), the lane-1 offset, and the

@@ -58,3 +58,11 @@ clock tree. Utilization is over the L-shaped area.
      - 10.0%
      - --
      - 58.1% without repair buffers
+   * - R6 (placement, commit 92d32a8)
+     - detailed placement with setup repair
+     - -20.9
+     - -0.093
+     - --
+     - converged
+     - --
+     - 57.9%
