@@ -1353,7 +1353,9 @@ that elaborates as written:
 This is about 2.2 times the L that the architecture plan estimated for
 50,000 cells (about 200 x 134 um), because the RTL synthesizes to 165,212
 cells. The outline is fixed at RTL freeze, so it follows the synthesis until
-then.
+then. After the self-guided unit was re-pipelined, run R6 synthesized 154,632
+cells (19,564.4 um2) and the same rule gave a box of 289.980 x 193.320 um
+with an L of 42,044.2 um2, which is the outline of the placed database.
 
 The scan swap, ties and taps come on top of the 54%. Each of the 21,263 flops
 grows by 0.073 um2 when it becomes an SDFHx1, which adds 1,550 um2 (3.5
