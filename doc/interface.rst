@@ -541,8 +541,11 @@ Resets
        holds. While ``hresetn`` is low ``hreadyout`` is high and transfers
        have no effect; the first transfer after it rises is served normally.
 
-Both resets may be asserted in any order and for any length of at least two
-cycles of their own clock.
+While ``rst_n`` is low the register file serves AHB transfers as usual: reads
+return the staging values, a COMMIT is accepted and stays pending, and
+STATUS shows the last status that crossed before the reset. Both resets may be
+asserted in any order and for any length of at least two cycles of their own
+clock.
 
 Throughput
 ----------
