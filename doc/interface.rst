@@ -442,8 +442,8 @@ Global registers:
      - 0
      - bit 0 BITS10: 1 for 10-bit video, 0 for 8-bit
 
-Plane registers, all RW and staged, at base 0x100 for luma and 0x180 for
-chroma:
+Plane registers, all RW, staged and reset to 0, at base 0x100 for luma and
+0x180 for chroma:
 
 .. list-table::
    :header-rows: 1
