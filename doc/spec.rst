@@ -348,7 +348,7 @@ pairs straddle events. A row ending on an odd count gives a beat with
 
 Each launched pair reserves one FIFO entry, and the last pair of an output row
 reserves two. The packer returns what a pair did not use, and a beat returns its
-entry when it leaves. The FIFO has 40 entries, enough for the 28 stages between
+entry when it leaves. The FIFO has 40 entries, enough for the 30 stages between
 launch and FIFO at one pair a cycle. The credit flag is registered from the
 count minus the worst consumption of the current cycle.
 
@@ -356,7 +356,7 @@ Errors and recovery
 ~~~~~~~~~~~~~~~~~~~
 
 A malformed stream aborts the stripe. The pass engine stops launching, the
-output port discards results for ``SGR_LATENCY`` + 14 cycles (31), and the
+output port discards results for ``SGR_LATENCY`` + 14 cycles (33), and the
 unfinished slice's pixels are drained to its ``cdef_eos``. Every later header without STRIPE_FIRST is
 dropped with one pixel slice and its unit words. A unit word where a header is
 expected counts as a dropped slice too. A header with STRIPE_FIRST ends the
