@@ -51,7 +51,7 @@ The test command is
 
 It runs the reference model's unit tests, checks that the committed test
 cases match their generator, runs the unit testbenches, the four-state reset
-simulation and `signoff run signoff/srlr.toml --only lock,design,bench,mutants`,
+simulation and `signoff run signoff/srlr.toml --only lock,design,bench,coverage,mutants`,
 and then the flow through global placement, legalized without repair, with
 the project's floorplan, Vt and loop checks, their bad-input cases and
 `signoff run --early` on that database. CI runs
