@@ -2,8 +2,7 @@ Function checks
 ===============
 
 The bench, coverage and mutants checks of ``signoff run signoff/srlr.toml``
-were run on the RTL of commits 82ef7fc (mutants) and 66cbaa8 (bench and
-coverage). All twelve bench runs pass, and the workload prints 4,659 cycles
+were run together on commit 7937f35, as the test command runs them. All twelve bench runs pass, and the workload prints 4,659 cycles
 per 2:1 slice against the goal of 4,900.
 
 Coverage is 98.1% of lines and 96.5% of branches. The points not reached:

@@ -34,8 +34,8 @@ Figures below name the run and the commit that made them; run records are in
 | 4K120 4:2:0 frame | at most 8.83 M cycles | 7.36 M at 2:1, 7.88 M at 1:1 | bench `workload`, `sustained_1to1`, 7937f35 | met |
 | input port to row buffers | at most 12 cycles | 12 cycles | RTL depth check and assertion | met |
 | bit-exact restoration | every pixel | all 12 bench runs pass | `signoff --only design,bench`, 7937f35 | met |
-| coverage | 90% lines and branches | 98.1% lines, 96.5% branches | `signoff --only coverage`, 66cbaa8 | met |
-| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 14 of 20 | `signoff --only mutants`, 82ef7fc | met at the bar; survivors listed in the run records |
+| coverage | 90% lines and branches | 98.1% lines, 96.5% branches | `signoff --only coverage`, 7937f35 | met |
+| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 14 of 20 | `signoff --only mutants`, 7937f35 | met at the bar; survivors listed in the run records |
 | size | about 50,000 cells | 154,632 cells | R6 synthesis, 92d32a8 | missed |
 | starting utilization | 54% of the L | 53.4% synthesized, 57.9% placed | R6, 92d32a8 | met |
 | outline | L, about 1.5:1, northeast quarter notched | 289.98 x 193.32 um box, L of 42,044 um2 | R6, 92d32a8 | set from synthesis, not frozen |
