@@ -2,8 +2,9 @@ Function checks
 ===============
 
 The bench, coverage and mutants checks of ``signoff run signoff/srlr.toml``
-were run together on commit 7937f35, as the test command runs them. All twelve bench runs pass, and the workload prints 4,659 cycles
-per 2:1 slice against the goal of 4,900.
+were run together on commit 7937f35, as the test command runs them. All
+twelve bench runs pass, and the workload prints 4,659 cycles per 2:1 slice
+against the goal of 4,900.
 
 Coverage is 98.1% of lines and 96.5% of branches. The points not reached:
 
