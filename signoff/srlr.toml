@@ -31,3 +31,53 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops are swapped to scan flip-flops after the floorplan and stitched after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "htrans[0]"]
+reason = "the register file serves single word transfers with no wait states, so burst and protection are ignored and htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY"
+
+[[allow]]
+what = "unread_input"
+names = ["hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "no writable register field lies above bit 14"
+
+[[allow]]
+what = "unread_input"
+names = ["lrp_data[42]", "lrp_data[43]", "lrp_data[44]", "lrp_data[45]", "lrp_data[46]", "lrp_data[47]", "lrp_data[56]", "lrp_data[57]"]
+reason = "bits 47:42 and 57:56 are zero in both the slice header and the unit word, and the block does not check them"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the test mode pin is kept for the SoC's test controller, and no logic needs it because every reset is synchronous and no clock is muxed"
+
+[[allow]]
+what = "constant_output"
+names = ["hreadyout", "hresp"]
+reason = "the register file has zero wait states and always answers OKAY"
+
+[[allow]]
+what = "constant_output"
+names = ["hrdata[16]", "hrdata[17]", "hrdata[20]", "hrdata[21]", "hrdata[23]", "hrdata[26]", "hrdata[27]", "hrdata[29]", "hrdata[31]"]
+reason = "only the block ID 0x534C5231 reads above bit 15, and these of its bits are zero"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.cfg_req", "u_cfg_cdc.status_ack"]
+reason = "level request of the configuration and level acknowledge of the status word, each into a two-flop srlr_sync on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.cfg_ack", "u_cfg_cdc.status_req"]
+reason = "level acknowledge of the configuration and level request of the status word, each into a two-flop srlr_sync on hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.shadow"]
+reason = "the shadow set is held from the request's rise to the acknowledge's fall, and the core copies it into cfg only while the synchronised request is high and not yet acknowledged"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.status_word"]
+reason = "the status word is held from the request's rise to the acknowledge's fall, and the register file captures it only in the first cycle that it sees the synchronised request"
