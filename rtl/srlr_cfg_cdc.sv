@@ -148,8 +148,13 @@ module srlr_cfg_cdc
   end
 
   // status word, hclk side
+  // The first word after hresetn is dropped. A request that was high before the reset can carry a
+  // word that the core never launched (after power-up the word is undefined), so only words from a
+  // transfer that started after hresetn reach STATUS and IRQ_STATUS.
   logic status_req_seen;
   logic status_capture;
+  logic status_primed;
+  logic status_accept;
 
   srlr_sync #(
     .WIDTH       (1),
@@ -162,10 +167,12 @@ module srlr_cfg_cdc
   );
 
   assign status_capture = status_req_seen & ~status_ack;
+  assign status_accept = status_capture & status_primed;
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       status_ack <= 1'b0;
+      status_primed <= 1'b0;
       core_busy <= 1'b0;
       core_slice_count <= '0;
       core_reset <= 1'b0;
@@ -175,13 +182,16 @@ module srlr_cfg_cdc
     end else begin
       status_ack <= status_req_seen;
       if (status_capture) begin
+        status_primed <= 1'b1;
+      end
+      if (status_accept) begin
         core_busy <= status_word.busy;
         core_slice_count <= status_word.slice_count;
         core_reset <= status_word.core_reset;
       end
-      stream_error <= status_capture & status_word.stream_error;
-      param_error <= status_capture & status_word.param_error;
-      order_error <= status_capture & status_word.order_error;
+      stream_error <= status_accept & status_word.stream_error;
+      param_error <= status_accept & status_word.param_error;
+      order_error <= status_accept & status_word.order_error;
     end
   end
 
