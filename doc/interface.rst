@@ -540,6 +540,11 @@ Resets
        acknowledge low. The core finishes its frame with the configuration it
        holds. While ``hresetn`` is low ``hreadyout`` is high and transfers
        have no effect; the first transfer after it rises is served normally.
+       The status word that is in flight when ``hresetn`` rises is dropped,
+       because after power-up it was never written. STATUS keeps its reset
+       values until the next status transfer completes, a few ``hclk``
+       cycles later, and an error that the core reported in the dropped word
+       is lost.
 
 While ``rst_n`` is low the register file serves AHB transfers as usual: reads
 return the staging values, a COMMIT is accepted and stays pending, and
