@@ -1228,9 +1228,14 @@ Status. The status transfer runs freely: the ``clk`` side loads the status
 word and raises ``status_req`` whenever the previous transfer has closed, about
 every 15 ns. Error pulses from the core collect in flags that move into the
 status word at the start of a transfer and stay there until it is
-acknowledged, so no error is lost. A transfer that ``hresetn`` cuts short is
-captured again after the reset, so its errors can show up once more. The register file
-captures the word when it sees the request, sets the ``IRQ_STATUS`` bits of
+acknowledged, so no error is lost while ``hresetn`` stays high. The register
+file drops the first word that it sees after ``hresetn``, because a request
+that was high before the reset can carry a word that the core never loaded
+(after power-up the word has no defined value). Gate-level simulation from a
+random start showed exactly that: ``IRQ_STATUS`` read 0x3 right after reset.
+An error in the dropped word is lost, which costs nothing because
+``hresetn`` clears ``IRQ_STATUS`` too. The register file captures each later
+word when it sees the request, sets the ``IRQ_STATUS`` bits of
 its error flags, and shows busy, slice count and the core reset flag in
 ``STATUS`` and ``SLICE_COUNT``. ``STATUS.CORE_RESET`` comes from a flag that
 ``rst_n`` sets and the next transfer clears, so it reads 1 for one transfer
