@@ -12,11 +12,14 @@ FUNC_SDC   = constraints/func.sdc
 SHIFT_SDC  = constraints/shift.sdc
 FLOW_DIR   = flow
 PYTHON    ?= python3
+PYTHON_EXE ?= python3
 
 export FLOW_HOME PLATFORM_DIR DESIGN_NAME THREADS LIB_DIR CELL_LIBS MACRO_LIBS DFF_LIB TECH_LEF SC_LEFS MACRO_LEFS MACROS
 export DONT_USE_CELLS ABC_CLOCK_PS ABC_DRIVER ABC_LOAD_FF TIEHI_CELL TIELO_CELL BUF_CELL RTL_FILES
 export CORE_UTIL ASPECT_RATIO CORE_MARGIN MACRO_HALO ROWBUF_CHANNEL TAP_CELL TAP_DISTANCE PIN_LAYER_H PIN_LAYER_V
 export SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY SETUP_MARGIN FUNC_SDC SHIFT_SDC FLOW_DIR LOOP_REGISTERS LOOP_SLACK_MIN_PS REPAIR_TIMING_ARGS PLACE_DONT_USE
+export FAST_CELL_LIBS CTS_ROOT_BUFFER CTS_BUFFERS CTS_MEMORY_BUFFER CTS_MEMORY_LEVELS CTS_REPAIR_TIMING_ARGS HOLD_MARGIN HOLD_REPAIR_ARGS ROUTE_LAYER_ADJUSTMENT ROUTE_THREADS
+export FILL_CELLS GDS_ALLOW_EMPTY
 
 # settings that each stage reads, stamped with its input files
 SYNTH_SETTINGS = DESIGN_NAME CELL_LIBS MACRO_LIBS DFF_LIB DONT_USE_CELLS ABC_CLOCK_PS ABC_DRIVER ABC_LOAD_FF TIEHI_CELL TIELO_CELL BUF_CELL
@@ -24,6 +27,11 @@ FLOORPLAN_SETTINGS = CELL_LIBS MACRO_LIBS TECH_LEF SC_LEFS MACRO_LEFS MACROS COR
   ROWBUF_CHANNEL TAP_CELL TAP_DISTANCE PIN_LAYER_H PIN_LAYER_V SIGNAL_LAYERS CLOCK_LAYERS PLACE_DONT_USE TIEHI_CELL TIELO_CELL
 GLOBAL_SETTINGS = CELL_LIBS MACRO_LIBS SIGNAL_LAYERS CLOCK_LAYERS PLACE_DONT_USE PLACE_DENSITY THREADS
 PLACE_SETTINGS = CELL_LIBS MACRO_LIBS SIGNAL_LAYERS CLOCK_LAYERS PLACE_DONT_USE SETUP_MARGIN REPAIR_TIMING_ARGS LOOP_REGISTERS
+CTS_SETTINGS = CELL_LIBS FAST_CELL_LIBS MACRO_LIBS SIGNAL_LAYERS CLOCK_LAYERS PLACE_DONT_USE SETUP_MARGIN CTS_ROOT_BUFFER \
+  CTS_BUFFERS CTS_MEMORY_BUFFER CTS_MEMORY_LEVELS CTS_REPAIR_TIMING_ARGS HOLD_MARGIN HOLD_REPAIR_ARGS THREADS
+ROUTE_SETTINGS = CELL_LIBS FAST_CELL_LIBS MACRO_LIBS SIGNAL_LAYERS CLOCK_LAYERS PLACE_DONT_USE ROUTE_LAYER_ADJUSTMENT ROUTE_THREADS
+FINAL_SETTINGS = CELL_LIBS FAST_CELL_LIBS MACRO_LIBS SIGNAL_LAYERS CLOCK_LAYERS FILL_CELLS GDS_ALLOW_EMPTY GDS_FILES TECH_LEF SC_LEFS \
+  MACRO_LEFS
 settings = $(foreach name,$(1),'$(name)=$($(name))')
 
 OPENROAD = openroad -no_init -exit
@@ -35,8 +43,12 @@ FLOORPLAN = $(BUILD_DIR)/floorplan
 GLOBAL = $(BUILD_DIR)/global
 LEGAL = $(BUILD_DIR)/legal
 PLACE = $(BUILD_DIR)/place
+CTS = $(BUILD_DIR)/cts
+ROUTE = $(BUILD_DIR)/route
+FINAL = $(BUILD_DIR)/final
 
-.PHONY: synth floorplan global-place place checks test-checks early ci-flow FORCE
+.PHONY: synth floorplan global-place place cts route final checks checks-utilization checks-floorplan checks-vt checks-loop \
+  test-checks early ci-flow clock-reports signoff FORCE
 
 FORCE:
 
@@ -44,6 +56,9 @@ synth: $(SYNTH)/synth.v
 floorplan: $(FLOORPLAN)/floorplan.odb
 global-place: $(GLOBAL)/place_global.odb
 place: $(PLACE)/place.odb
+cts: $(CTS)/cts.odb
+route: $(ROUTE)/route.odb
+final: $(FINAL)/final.odb $(FINAL)/final.gds
 
 # synthesis
 $(SYNTH)/inputs.sha: FORCE
@@ -92,14 +107,66 @@ $(PLACE)/inputs.sha: $(GLOBAL)/place_global.odb FORCE
 $(PLACE)/place.odb: $(PLACE)/inputs.sha
 	STAGE_DIR=$(@D) INPUT_DB=$(GLOBAL)/place_global.odb QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(@D)/4_place.log flow/place.tcl
 
+# clock trees, setup repair at SS, hold repair at FF
+$(CTS)/inputs.sha: $(PLACE)/place.odb FORCE
+	@$(STAMP) $@ $(PLACE)/place.odb $(FUNC_SDC) flow/load_corners.tcl flow/cts.tcl $(call settings,$(CTS_SETTINGS))
+
+$(CTS)/cts.odb: $(CTS)/inputs.sha
+	STAGE_DIR=$(@D) INPUT_DB=$(PLACE)/place.odb $(OPENROAD) -log $(@D)/cts.log flow/cts.tcl
+
+# global and detailed routing
+$(ROUTE)/inputs.sha: $(CTS)/cts.odb FORCE
+	@$(STAMP) $@ $(CTS)/cts.odb $(FUNC_SDC) flow/load_corners.tcl flow/route.tcl $(call settings,$(ROUTE_SETTINGS))
+
+$(ROUTE)/route.odb: $(ROUTE)/inputs.sha
+	STAGE_DIR=$(@D) INPUT_DB=$(CTS)/cts.odb $(OPENROAD) -log $(@D)/route.log flow/route.tcl
+
+# fill, final database, parasitics and the GDS
+$(FINAL)/inputs.sha: $(ROUTE)/route.odb FORCE
+	@$(STAMP) $@ $(ROUTE)/route.odb $(FUNC_SDC) flow/load_corners.tcl flow/final.tcl flow/picture.py $(call settings,$(FINAL_SETTINGS))
+
+$(FINAL)/final.odb: $(FINAL)/inputs.sha
+	STAGE_DIR=$(@D) INPUT_DB=$(ROUTE)/route.odb QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(@D)/final.log flow/final.tcl
+	$(ODB_PYTHON) flow/picture.py $@ $(@D)/layout.png
+
+$(FINAL)/klayout.lyt: $(FINAL)/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $@ \
+	  --lef-files $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --reference-dir $(@D)
+
+$(FINAL)/final.gds: $(FINAL)/final.odb $(FINAL)/klayout.lyt
+	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(@D)/final.def -rd in_files="$(GDS_FILES)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
+	  2>&1 | tee $(@D)/gds.log
+	! grep -q '^\[ERROR\]' $(@D)/gds.log
+
+# clock figures at each corner, one corner a session
+CLOCK_DB ?= $(CTS)/cts.odb
+CLOCK_REPORT_DIR ?= $(CTS)
+CLOCK_SPEF ?=
+clock-reports:
+	CORNER=slow CORNER_LIBS="$(CELL_LIBS)" INPUT_DB=$(CLOCK_DB) $(if $(CLOCK_SPEF),SPEF=$(CLOCK_SPEF)) \
+	  $(OPENROAD) scripts/clock_report.tcl | tee $(CLOCK_REPORT_DIR)/clock_slow.rpt
+	CORNER=fast CORNER_LIBS="$(FAST_CELL_LIBS)" INPUT_DB=$(CLOCK_DB) $(if $(CLOCK_SPEF),SPEF=$(CLOCK_SPEF)) \
+	  $(OPENROAD) scripts/clock_report.tcl | tee $(CLOCK_REPORT_DIR)/clock_fast.rpt
+
 # the project's own floorplan, Vt and loop checks on a placed database (the repaired one unless named)
 CHECK_DB ?= $(PLACE)/place.odb
 
-checks: $(CHECK_DB)
+LOOP_SPEF ?=
+
+checks: checks-utilization checks-floorplan checks-vt checks-loop
+
+checks-utilization: $(CHECK_DB)
 	$(ODB_PYTHON) scripts/l_utilization.py $(CHECK_DB)
+
+checks-floorplan: $(CHECK_DB)
 	$(ODB_PYTHON) scripts/check_floorplan.py $(CHECK_DB)
+
+checks-vt: $(CHECK_DB)
 	$(ODB_PYTHON) scripts/vt_share.py $(CHECK_DB)
-	INPUT_DB=$(CHECK_DB) $(OPENROAD) scripts/loop_slack.tcl
+
+checks-loop: $(CHECK_DB)
+	INPUT_DB=$(CHECK_DB) $(if $(LOOP_SPEF),SPEF=$(LOOP_SPEF)) $(OPENROAD) scripts/loop_slack.tcl
 
 # each check must fail on a bad input
 test-checks: $(CHECK_DB)
@@ -112,7 +179,14 @@ early: $(CHECK_DB)
 ci-flow: $(LEGAL)/place_legal.odb
 	$(MAKE) checks test-checks early CHECK_DB=$(LEGAL)/place_legal.odb
 
+# the whole level from a clean checkout to GDS, the project's own checks and the signoff command, outside CI
+signoff:
+	scripts/signoff.sh
+
 # the project's test command, which CI runs through .ci/run
 .PHONY: test
 test:
 	tests/run_all.sh
+
+# hand-off views
+include flow/views.mk

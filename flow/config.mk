@@ -17,6 +17,8 @@ MACRO_LEFS   = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 MACRO_LIBS   = $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
 CELL_LIBS      = $(foreach vt,$(VT_LIST),$(foreach group,AO_$(vt)_$(LIB_CORNER)_nldm_211120.lib.gz INVBUF_$(vt)_$(LIB_CORNER)_nldm_220122.lib.gz OA_$(vt)_$(LIB_CORNER)_nldm_211120.lib.gz SIMPLE_$(vt)_$(LIB_CORNER)_nldm_211120.lib.gz SEQ_$(vt)_$(LIB_CORNER)_nldm_220123.lib,$(LIB_DIR)/asap7sc7p5t_$(group)))
 DFF_LIB      = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_$(LIB_CORNER)_nldm_220123.lib
+# hold repair and hand-off views at the fast corner (FF, 0.77 V, 25 C)
+FAST_CELL_LIBS = $(subst _$(LIB_CORNER)_,_FF_,$(CELL_LIBS))
 
 # synthesis at the slow corner
 # DFFHQx4 has no scan twin, so flops map to DFFHQN, which SDFH replaces one for one.
@@ -57,3 +59,27 @@ REPAIR_TIMING_ARGS = -repair_tns 100 -max_iterations 600
 LOOP_REGISTERS = u_phase_stepper.frac0* u_phase_stepper.frac1* offset1$$* u_src_window.count* u_src_window.pixel*
 # least setup slack of the loop at placement, the milestone's bound on the whole block
 LOOP_SLACK_MIN_PS = -47
+
+# clock trees
+# SLVT buffers with M5 clock wires keep the insertion delay near 260 ps.
+CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
+CTS_BUFFERS     = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+CTS_REPAIR_TIMING_ARGS = -repair_tns 100 -max_iterations 300
+# Memory inputs need about 50 ps of hold at every corner.
+HOLD_MARGIN      = 10
+HOLD_REPAIR_ARGS = -max_buffer_percent 30
+
+# routing
+# M2 to M7 keep a quarter of their tracks for the detailed router, as the platform does.
+ROUTE_LAYER_ADJUSTMENT = 0.25
+ROUTE_THREADS  = 12
+
+# fill
+FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L \
+  DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+# The memory models have no layout, so the stream keeps them as empty cells.
+GDS_ALLOW_EMPTY = fake.*
+GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CTS_MEMORY_BUFFER = BUFx4_ASAP7_75t_SL
+# Memory clocks are taken this many tree levels above the nearest register leaf.
+CTS_MEMORY_LEVELS = 2

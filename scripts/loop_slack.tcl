@@ -1,8 +1,14 @@
 # Setup slack of the window-advance loop, register by register (paths from the loop to each of its registers), at
-# the slow corner on the placed database
+# the slow corner, on a placed database or on the final one with its extracted parasitics
 source $::env(FLOW_DIR)/load.tcl
-read_constraints $::env(FUNC_SDC)
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)]} {
+  set ::clock_tree_built 1
+  read_constraints $::env(FUNC_SDC)
+  read_spef $::env(SPEF)
+} else {
+  read_constraints $::env(FUNC_SDC)
+  estimate_parasitics -placement
+}
 
 # The loop closes in one core cycle with no exception. Before the clock tree the bound is the placement target.
 set bound $::env(LOOP_SLACK_MIN_PS)

@@ -1,5 +1,7 @@
 include = "signoff/srlr.limits.toml"
 design = "design.json"
+# 155,000 cells: every tool gets four times its usual time
+patience = 4
 
 [files]
 synth = "build/srlr/synth/synth.v"

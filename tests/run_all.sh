@@ -36,6 +36,7 @@ step reset_x env OUT="$PWD/build/ci/reset_x" tests/reset_x/run.sh
 step latency tests/latency/run.sh build/ci/latency
 step signoff_function signoff run signoff/srlr.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_function
 step flow_through_placement make ci-flow
+step scan_flush tests/scan/run.sh build/srlr/legal/place_legal.odb build/ci/scan_flush
 
 echo
 for name in "${misses[@]}"; do

@@ -1,0 +1,143 @@
+# Clock trees, the constraints again on the built tree, setup repair at the slow corner and hold repair at the fast one
+source $::env(FLOW_DIR)/load_corners.tcl
+read_mode $::env(FUNC_SDC)
+
+set out $::env(STAGE_DIR)
+set block [ord::get_db_block]
+
+# memory clock pins off the tree builder
+# The tree builder gives memories a macro tree of their own, which arrives far from the registers. We take their clock
+# pins off before the tree is built, and afterwards drive each memory from a buffer of its own beside its clock pins,
+# fed from the nearest leaf of its own branch.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
+    dict lappend memory_clocks $inst [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+
+# memories onto the register tree
+proc tree_leaves {root} {
+  set leaves {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set is_leaf 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      set output [[$iterm getInst] findITerm Y]
+      if {[string match BUF* $master] && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      } elseif {[string match SDF* $master]} {
+        set is_leaf 1
+      }
+    }
+    if {$is_leaf} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  return [list [$box xMin] [$box yMin]]
+}
+
+set buffer_master [[ord::get_db] findMaster $::env(CTS_MEMORY_BUFFER)]
+set index 0
+dict for {memory pins} $memory_clocks {
+  lassign [lindex $pins 0] first_pin root
+  lassign [$first_pin getAvgXY] found pin_x pin_y
+  set nearest ""
+  foreach leaf [tree_leaves $root] {
+    lassign [driver_location $leaf] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $leaf
+      set best $distance
+    }
+  }
+  # Some levels above the leaf, so that the memory's own buffer and its longer wire bring it near the registers'
+  # arrival. A late memory clock costs hold buffers on every memory input.
+  set source $nearest
+  for {set level 0} {$level < $::env(CTS_MEMORY_LEVELS)} {incr level} {
+    foreach iterm [$source getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set source [[[$iterm getInst] findITerm A] getNet]
+        break
+      }
+    }
+  }
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_memory_$index]
+  set net [odb::dbNet_create $block clknet_memory_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  foreach entry $pins {
+    [lindex $entry 0] connect $net
+  }
+  # beside the pins, on the core side; detailed placement legalizes it
+  set memory_box [$memory getBBox]
+  set x [expr {$pin_x < ([$memory_box xMin] + [$memory_box xMax]) / 2 ? [$memory_box xMin] - 3000 : [$memory_box xMax] + 1000}]
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts "memory clock: [$memory getName] from [$source getName] through [$buffer getName], leaf driver [format %.1f [expr {$best / 1000.0}]] um away"
+  incr index
+}
+
+# constraints again, with port budgets from the built tree
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+estimate_parasitics -placement
+report_clock_skew > $out/skew_before_repair.rpt
+report_worst_slack -max > $out/timing_before_repair.rpt
+report_worst_slack -min >> $out/timing_before_repair.rpt
+report_tns >> $out/timing_before_repair.rpt
+
+# setup repair at the slow corner
+repair_design -verbose
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::env(CTS_REPAIR_TIMING_ARGS) -verbose
+
+# hold repair at the fast corner
+# Scan shift paths (flop to the next flop's scan input) need hold repair too, so the scan enable is released for this
+# step. The enable and the test mode are static in every mode that sign-off times, so their own paths are not timed.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+set_false_path -from [get_ports {scan_en scan_mode}]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS) -verbose
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# reports in the functional mode
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+report_tns > $out/timing.rpt
+report_wns >> $out/timing.rpt
+foreach corner {slow fast} {
+  puts [open $out/timing.rpt a] "\n== $corner"
+  tee -file $out/timing.rpt -append -quiet [list report_worst_slack -max -corner $corner]
+  tee -file $out/timing.rpt -append -quiet [list report_worst_slack -min -corner $corner]
+}
+tee -file $out/timing.rpt -append -quiet {report_checks -path_delay max -corner slow -format full_clock_expanded -digits 1 -group_path_count 5}
+tee -file $out/timing.rpt -append -quiet {report_checks -path_delay min -corner fast -format full_clock_expanded -digits 1 -group_path_count 5}
+report_clock_skew > $out/skew.rpt
+report_design_area > $out/area.rpt
+tee -file $out/area.rpt -append {report_cell_usage -verbose}
+
+write_db $out/cts.odb

@@ -1,0 +1,34 @@
+# Fill, supplies, the final database, DEF and netlist, then parasitics and the final timing reports
+source $::env(FLOW_DIR)/load_corners.tcl
+
+set out $::env(STAGE_DIR)
+
+# every row filled, every supply pin on its net
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+# The database and DEF are written ahead of extraction, which drops the router's patches.
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog $out/final.v
+
+# extracted parasitics, one rule set for both corners
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $out/final.spef
+
+set ::clock_tree_built 1
+read_mode $::env(FUNC_SDC)
+report_tns > $out/timing.rpt
+report_wns >> $out/timing.rpt
+foreach corner {slow fast} {
+  tee -file $out/timing.rpt -append -quiet [list report_worst_slack -max -corner $corner]
+  tee -file $out/timing.rpt -append -quiet [list report_worst_slack -min -corner $corner]
+}
+tee -file $out/timing.rpt -append -quiet {report_checks -path_delay max -corner slow -format full_clock_expanded -digits 1 -group_path_count 5}
+tee -file $out/timing.rpt -append -quiet {report_checks -path_delay min -corner fast -format full_clock_expanded -digits 1 -group_path_count 5}
+report_design_area > $out/area.rpt
+tee -file $out/area.rpt -append {report_cell_usage -verbose}
+
+# layout picture
+save_image -resolution 0.1 $out/final.png

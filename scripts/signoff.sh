@@ -1,0 +1,48 @@
+#!/bin/bash
+# Full sign-off of the level: the flow from a clean checkout to GDS, the project's own checks, then the signoff command.
+# Every step runs, and the summary lists each miss.
+set -u
+cd "$(dirname "$0")/.."
+out=build/srlr/signoff_own
+mkdir -p "$out"
+passed=0
+failed=0
+misses=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "pass  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    misses+=("$name")
+    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $out/$name.log:"
+    tail -n 15 "$out/$name.log"
+  fi
+}
+
+final=build/srlr/final
+step flow make final
+step scan_flush tests/scan/run.sh $final/final.odb build/srlr/scan_flush
+step scan_broken_chain tests/scan/broken_chain.sh $final/final.odb build/srlr/scan_broken
+step reset_x env OUT="$PWD/build/srlr/reset_x" tests/reset_x/run.sh
+step latency tests/latency/run.sh build/srlr/latency
+step floorplan_targets make -s checks-floorplan CHECK_DB=$final/final.odb
+step utilization_at_placement make -s checks-utilization CHECK_DB=build/srlr/place/place.odb
+step slvt_share make -s checks-vt CHECK_DB=$final/final.odb
+step loop_one_cycle make -s checks-loop CHECK_DB=$final/final.odb LOOP_SPEF=$final/final.spef LOOP_SLACK_MIN_PS=0
+step views make -s views views-test-lef
+step clock_tree make -s clock-reports CLOCK_DB=$final/final.odb CLOCK_SPEF=$final/final.spef CLOCK_REPORT_DIR=$out
+step signoff signoff run signoff/srlr.toml -j "${SIGNOFF_CORES:-8}"
+grep -E '^SIGNOFF ' "$out/signoff.log" || true
+
+echo
+for name in "${misses[@]}"; do
+  echo "missed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
