@@ -267,11 +267,22 @@ module srlr_out_port
   end
 
   // credits: a launched pair reserves one beat, or two at the end of a row
+  // A beat's credit comes back one cycle after its handshake. dst_ready arrives late in the cycle
+  // and cannot also pass the credit adders.
   logic [PTR_BITS+1:0] credits;
   logic [PTR_BITS+1:0] returned;
+  logic                handshake_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      handshake_seen <= 1'b0;
+    end else begin
+      handshake_seen <= handshake;
+    end
+  end
 
   always_comb begin
-    returned = (PTR_BITS + 2)'(handshake);
+    returned = (PTR_BITS + 2)'(handshake_seen);
     if (done_valid) begin
       returned = returned + (PTR_BITS + 2)'(done.reserved) - (take ? (PTR_BITS + 2)'(emitted) : '0);
     end
