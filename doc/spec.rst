@@ -2197,23 +2197,42 @@ another project root as its argument, so it can be pointed at a copy. It was
 seen to fail on a copy whose ``dst_keep``, ``dst_eol`` and ``dst_eos``
 registers had no reset.
 
+Input-to-row-buffer latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A directed testbench (``tests/latency``) drives a 1:1, 10-bit frame of 32 x 16
+distinct pixels with one beat every four cycles, so that no beat waits in the
+input FIFO, and sends the slice header 200 cycles ahead of the first pixel.
+For each pair written into a row buffer it finds, by value, the beat that let
+the pair launch (the one that carries column c + 5, or the row's last column)
+and counts the cycles from that beat's acceptance to the write. The 252
+straight-through pairs of the upper edge and stripe rows all take 12 cycles.
+A copy of the RTL with one more register on the row-buffer write takes 13,
+and the test fails on it. Pixels that arrive together with a frame's first
+header wait for the slice set-up and take longer; the bound is read as the
+pipeline's depth, not as that wait.
+
 What the bench does not check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The 12-cycle bound from ``cdef_`` to the row buffers is inside the block.
   The top checks the pipeline depth at elaboration, and an assertion holds
-  the upscaler's valid bit to the stage token in every cycle.
+  the upscaler's valid bit to the stage token in every cycle. A directed
+  testbench of its own measures the bound (see below).
 - ``dst_data``, ``dst_keep``, ``dst_eol`` and ``dst_eos`` are compared only
   on beats that move, and ``hrdata`` only on reads.
-- ``STATUS.CORE_RESET`` is not checked, because the time of the status
-  transfer is not specified. For the same reason ``STATUS.BUSY`` is read only
-  in the middle of a pass, where any transfer has long completed.
+- ``STATUS.CORE_RESET`` is checked only as a window: it must read 1 at least
+  once in the 500 ns after ``rst_n`` and 0 at the end of it, because the time
+  of the status transfer is not specified. For the same reason
+  ``STATUS.BUSY`` is read only in the middle of a pass, where any transfer has
+  long completed.
 - The reset values of the plane registers are not given, so after ``hresetn``
   only ``ID``, ``IRQ_STATUS`` and ``FORMAT`` are compared with their reset
   values.
 - ``hburst`` and ``hprot`` vary only in the runs with ``+stall=1``, and apart
   from one write followed by a read, no address phase overlaps the previous
-  data phase.
+  data phase. ``hready`` is low, for three wait states of another slave,
+  only around one write and one read of ``IRQ_ENABLE``.
 - A COMMIT within 10 ns of a FRAME_FIRST header is never made, because either
   outcome is allowed.
 - The mutants that survive the runs are listed in the run records. Each

@@ -109,7 +109,7 @@ def case_list():
     ]})]
 
     cases["yuv_9to8"] = [frame(243, 72, 9, 8, 6, 104, chroma=True, chroma_unit_log2=5,
-                               tile_starts=(64, 128))]
+                               tile_starts=(64, 128, 192))]
 
     cases["sgr_edges"] = [
         frame(384, 64, 16, 10, 6, 105, {0: [["w", "s0", "s9", "s10", "s14", "n"]]}),

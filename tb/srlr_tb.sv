@@ -81,8 +81,9 @@ module srlr_tb;
   logic [16:0]           scan_in = '0;
   wire [16:0]            scan_out;
 
-  // one slave on the bus, so its own HREADYOUT is the bus HREADY
-  assign hready = hreadyout;
+  // HREADY of the bus: ours, or low while another slave inserts wait states
+  logic                  other_wait = 1'b0;
+  assign hready = hreadyout && !other_wait;
 
   srlr_top dut (
     .clk        (clk),
@@ -585,6 +586,64 @@ module srlr_tb;
                      what, data, address, value, mask));
   endtask
 
+  logic [31:0] pattern_list [2] = '{32'hAAAA_AAAA, 32'h5555_5555};
+
+  // Every staging field reads back what was written, with zeros outside it. The registers
+  // are left at zero, their reset value, before the case programs them.
+  task automatic check_staging_registers();
+    logic [11:0] address;
+    logic [31:0] mask;
+    logic [31:0] pattern;
+    logic [31:0] plane_masks [15];
+    plane_masks = '{32'h1FFF, 32'h1FFF, 32'h1FFF, 32'h7FFF, 32'h7FFF, 32'hF, 32'h7F7F, 32'h7,
+                    32'h1FFF, 32'h1FFF, 32'h1FFF, 32'h1FFF, 32'h1FFF, 32'h1FFF, 32'h1FFF};
+    foreach (pattern_list[p]) begin
+      pattern = pattern_list[p];
+      ahb_write(FORMAT_ADDR, pattern);
+      for (int bank = 0; bank < 2; bank++)
+        for (int i = 0; i < 15; i++)
+          ahb_write((bank == 0 ? LUMA_BASE : CHROMA_BASE) + 12'(4 * i), pattern ^ 32'(i << bank));
+      ahb_expect(FORMAT_ADDR, 32'hFFFF_FFFF, pattern & 32'h1, "FORMAT read back");
+      for (int bank = 0; bank < 2; bank++)
+        for (int i = 0; i < 15; i++) begin
+          address = (bank == 0 ? LUMA_BASE : CHROMA_BASE) + 12'(4 * i);
+          mask = plane_masks[i];
+          ahb_expect(address, 32'hFFFF_FFFF, (pattern ^ 32'(i << bank)) & mask,
+                     $sformatf("plane register 0x%03x read back", address));
+        end
+    end
+    ahb_write(FORMAT_ADDR, 32'h0);
+    for (int bank = 0; bank < 2; bank++)
+      for (int i = 0; i < 15; i++)
+        ahb_write((bank == 0 ? LUMA_BASE : CHROMA_BASE) + 12'(4 * i), 32'h0);
+  endtask
+
+  // A write whose address phase waits behind three wait states of another slave on the bus,
+  // then a read that waits the same way. Neither may act before HREADY rises.
+  task automatic ahb_behind_wait_states(input logic [11:0] address, input logic [31:0] data,
+                                        input logic [31:0] stale, output logic [31:0] read_data);
+    for (int access = 0; access < 2; access++) begin
+      @(hclk_sampled);
+      other_wait <= 1'b1;
+      hsel <= 1'b1;
+      haddr <= address;
+      htrans <= 2'b10;
+      hwrite <= access == 0;
+      hsize <= 3'd2;
+      hwdata <= stale;
+      repeat (3) @(hclk_sampled);
+      other_wait <= 1'b0;
+      wait_hready();
+      hsel <= 1'b0;
+      htrans <= 2'b00;
+      hwrite <= 1'b0;
+      hwdata <= access == 0 ? data : 32'h0;
+      wait_hready();
+      read_data = sampled_hrdata;
+      if (sampled_hresp) fail($sformatf("ERROR response behind wait states at 0x%03x", address));
+    end
+  endtask
+
   task automatic wait_not_pending();
     logic [31:0] status;
     forever begin
@@ -853,6 +912,29 @@ module srlr_tb;
     rst_n = 1'b1;
   endtask
 
+  // STATUS polled from just before rst_n until 500 ns after it: CORE_RESET must read 1 at
+  // least once, because the status transfers go on through the core reset.
+  task automatic watch_core_reset(output bit seen);
+    logic [31:0] status;
+    realtime stop_time;
+    seen = 1'b0;
+    stop_time = $realtime + 500.0;
+    while ($realtime < stop_time) begin
+      ahb_read(STATUS_ADDR, status);
+      if (status[2]) seen = 1'b1;
+    end
+  endtask
+
+  task automatic core_reset_checked();
+    bit seen;
+    fork
+      core_reset_and_replay();
+      watch_core_reset(seen);
+    join
+    if (!seen) fail("STATUS.CORE_RESET never read 1 in the 500 ns after rst_n");
+    ahb_expect(STATUS_ADDR, 32'h4, 32'h0, "STATUS.CORE_RESET 500 ns after rst_n");
+  endtask
+
   // The first reset keeps the set in use; the second comes with a COMMIT of the same set
   // pending, which the replay's first header must take.
   task automatic run_core_reset();
@@ -863,7 +945,7 @@ module srlr_tb;
     trigger = dst_count / 3 > 2 ? dst_count / 3 : 2;
     while (sink_index <= trigger) @(negedge clk);
     $display("rst_n asserted after %0d output beats, no COMMIT pending", sink_index - 1);
-    core_reset_and_replay();
+    core_reset_checked();
     sink_phase = "first replay after rst_n";
 
     while (lrp_frames_taken < 1) @(negedge clk);
@@ -873,7 +955,7 @@ module srlr_tb;
     ahb_expect(STATUS_ADDR, 32'h1, 32'h1, "STATUS.PENDING after a COMMIT in mid-frame");
     while (sink_index <= trigger) @(negedge clk);
     $display("rst_n asserted after %0d output beats, COMMIT pending", sink_index - 1);
-    core_reset_and_replay();
+    core_reset_checked();
     sink_phase = "second replay after rst_n";
     wait_case_done("replay after rst_n");
     ahb_expect(STATUS_ADDR, 32'h1, 32'h0, "STATUS.PENDING once the replay's first header has taken the set");
@@ -1242,7 +1324,10 @@ module srlr_tb;
     if (data != 32'h0) fail($sformatf("halfword read of ID returned 0x%08x, not zero", data));
     ahb_write_then_read(IRQ_ENABLE_ADDR, 32'hA, data);
     if (data[3:0] != 4'hA) fail($sformatf("IRQ_ENABLE read 0x%08x right behind a write of 0xA", data));
+    ahb_behind_wait_states(IRQ_ENABLE_ADDR, 32'h6, 32'h9, data);
+    if (data != 32'h6) fail($sformatf("IRQ_ENABLE read 0x%08x after a write of 0x6 behind wait states", data));
     ahb_write(IRQ_ENABLE_ADDR, 32'h0);
+    check_staging_registers();
 
     @(negedge clk);
     restart_streams();
