@@ -18,7 +18,8 @@ export FLOW_HOME PLATFORM_DIR DESIGN_NAME THREADS LIB_DIR CELL_LIBS MACRO_LIBS D
 export DONT_USE_CELLS ABC_CLOCK_PS ABC_DRIVER ABC_LOAD_FF TIEHI_CELL TIELO_CELL BUF_CELL RTL_FILES
 export CORE_UTIL ASPECT_RATIO CORE_MARGIN MACRO_HALO ROWBUF_CHANNEL TAP_CELL TAP_DISTANCE PIN_LAYER_H PIN_LAYER_V
 export SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY SETUP_MARGIN FUNC_SDC SHIFT_SDC FLOW_DIR LOOP_REGISTERS LOOP_SLACK_MIN_PS REPAIR_TIMING_ARGS PLACE_DONT_USE
-export FAST_CELL_LIBS CTS_ROOT_BUFFER CTS_BUFFERS CTS_MEMORY_BUFFER CTS_MEMORY_LEVELS CTS_REPAIR_TIMING_ARGS HOLD_MARGIN HOLD_REPAIR_ARGS ROUTE_LAYER_ADJUSTMENT ROUTE_THREADS
+export FAST_CELL_LIBS CTS_ROOT_BUFFER CTS_BUFFERS CTS_MEMORY_BUFFER CTS_MEMORY_LEVELS CTS_REPAIR_TIMING_ARGS HOLD_MARGIN HOLD_REPAIR_ARGS ROUTE_LAYER_ADJUSTMENT ROUTE_THREADS \
+  ROUTE_CONGESTION_ITERATIONS
 export FILL_CELLS GDS_ALLOW_EMPTY
 
 # settings that each stage reads, stamped with its input files
@@ -29,7 +30,9 @@ GLOBAL_SETTINGS = CELL_LIBS MACRO_LIBS SIGNAL_LAYERS CLOCK_LAYERS PLACE_DONT_USE
 PLACE_SETTINGS = CELL_LIBS MACRO_LIBS SIGNAL_LAYERS CLOCK_LAYERS PLACE_DONT_USE SETUP_MARGIN REPAIR_TIMING_ARGS LOOP_REGISTERS
 CTS_SETTINGS = CELL_LIBS FAST_CELL_LIBS MACRO_LIBS SIGNAL_LAYERS CLOCK_LAYERS PLACE_DONT_USE SETUP_MARGIN CTS_ROOT_BUFFER \
   CTS_BUFFERS CTS_MEMORY_BUFFER CTS_MEMORY_LEVELS CTS_REPAIR_TIMING_ARGS HOLD_MARGIN HOLD_REPAIR_ARGS THREADS
-ROUTE_SETTINGS = CELL_LIBS FAST_CELL_LIBS MACRO_LIBS SIGNAL_LAYERS CLOCK_LAYERS PLACE_DONT_USE ROUTE_LAYER_ADJUSTMENT ROUTE_THREADS
+GLOBAL_ROUTE_SETTINGS = CELL_LIBS FAST_CELL_LIBS MACRO_LIBS SIGNAL_LAYERS CLOCK_LAYERS PLACE_DONT_USE ROUTE_LAYER_ADJUSTMENT \
+  ROUTE_CONGESTION_ITERATIONS THREADS
+ROUTE_SETTINGS = CELL_LIBS FAST_CELL_LIBS MACRO_LIBS SIGNAL_LAYERS CLOCK_LAYERS PLACE_DONT_USE ROUTE_THREADS
 FINAL_SETTINGS = CELL_LIBS FAST_CELL_LIBS MACRO_LIBS SIGNAL_LAYERS CLOCK_LAYERS FILL_CELLS GDS_ALLOW_EMPTY GDS_FILES TECH_LEF SC_LEFS \
   MACRO_LEFS
 settings = $(foreach name,$(1),'$(name)=$($(name))')
@@ -44,10 +47,11 @@ GLOBAL = $(BUILD_DIR)/global
 LEGAL = $(BUILD_DIR)/legal
 PLACE = $(BUILD_DIR)/place
 CTS = $(BUILD_DIR)/cts
+GLOBAL_ROUTE = $(BUILD_DIR)/global_route
 ROUTE = $(BUILD_DIR)/route
 FINAL = $(BUILD_DIR)/final
 
-.PHONY: synth floorplan global-place place cts route final checks checks-utilization checks-floorplan checks-vt checks-loop \
+.PHONY: synth floorplan global-place place cts global-route route final checks checks-utilization checks-floorplan checks-vt checks-loop \
   test-checks early ci-flow clock-reports signoff FORCE
 
 FORCE:
@@ -57,6 +61,7 @@ floorplan: $(FLOORPLAN)/floorplan.odb
 global-place: $(GLOBAL)/place_global.odb
 place: $(PLACE)/place.odb
 cts: $(CTS)/cts.odb
+global-route: $(GLOBAL_ROUTE)/global_route.odb
 route: $(ROUTE)/route.odb
 final: $(FINAL)/final.odb $(FINAL)/final.gds
 
@@ -114,12 +119,19 @@ $(CTS)/inputs.sha: $(PLACE)/place.odb FORCE
 $(CTS)/cts.odb: $(CTS)/inputs.sha
 	STAGE_DIR=$(@D) INPUT_DB=$(PLACE)/place.odb $(OPENROAD) -log $(@D)/cts.log flow/cts.tcl
 
-# global and detailed routing
-$(ROUTE)/inputs.sha: $(CTS)/cts.odb FORCE
-	@$(STAMP) $@ $(CTS)/cts.odb $(FUNC_SDC) flow/load_corners.tcl flow/route.tcl $(call settings,$(ROUTE_SETTINGS))
+# global routing
+$(GLOBAL_ROUTE)/inputs.sha: $(CTS)/cts.odb FORCE
+	@$(STAMP) $@ $(CTS)/cts.odb $(FUNC_SDC) flow/load_corners.tcl flow/global_route.tcl $(call settings,$(GLOBAL_ROUTE_SETTINGS))
+
+$(GLOBAL_ROUTE)/global_route.odb: $(GLOBAL_ROUTE)/inputs.sha
+	STAGE_DIR=$(@D) INPUT_DB=$(CTS)/cts.odb $(OPENROAD) -log $(@D)/global_route.log flow/global_route.tcl
+
+# detailed routing
+$(ROUTE)/inputs.sha: $(GLOBAL_ROUTE)/global_route.odb FORCE
+	@$(STAMP) $@ $(GLOBAL_ROUTE)/global_route.odb flow/load_corners.tcl flow/route.tcl $(call settings,$(ROUTE_SETTINGS))
 
 $(ROUTE)/route.odb: $(ROUTE)/inputs.sha
-	STAGE_DIR=$(@D) INPUT_DB=$(CTS)/cts.odb $(OPENROAD) -log $(@D)/route.log flow/route.tcl
+	STAGE_DIR=$(@D) INPUT_DB=$(GLOBAL_ROUTE)/global_route.odb $(OPENROAD) -log $(@D)/route.log flow/route.tcl
 
 # fill, final database, parasitics and the GDS
 $(FINAL)/inputs.sha: $(ROUTE)/route.odb FORCE

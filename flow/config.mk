@@ -73,6 +73,8 @@ HOLD_REPAIR_ARGS = -max_buffer_percent 30
 # M2 to M7 keep a quarter of their tracks for the detailed router, as the platform does.
 ROUTE_LAYER_ADJUSTMENT = 0.25
 ROUTE_THREADS  = 12
+# Each extra round takes about a minute at this size.
+ROUTE_CONGESTION_ITERATIONS = 20
 
 # fill
 FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L \
