@@ -150,6 +150,7 @@ $(FINAL)/final.gds: $(FINAL)/final.odb $(FINAL)/klayout.lyt
 	  -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
 	  2>&1 | tee $(@D)/gds.log
 	! grep -q '^\[ERROR\]' $(@D)/gds.log
+	klayout -zz -rd gds=$@ -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd output=$(@D)/gds.png -r flow/layout_picture.py
 
 # clock figures at each corner, one corner a session
 CLOCK_DB ?= $(CTS)/cts.odb

@@ -123,21 +123,19 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
 detailed_placement
 optimize_mirroring
 check_placement -verbose
-estimate_parasitics -placement
+write_db $out/cts.odb
 
 # reports in the functional mode
+estimate_parasitics -placement
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 report_tns > $out/timing.rpt
 report_wns >> $out/timing.rpt
 foreach corner {slow fast} {
-  puts [open $out/timing.rpt a] "\n== $corner"
-  tee -file $out/timing.rpt -append -quiet [list report_worst_slack -max -corner $corner]
-  tee -file $out/timing.rpt -append -quiet [list report_worst_slack -min -corner $corner]
+  tee -file $out/timing.rpt -append -quiet [list report_checks -path_delay max -scenes $corner -format slack_only]
+  tee -file $out/timing.rpt -append -quiet [list report_checks -path_delay min -scenes $corner -format slack_only]
 }
-tee -file $out/timing.rpt -append -quiet {report_checks -path_delay max -corner slow -format full_clock_expanded -digits 1 -group_path_count 5}
-tee -file $out/timing.rpt -append -quiet {report_checks -path_delay min -corner fast -format full_clock_expanded -digits 1 -group_path_count 5}
+tee -file $out/timing.rpt -append -quiet {report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 1 -group_path_count 5}
+tee -file $out/timing.rpt -append -quiet {report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1 -group_path_count 5}
 report_clock_skew > $out/skew.rpt
 report_design_area > $out/area.rpt
 tee -file $out/area.rpt -append {report_cell_usage -verbose}
-
-write_db $out/cts.odb

@@ -22,11 +22,11 @@ read_mode $::env(FUNC_SDC)
 report_tns > $out/timing.rpt
 report_wns >> $out/timing.rpt
 foreach corner {slow fast} {
-  tee -file $out/timing.rpt -append -quiet [list report_worst_slack -max -corner $corner]
-  tee -file $out/timing.rpt -append -quiet [list report_worst_slack -min -corner $corner]
+  tee -file $out/timing.rpt -append -quiet [list report_checks -path_delay max -scenes $corner -format slack_only]
+  tee -file $out/timing.rpt -append -quiet [list report_checks -path_delay min -scenes $corner -format slack_only]
 }
-tee -file $out/timing.rpt -append -quiet {report_checks -path_delay max -corner slow -format full_clock_expanded -digits 1 -group_path_count 5}
-tee -file $out/timing.rpt -append -quiet {report_checks -path_delay min -corner fast -format full_clock_expanded -digits 1 -group_path_count 5}
+tee -file $out/timing.rpt -append -quiet {report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 1 -group_path_count 5}
+tee -file $out/timing.rpt -append -quiet {report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1 -group_path_count 5}
 report_design_area > $out/area.rpt
 tee -file $out/area.rpt -append {report_cell_usage -verbose}
 

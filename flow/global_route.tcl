@@ -11,12 +11,12 @@ pin_access
 global_route -guide_file $out/route.guide -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
   -congestion_report_file $out/congestion.rpt -allow_congestion -verbose
 
+write_db $out/global_route.odb
+
 estimate_parasitics -global_routing
 report_tns > $out/timing.rpt
 report_wns >> $out/timing.rpt
 foreach corner {slow fast} {
-  tee -file $out/timing.rpt -append -quiet [list report_worst_slack -max -corner $corner]
-  tee -file $out/timing.rpt -append -quiet [list report_worst_slack -min -corner $corner]
+  tee -file $out/timing.rpt -append -quiet [list report_checks -path_delay max -scenes $corner -format slack_only]
+  tee -file $out/timing.rpt -append -quiet [list report_checks -path_delay min -scenes $corner -format slack_only]
 }
-
-write_db $out/global_route.odb
