@@ -14,6 +14,7 @@ write_def $out/final.def
 write_verilog $out/final.v
 
 # extracted parasitics, one rule set for both corners
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out/final.spef
 
