@@ -72,7 +72,7 @@ HOLD_REPAIR_ARGS = -max_buffer_percent 30
 # routing
 # M2 to M7 keep a quarter of their tracks for the detailed router, as the platform does.
 ROUTE_LAYER_ADJUSTMENT = 0.25
-ROUTE_THREADS  = 12
+ROUTE_THREADS  = 14
 # Each extra round takes about a minute at this size.
 ROUTE_CONGESTION_ITERATIONS = 20
 
