@@ -6,7 +6,13 @@ estimate_parasitics -placement
 set out $::env(STAGE_DIR)
 
 # repair at the slow corner
+# The functional constraints hold scan_en at 0, and repair then leaves its 21,600 pins on the port's one net. It is
+# released for repair_design so that the net gets a buffer tree. Its own paths are static in every mode that
+# sign-off times, so they are not timed here.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 repair_design -verbose
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::env(REPAIR_TIMING_ARGS) -verbose
 
 # detailed placement
