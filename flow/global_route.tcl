@@ -1,4 +1,4 @@
-# Global routing of signals on M2 to M7, and timing on the global routes
+# Global routing of signals on M2 to M7, repair on the global routes, and timing
 source $::env(FLOW_DIR)/load_corners.tcl
 set ::clock_tree_built 1
 read_mode $::env(FUNC_SDC)
@@ -11,6 +11,28 @@ pin_access
 global_route -guide_file $out/route.guide -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
   -congestion_report_file $out/congestion.rpt -allow_congestion -verbose
 
+# repair on the global routes
+# Routed wires run longer than the placement estimate: in R7 a flop output that the estimate gave 6 fF carried
+# 30 fF on its global route, and setup fell from -94 to -369 ps. Repairs here see the routes' parasitics.
+estimate_parasitics -global_routing
+repair_design -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_repair_design.rpt -allow_congestion
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::env(CTS_REPAIR_TIMING_ARGS) -verbose
+# The scan enable is released for hold repair, as in the clock-tree stage.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+set_false_path -from [get_ports {scan_en scan_mode}]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS) -verbose
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_repair_timing.rpt -allow_congestion
+
+write_guides $out/route.guide
 write_db $out/global_route.odb
 
 estimate_parasitics -global_routing
@@ -20,3 +42,4 @@ foreach corner {slow fast} {
   tee -file $out/timing.rpt -append -quiet [list report_checks -path_delay max -scenes $corner -format slack_only]
   tee -file $out/timing.rpt -append -quiet [list report_checks -path_delay min -scenes $corner -format slack_only]
 }
+tee -file $out/timing.rpt -append -quiet {report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 1 -group_path_count 5 -fields {slew cap fanout}}
