@@ -5,9 +5,10 @@ The architecture plan was reviewed twice before and during the RTL work by
 reading it against the requirements and working concrete cases through it.
 Each finding below gives the failing case, the fix that the specification now
 carries, and the test or run that covers it. The state column says what the
-latest run of that test showed on commit 66cbaa8 (``signoff run --only
-lock,design,bench,mutants`` and the unit tests); a finding stays open until its
-test passes.
+latest run of that test showed: the function checks on the frozen RTL of
+commit 0fe33f3 (``signoff run --only lock,design,bench,coverage,mutants`` and
+the unit tests), and the layout runs R7 and R8 (see the run records). A finding
+stays open until its test passes.
 
 First review
 ------------
@@ -101,8 +102,13 @@ First review
        mean clock arrival, outside the sign-off port skew window.
      - Port registers are never behind a clock gate and are balanced to the
        mean arrival; the clock root is near the southwest corner.
-     - sign-off timing (clocks and ports) in ``func`` at every corner
-     - open, no clock tree yet
+     - the clock report of each corner after the tree (``make
+       clock-reports``); sign-off timing (clocks and ports) in ``func`` at
+       every corner
+     - clock report passed in R7 and R8 (no port register outside 47.2 ps of
+       the mean at SS or FF; the ``clk`` port is on the south edge next to
+       the southwest corner); the sign-off check has not run on a routed
+       layout yet
 
 Second review
 -------------
@@ -147,7 +153,11 @@ Second review
        pixels when its clock stopped between passes; that defect is open.
      - gate-level simulation from random and all-ones starts (sign-off
        gatesim); four-state reset simulation
-     - four-state check passed; gate-level simulation not run yet
+     - four-state check passed. Gate-level simulation of the synthesized
+       netlist first failed from a random start (``IRQ_STATUS`` read 0x3
+       after reset, from a status word that the core never loaded), which
+       commit 79f57cb fixed; the netlist of a routed layout has not been
+       simulated yet. The self-guided clock-stop defect is open.
    * - R2-4
      - high
      - A second COMMIT while one is pending stalls the AHB fabric until the

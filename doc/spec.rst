@@ -1362,6 +1362,32 @@ then. After the self-guided unit was re-pipelined, run R6 synthesized 154,632
 cells (19,564.4 um2) and the same rule gave a box of 289.980 x 193.320 um
 with an L of 42,044.2 um2, which is the outline of the placed database.
 
+The RTL is frozen at commit 0fe33f3, and with it the outline. Its last two
+changes came from runs: a status word that the core never loaded reached
+``IRQ_STATUS`` in gate-level simulation from a random start (commit 79f57cb),
+and the path from ``dst_ready`` through the output credit adders could not
+close after the clock tree (commit 0fe33f3). Closure starts from run R8 on
+that RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value at RTL freeze
+   * - bounding box
+     - 289.980 x 193.320 um
+   * - notch
+     - from (144.990, 96.660) to the northeast corner
+   * - L-shaped area
+     - 42,044.2 um2
+   * - synthesized cells
+     - 154,686 (19,571.3 um2)
+   * - utilization over the L at placement
+     - 58.6% (the project's utilization check on the placed database)
+
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test.
+
 The scan swap, ties and taps come on top of the 54%. Each of the 21,263 flops
 grows by 0.073 um2 when it becomes an SDFHx1, which adds 1,550 um2 (3.5
 points). The 4,509 taps and endcaps and the 758 tie cells add 0.4 points.
