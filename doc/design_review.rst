@@ -156,8 +156,10 @@ Second review
      - four-state check passed. Gate-level simulation of the synthesized
        netlist first failed from a random start (``IRQ_STATUS`` read 0x3
        after reset, from a status word that the core never loaded), which
-       commit 79f57cb fixed; the netlist of a routed layout has not been
-       simulated yet. The self-guided clock-stop defect is open.
+       commit 79f57cb fixed. On the frozen RTL all 12 runs pass on the
+       synthesized netlist from three random starts and from all ones; the
+       netlist of a routed layout has not been simulated yet. The
+       self-guided clock-stop defect is open.
    * - R2-4
      - high
      - A second COMMIT while one is pending stalls the AHB fabric until the

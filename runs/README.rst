@@ -4,8 +4,10 @@ Runs
 Each run that decided something has a record here. Timing is at the slow
 corner (SS, 0.63 V, 100 C) with 5% derates on cells and nets, 10% on the
 memories and the specification's uncertainties, as the flow's reports give
-it. Before the clock tree, clocks are ideal. Hold is not judged before the
-clock tree. Utilization is over the L-shaped area.
+it. Before the clock tree, clocks are ideal and hold is not judged. After it,
+clocks are propagated, parasitics are the placement estimate unless the row
+says otherwise, and hold is at the fast corner (FF, 0.77 V, 25 C).
+Utilization is over the L-shaped area.
 
 .. list-table::
    :header-rows: 1
@@ -66,3 +68,20 @@ clock tree. Utilization is over the L-shaped area.
      - converged
      - --
      - 57.9%
+   * - R7 (first full pass, RTL of 79f57cb)
+     - detailed routing (not finished in this milestone)
+     - -94.1 after the tree; -368.8 on the global routes, before any
+       repair there
+     - -1.02 after the tree; -66.3 on the global routes
+     - +7.1 after the tree; -35.3 on the global routes
+     - 111 (109 on M6)
+     - --
+     - 57.9% placed
+   * - R8 (frozen RTL, commit 0fe33f3; flow of 563af10 and b1fb255)
+     - clock tree; global routing stopped during pin access
+     - -29.0 after the tree
+     - -0.116 after the tree
+     - +7.2 after the tree
+     - --
+     - --
+     - 58.6% placed
