@@ -69,16 +69,17 @@ Utilization is over the L-shaped area.
      - --
      - 57.9%
    * - R7 (first full pass, RTL of 79f57cb)
-     - detailed routing (not finished in this milestone)
+     - detailed routing, stopped after three passes (4,730 violations)
      - -94.1 after the tree; -368.8 on the global routes, before any
        repair there
      - -1.02 after the tree; -66.3 on the global routes
      - +7.1 after the tree; -35.3 on the global routes
      - 111 (109 on M6)
-     - --
+     - 4,730 router violations in the fourth pass, when stopped
      - 57.9% placed
    * - R8 (frozen RTL, commit 0fe33f3; flow of 563af10 and b1fb255)
-     - clock tree; global routing stopped during pin access
+     - clock tree; global routing with repair running at the end of the
+       milestone
      - -29.0 after the tree
      - -0.116 after the tree
      - +7.2 after the tree

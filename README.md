@@ -23,7 +23,7 @@ quarter.
 The design is **not signed off**, and the full `signoff run
 signoff/srlr.toml` has not yet run on a routed layout. Run R7 took the RTL
 before the freeze through clock trees and global routing, and its detailed
-routing did not finish in this milestone. Run R8 took the frozen RTL through
+routing was stopped after three passes with 4,730 violations left. Run R8 took the frozen RTL through
 the clock trees. Figures below name the run and the commit that made them;
 run records are in `runs/`.
 
@@ -54,7 +54,8 @@ tree in this milestone.
 | SLVT share | at most 25% of cells | 12.7% placed | R8, 563af10 | met |
 | global routing | no overflow | 111 overflows (109 on M6) | R7, 79f57cb | open |
 | static IR drop | at most 3% per rail | not measured | -- | open |
-| DRC, LVS, antennas, detailed routing | clean | not run | -- | open |
+| detailed routing | no violation | 4,730 router violations when stopped in the fourth pass | R7, 79f57cb | open |
+| DRC, LVS, antennas | clean | not run | -- | open |
 
 ## RTL freeze
 
@@ -139,8 +140,8 @@ signoff`.
 Open, each with its figure in `signoff/pending`:
 
 - No full sign-off run has been made on a routed layout. R7's detailed
-  routing was still running at the end of this milestone, and R8 has not
-  been routed. The global-routing stage with repair (commit b1fb255), the
+  routing was stopped after three passes (34,618, 6,931 and 5,514 violations
+  at their ends), and R8 has not been routed. The global-routing stage with repair (commit b1fb255), the
   final stage, the GDS stream and the view targets have run only on
   development databases, not on this design's routed layout.
 - Setup: the path from `dst_ready` through the output FIFO's read enable into
