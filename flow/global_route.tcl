@@ -10,6 +10,7 @@ pin_access
 # Overflow that is left is reported, not fatal, so that its map can be read.
 global_route -guide_file $out/route.guide -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
   -congestion_report_file $out/congestion.rpt -allow_congestion -verbose
+write_db $out/global_route_before_repair.odb
 
 # repair on the global routes
 # Routed wires run longer than the placement estimate: in R7 a flop output that the estimate gave 6 fF carried
