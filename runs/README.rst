@@ -78,8 +78,7 @@ Utilization is over the L-shaped area.
      - 4,730 router violations in the fourth pass, when stopped
      - 57.9% placed
    * - R8 (frozen RTL, commit 0fe33f3; flow of 563af10 and b1fb255)
-     - clock tree; global routing with repair running at the end of the
-       milestone
+     - clock tree; global routing stopped twice during pin access
      - -29.0 after the tree
      - -0.116 after the tree
      - +7.2 after the tree

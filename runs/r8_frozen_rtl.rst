@@ -121,9 +121,11 @@ buffers (1,301 to 1,303 flops on ``clk``, 775 on ``hclk``; 395 s)::
 Global routing
 --------------
 
-Global routing with the new repair stage was started at low priority beside
-R7's detailed routing and stopped during pin access, to give R7 the machine.
-It has not run.
+Global routing with the new repair stage was started twice at low priority
+beside R7's detailed routing, and both times stopped during pin access: first
+to give R7 the machine, then because it could not finish its repairs before
+the end of the milestone. It has not run to its end, and the repair on global
+routes (commit b1fb255) is untested on this design.
 
 .. image:: r8/clock_tree.png
 
