@@ -1,4 +1,4 @@
-# One mode's constraints with the clock tree's numbers resolved, free of the sign-off helpers
+# One mode's constraints with the clock tree's numbers resolved, free of the sign-off SDC procedures
 source $::env(FLOW_DIR)/load.tcl
 
 if {$::env(VIEWS_SPEF_INPUT) ne ""} {
