@@ -74,7 +74,7 @@ Closure starts from this outline (R8, commit 563af10, at placement):
 | bounding box | 289.98 x 193.32 um |
 | L-shaped area (box less the northeast quarter) | 42,044.2 um2 |
 | utilization over the L | 58.6% |
-| notch | 144.99 x 96.66 um, free on every layer |
+| notch | 144.99 x 96.66 um, with a routing obstruction on every metal |
 
 ## Building and testing
 
@@ -133,17 +133,19 @@ Closed: the specification and interface, the reference model and its cases,
 the full RTL with every design-review fix and the two changes that this
 milestone's runs called for, the RTL freeze, the testbench with all twelve
 runs passing, coverage and mutants above their bars, the latency test, the
-scan flush test, the constraints for both modes, and a flow with a stage for
+scan flush test and the constraints for both modes. The flow has a stage for
 every step from synthesis to GDS, the hand-off view targets and `make
-signoff`.
+signoff`, but the stages after detailed routing and `make signoff` as a
+whole have not yet run on this design.
 
 Open, each with its figure in `signoff/pending`:
 
 - No full sign-off run has been made on a routed layout. R7's detailed
   routing was stopped after three passes (34,618, 6,931 and 5,514 violations
-  at their ends), and R8 has not been routed. The global-routing stage with repair (commit b1fb255), the
-  final stage, the GDS stream and the view targets have run only on
-  development databases, not on this design's routed layout.
+  at their ends), and R8 has not been routed. The global-routing stage with
+  repair (commit b1fb255), the final stage, the GDS stream and the view
+  targets have run only on development databases, not on this design's
+  routed layout.
 - Setup: the path from `dst_ready` through the output FIFO's read enable into
   `u_out_port.fifo_count` misses by 29.0 ps after the tree in R8. R7's global
   routes read -368.8 ps before any repair there.
