@@ -143,9 +143,9 @@ Open, each with its figure in `signoff/pending`:
 - No full sign-off run has been made on a routed layout. R7's detailed
   routing was stopped after three passes (34,618, 6,931 and 5,514 violations
   at their ends), and R8 has not been routed. The global-routing stage with
-  repair (commit b1fb255), the final stage, the GDS stream and the view
-  targets have run only on development databases, not on this design's
-  routed layout.
+  repair (commit b1fb255) and the final stage have not run at all; the GDS
+  stream, the layout picture and the view targets have run only on
+  development databases.
 - Setup: the path from `dst_ready` through the output FIFO's read enable into
   `u_out_port.fifo_count` misses by 29.0 ps after the tree in R8. R7's global
   routes read -368.8 ps before any repair there.
