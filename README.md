@@ -158,8 +158,9 @@ Open, each with its figure in `signoff/pending`:
   passes. Its clock gate is held on through every pass and for 1,023 cycles
   after, which keeps the results right and saves power only when the block
   idles.
-- The clock report (`make clock-reports`) has not yet been seen to fail on a
-  bad input, and the loop check has not yet read extracted parasitics.
+- The loop check has not yet read extracted parasitics. (The clock report
+  was seen to fail on R8's placed database, which has no clock tree: skew
+  55.6 ns at SS and port registers up to 31 ns from the mean.)
 - The clock-tree builder adds about 1,950 dummy loads to balance leaf loads.
 - CI runs the flow through global placement and the scan flush of that
   database (about an hour in all); the later stages run in `make signoff`.
