@@ -70,8 +70,10 @@ HOLD_MARGIN      = 10
 HOLD_REPAIR_ARGS = -max_buffer_percent 30
 
 # routing
-# M2 to M7 keep a quarter of their tracks for the detailed router, as the platform does.
-ROUTE_LAYER_ADJUSTMENT = 0.25
+# M2 to M5 keep a quarter of their tracks for the detailed router, as the platform does, for pin access and
+# vias. M6 and M7 carry no cell pins and keep a tenth: in R7 the only overflows (109) were on M6 over the row
+# buffers, whose M1 to M4 blockage leaves M6 the sole horizontal layer there, at 20% use of M6 overall.
+ROUTE_LAYER_ADJUSTMENT = M2-M5:0.25 M6-M7:0.10
 ROUTE_THREADS  = 14
 # Each extra round takes about a minute at this size.
 ROUTE_CONGESTION_ITERATIONS = 20

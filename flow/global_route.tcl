@@ -5,7 +5,10 @@ read_mode $::env(FUNC_SDC)
 
 set out $::env(STAGE_DIR)
 
-set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_LAYER_ADJUSTMENT)
+foreach adjustment $::env(ROUTE_LAYER_ADJUSTMENT) {
+  lassign [split $adjustment :] layers fraction
+  set_global_routing_layer_adjustment $layers $fraction
+}
 pin_access
 # Overflow that is left is reported, not fatal, so that its map can be read.
 global_route -guide_file $out/route.guide -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
@@ -32,6 +35,15 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repair_timing.rpt -allow_congestion
+
+# Antennas on the global routes; the kit's technology LEF states no antenna rules, so none is expected.
+set antennas [check_antennas -report_file $out/antenna.rpt]
+puts "antenna violations on the global routes: $antennas"
+if {$antennas > 0} {
+  repair_antennas -iterations 5
+  check_placement -verbose
+  check_antennas -report_file $out/antenna_repaired.rpt
+}
 
 write_guides $out/route.guide
 write_db $out/global_route.odb
