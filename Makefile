@@ -49,9 +49,10 @@ PLACE = $(BUILD_DIR)/place
 CTS = $(BUILD_DIR)/cts
 GLOBAL_ROUTE = $(BUILD_DIR)/global_route
 ROUTE = $(BUILD_DIR)/route
+ROUTE_ECO = $(BUILD_DIR)/route_eco
 FINAL = $(BUILD_DIR)/final
 
-.PHONY: synth floorplan global-place place cts global-route route final checks checks-utilization checks-floorplan checks-vt checks-loop \
+.PHONY: synth floorplan global-place place cts global-route route route-eco final checks checks-utilization checks-floorplan checks-vt checks-loop \
   test-checks early ci-flow clock-reports signoff FORCE
 
 FORCE:
@@ -63,6 +64,7 @@ place: $(PLACE)/place.odb
 cts: $(CTS)/cts.odb
 global-route: $(GLOBAL_ROUTE)/global_route.odb
 route: $(ROUTE)/route.odb
+route-eco: $(ROUTE_ECO)/route_eco.odb
 final: $(FINAL)/final.odb $(FINAL)/final.gds
 
 # synthesis
@@ -133,12 +135,19 @@ $(ROUTE)/inputs.sha: $(GLOBAL_ROUTE)/global_route.odb FORCE
 $(ROUTE)/route.odb: $(ROUTE)/inputs.sha
 	STAGE_DIR=$(@D) INPUT_DB=$(GLOBAL_ROUTE)/global_route.odb $(OPENROAD) -log $(@D)/route.log flow/route.tcl
 
+# the last violations, by the router on the routed database
+$(ROUTE_ECO)/inputs.sha: $(ROUTE)/route.odb FORCE
+	@$(STAMP) $@ $(ROUTE)/route.odb flow/load_corners.tcl flow/route_eco.tcl $(call settings,$(ROUTE_SETTINGS))
+
+$(ROUTE_ECO)/route_eco.odb: $(ROUTE_ECO)/inputs.sha
+	STAGE_DIR=$(@D) INPUT_DB=$(ROUTE)/route.odb $(OPENROAD) -log $(@D)/route_eco.log flow/route_eco.tcl
+
 # fill, final database, parasitics and the GDS
-$(FINAL)/inputs.sha: $(ROUTE)/route.odb FORCE
-	@$(STAMP) $@ $(ROUTE)/route.odb $(FUNC_SDC) flow/load_corners.tcl flow/final.tcl flow/picture.py $(call settings,$(FINAL_SETTINGS))
+$(FINAL)/inputs.sha: $(ROUTE_ECO)/route_eco.odb FORCE
+	@$(STAMP) $@ $(ROUTE_ECO)/route_eco.odb $(FUNC_SDC) flow/load_corners.tcl flow/final.tcl flow/picture.py $(call settings,$(FINAL_SETTINGS))
 
 $(FINAL)/final.odb: $(FINAL)/inputs.sha
-	STAGE_DIR=$(@D) INPUT_DB=$(ROUTE)/route.odb QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(@D)/final.log flow/final.tcl
+	STAGE_DIR=$(@D) INPUT_DB=$(ROUTE_ECO)/route_eco.odb QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(@D)/final.log flow/final.tcl
 	$(ODB_PYTHON) flow/picture.py $@ $(@D)/layout.png
 
 $(FINAL)/klayout.lyt: $(FINAL)/final.odb

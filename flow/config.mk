@@ -79,8 +79,9 @@ ROUTE_THREADS  = 14
 ROUTE_CONGESTION_ITERATIONS = 20
 
 # fill
-FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L \
-  DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+# Each Vt has its own implant, so every row gap is filled with the filler or decap of its neighbours' Vt.
+FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
+  DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 # The memory models have no layout, so the stream keeps them as empty cells.
 GDS_ALLOW_EMPTY = fake.*
 GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
