@@ -17,6 +17,10 @@ write_verilog $out/final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out/final.spef
+# The timer uses the extracted parasitics only once they are read back; without this the reports below
+# time wires as ideal: on R9's routed database they gave +83.8 ps at SS, and 147 failing endpoints with the SPEF.
+read_spef -corner slow $out/final.spef
+read_spef -corner fast $out/final.spef
 
 set ::clock_tree_built 1
 read_mode $::env(FUNC_SDC)
