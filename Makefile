@@ -135,7 +135,7 @@ $(ROUTE)/inputs.sha: $(GLOBAL_ROUTE)/global_route.odb FORCE
 $(ROUTE)/route.odb: $(ROUTE)/inputs.sha
 	STAGE_DIR=$(@D) INPUT_DB=$(GLOBAL_ROUTE)/global_route.odb $(OPENROAD) -log $(@D)/route.log flow/route.tcl
 
-# the last violations, by the router on the routed database
+# the last violations, by the router on the routed database; closure puts it between route and final
 $(ROUTE_ECO)/inputs.sha: $(ROUTE)/route.odb FORCE
 	@$(STAMP) $@ $(ROUTE)/route.odb flow/load_corners.tcl flow/route_eco.tcl $(call settings,$(ROUTE_SETTINGS))
 
@@ -143,11 +143,11 @@ $(ROUTE_ECO)/route_eco.odb: $(ROUTE_ECO)/inputs.sha
 	STAGE_DIR=$(@D) INPUT_DB=$(ROUTE)/route.odb $(OPENROAD) -log $(@D)/route_eco.log flow/route_eco.tcl
 
 # fill, final database, parasitics and the GDS
-$(FINAL)/inputs.sha: $(ROUTE_ECO)/route_eco.odb FORCE
-	@$(STAMP) $@ $(ROUTE_ECO)/route_eco.odb $(FUNC_SDC) flow/load_corners.tcl flow/final.tcl flow/picture.py $(call settings,$(FINAL_SETTINGS))
+$(FINAL)/inputs.sha: $(ROUTE)/route.odb FORCE
+	@$(STAMP) $@ $(ROUTE)/route.odb $(FUNC_SDC) flow/load_corners.tcl flow/final.tcl flow/picture.py $(call settings,$(FINAL_SETTINGS))
 
 $(FINAL)/final.odb: $(FINAL)/inputs.sha
-	STAGE_DIR=$(@D) INPUT_DB=$(ROUTE_ECO)/route_eco.odb QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(@D)/final.log flow/final.tcl
+	STAGE_DIR=$(@D) INPUT_DB=$(ROUTE)/route.odb QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(@D)/final.log flow/final.tcl
 	$(ODB_PYTHON) flow/picture.py $@ $(@D)/layout.png
 
 $(FINAL)/klayout.lyt: $(FINAL)/final.odb
