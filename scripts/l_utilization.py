@@ -6,7 +6,8 @@ import odb
 
 
 def l_utilization(block):
-    """Return (L area, cell area, memory area) in um2. Taps and endcaps count as cells."""
+    """Return (L area, cell area, memory area) in um2. Taps and endcaps count as cells; the fillers and decaps
+    that the final stage puts into the gaps do not, so that a routed database reads as its placement."""
     die = block.getDieArea()
     to_um = block.dbuToMicrons
     width = to_um(die.xMax() - die.xMin())
@@ -17,6 +18,8 @@ def l_utilization(block):
     for inst in block.getInsts():
         master = inst.getMaster()
         area = to_um(master.getWidth()) * to_um(master.getHeight())
+        if master.isFiller() or master.getName().startswith(("FILLER", "DECAP")):
+            continue
         if master.isBlock():
             memories += area
         else:
