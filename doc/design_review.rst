@@ -105,10 +105,10 @@ First review
      - the clock report of each corner after the tree (``make
        clock-reports``); sign-off timing (clocks and ports) in ``func`` at
        every corner
-     - clock report passed in R7 and R8 (no port register outside 47.2 ps of
-       the mean at SS or FF; the ``clk`` port is on the south edge next to
-       the southwest corner); the sign-off check has not run on a routed
-       layout yet
+     - passed: the clock report found no port register outside 47.2 ps of
+       the mean at SS or FF in R7, R8 and on R9's extracted layout, and the
+       sign-off check ``clocks`` passed on R9's routed layout (16 of 16
+       items, both modes, every corner)
 
 Second review
 -------------
@@ -156,10 +156,10 @@ Second review
      - four-state check passed. Gate-level simulation of the synthesized
        netlist first failed from a random start (``IRQ_STATUS`` read 0x3
        after reset, from a status word that the core never loaded), which
-       commit 79f57cb fixed. On the frozen RTL all 12 runs pass on the
-       synthesized netlist from three random starts and from all ones; the
-       netlist of a routed layout has not been simulated yet. The
-       self-guided clock-stop defect is open.
+       commit 79f57cb fixed. On the frozen RTL the sign-off ``gatesim``
+       check passed on R9's synthesized and final netlists, from three
+       random starts and from all ones. The self-guided clock-stop defect is
+       open.
    * - R2-4
      - high
      - A second COMMIT while one is pending stalls the AHB fabric until the

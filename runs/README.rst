@@ -85,3 +85,12 @@ Utilization is over the L-shaped area.
      - --
      - --
      - 58.6% placed
+   * - R9 (frozen RTL, commit 0fe33f3; flow of fe3b0a4)
+     - GDS and the full sign-off; detailed routing bounded at pass 4
+     - -63.7 on the global routes after repair; -73.7 on the extracted
+       layout
+     - -0.973 on the global routes; -1.70 extracted
+     - +6.2 on the global routes; -3.7 extracted (15 endpoints)
+     - 0
+     - 52 router violations, 40 of them at the notch's inner corner
+     - 58.6% placed, 61.1% routed without fillers

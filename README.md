@@ -10,52 +10,54 @@ video. The block has an L-shaped outline with its northeast quarter left to
 the CDEF engine, ten memories, two clock domains (`clk` for the core, `hclk`
 for the AHB-Lite registers) and full scan.
 
-![Clock-tree database of run R8, cells coloured by unit](runs/r8/clock_tree.png)
+![Routed layout of run R9, streamed to GDS](runs/r9/routed_layout.png)
 
-Clock-tree database of run R8 (frozen RTL, commit 0fe33f3): self-guided
-filter red, upscaler green, Wiener filters blue, row-buffer logic orange,
-output port purple, control cyan, memories light grey, and clock, hold and
-scan-enable buffers dark grey; the notch for the CDEF engine is the northeast
-quarter.
+Routed layout of run R9 (frozen RTL, commit 0fe33f3; flow of commit
+fe3b0a4), drawn from its GDS: the ten memories (empty cells in the stream,
+as their models have no layout) are the pale blocks, the row buffers in a
+band under the notch, the context store at the north edge and the two A/B
+stores in the southeast corner; the notch left to the CDEF engine is the
+northeast quarter.
 
 ## Targets and results
 
-The design is **not signed off**, and the full `signoff run
-signoff/srlr.toml` has not yet run on a routed layout. Run R7 took the RTL
-before the freeze through clock trees and global routing, and its detailed
-routing was stopped after three passes with 4,730 violations left. Run R8 took the frozen RTL through
-the clock trees. Figures below name the run and the commit that made them;
-run records are in `runs/`.
-
-The RTL is frozen at commit 0fe33f3. R7 ran the RTL of the commit before the
-last RTL change (79f57cb), whose only difference is the output credit return
-that R7's worst path called for. R8 runs the frozen RTL and reached the clock
-tree in this milestone.
+The design is **not signed off**. Run R9 took the frozen RTL from an empty
+build folder through every stage to a routed GDS, and `signoff run
+signoff/srlr.toml --record` ran in full on it, in both modes at every corner:
+its verdict is SIGNOFF FAIL, and each failing check is listed with its cause
+in `signoff/pending` and below. Figures name the run and the commit that
+made them; run records are in `runs/` (R9 in `runs/r9_first_routed_layout.rst`),
+and the sign-off figures are in `runs/signoff.csv`.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| core clock at SS with OCV | 943 ps, no setup violation | WNS -29.0 ps, TNS -0.116 ns after the clock tree (placement parasitics) | R8, 563af10 | open |
-| setup on routes | no violation | -368.8 ps on R7's global routes, before the flow had repair there | R7, 79f57cb | open; repair on global routes added in b1fb255, not yet run |
-| hold at FF | no violation | +7.2 ps after the clock tree, 1,840 hold buffers | R8, 563af10 | met before routing |
-| window-advance loop | one cycle, no timing exception | +135.2 ps placed, no exception in either SDC | R8, 563af10 | met at placement |
-| fabric clock | 2.5 ns | +431.0 ps after the clock tree | R8, 563af10 | met before routing |
-| port registers against the mean clock arrival | within 5% of the period or 30 ps | 0 of 165 outside 47.2 ps at SS and FF; `clk` skew 62.7 ps at SS | R8 clock report, 563af10 | met in the own report; sign-off check not run |
+| core clock at SS with OCV, func | 943 ps, no setup violation | WNS -73.7 ps, 147 of 43,807 endpoints, TNS -1.702 ns, inside the self-guided box sums | R9 sign-off, fe3b0a4 | open |
+| hold at every corner, func and shift | no violation | -3.7 ps at FF, 15 endpoints (scan shift and functional paths into the self-guided unit); SS and TT met | R9 sign-off, fe3b0a4 | open |
+| window-advance loop | one cycle, no timing exception | +76.5 ps on the extracted layout, no exception in either SDC | R9 loop check, fe3b0a4 | met |
+| fabric clock | 2.5 ns | +399.8 ps setup at SS, hold met at every corner | R9 final stage, fe3b0a4 | met |
+| port registers against the mean clock arrival | within 5% of the period or 30 ps | 0 of 165 `clk` port registers outside 47.2 ps of the mean at SS and FF; `clk` skew 94.3 ps at SS, 69.9 ps at FF | R9 clock report on the extracted layout, fe3b0a4 | met in the own report |
+| slew | Liberty's and the SDC's limits | 371 pins over 320 ps at SS (worst 482.5 ps), 26 at TT, 11 at FF | R9 sign-off, fe3b0a4 | open |
 | slice cycles, 2:1, 64 rows, 128 columns | at most 4,900 | 4,659 | bench `workload`, d32f847 | met |
 | 4K120 4:2:0 frame | at most 8.83 M cycles | 7.36 M at 2:1, 7.88 M at 1:1 | bench `workload`, `sustained_1to1`, d32f847 | met |
-| input port to row buffers | at most 12 cycles | 12 cycles for all 252 measured pairs | latency test, d32f847 | met, no margin |
-| bit-exact restoration | every pixel | all 12 bench runs pass | `signoff --only design,bench`, d32f847 | met |
-| gate-level simulation | every run from random and all-ones starts | all 12 runs pass on the synthesized netlist from three random starts and from all ones (48 runs); before commit 79f57cb they failed from a random start (`IRQ_STATUS` 0x3 after reset) | `signoff --only gatesim` on R8's synthesis, 55fbef1 | met for the synthesized netlist; the final netlist is not simulated yet |
-| coverage | 90% lines and branches | 98.9% lines, 97.8% branches | `signoff --only coverage`, d32f847 | met |
-| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 14 of 20 | `signoff --only mutants`, d32f847 | met; survivors listed in the run records |
-| scan | 17 chains, one clock each, none ending on a synchronizer | all 17 flush (1,301 to 1,303 flops on `clk`, 775 on `hclk`) | scan flush test on R8's clock-tree database, 563af10 | met |
-| size | about 50,000 cells | 154,686 cells | R8 synthesis, 563af10 | missed |
-| utilization at placement | 54% of the L to start | 58.6% placed | R8, 563af10 | met |
-| outline | L, about 1.5:1, northeast quarter notched | 289.98 x 193.32 um box, L of 42,044.2 um2 | R8, 563af10 | frozen |
-| SLVT share | at most 25% of cells | 12.7% placed | R8, 563af10 | met |
-| global routing | no overflow | 111 overflows (109 on M6) | R7, 79f57cb | open |
-| static IR drop | at most 3% per rail | not measured | -- | open |
-| detailed routing | no violation | 4,730 router violations when stopped in the fourth pass | R7, 79f57cb | open |
-| DRC, LVS, antennas | clean | not run | -- | open |
+| input port to row buffers | at most 12 cycles | 12 cycles for all 252 measured pairs | latency test, R9 session, fe3b0a4 | met, no margin |
+| bit-exact restoration | every pixel | all 12 bench runs pass | R9 sign-off (bench), fe3b0a4 | met |
+| gate-level simulation | every run from random and all-ones starts | passes on the synthesized and on the final netlist (24 items) | R9 sign-off (gatesim), fe3b0a4 | met |
+| equivalence | final netlist equal to the synthesized one | proved (6 items) | R9 sign-off (equiv), fe3b0a4 | met |
+| final netlist against the RTL | proved, or simulated where the proof is incomplete | 5,737 RTL registers have no partner in the netlist (arrays that synthesis maps to flip-flops with generated names), so 83 registers that read them are counted different and 238 are undecided | R9 sign-off (rtl), fe3b0a4 | open |
+| coverage | 90% lines and branches | passes (3 items) | R9 sign-off (coverage), fe3b0a4 | met |
+| mutants | 26 of 30, 14 of 20 in control logic | passes; survivors listed in the run records | R9 sign-off (mutants), fe3b0a4 | met |
+| scan | 17 chains, one clock each, none ending on a synchronizer | all 17 flush on the final database (1,301 to 1,303 flops on `clk`, 775 on `hclk`); the broken-chain case fails as it must | R9 scan flush test, fe3b0a4 | met |
+| size | about 50,000 cells | 154,686 synthesized, 164,910 standard cells routed | R9, fe3b0a4 | missed |
+| utilization | 54% of the L to start | 58.6% placed, 61.1% routed (fillers left out) | R9, fe3b0a4 | met |
+| outline | L, about 1.5:1, northeast quarter notched | 289.98 x 193.32 um box, L of 42,044.2 um2 | R9, fe3b0a4 | frozen |
+| SLVT share | at most 25% of cells | 16.0% routed | R9, fe3b0a4 | met |
+| global routing | no overflow | 0 overflows | R9, fe3b0a4 | met |
+| detailed routing | no violation | 52 router violations after the bounded fifth pass, 40 of them at the notch's inner corner | R9, fe3b0a4 | open |
+| LVS | every pin on its net | 6 shorts, the router's shorts at the notch corner and elsewhere | R9 sign-off (lvs), fe3b0a4 | open |
+| DRC | clean | 3 markers of 2 judged rules (M5 and V4 spacing) at the notch corner, on 116 of 580 windows | R9 sign-off (drc), fe3b0a4 | open |
+| antennas | clean | the kit states no antenna rules (N/A); the flow's checks found none | R9, fe3b0a4 | nothing to judge |
+| static IR drop | at most 3% per rail | passes (2 items) | R9 sign-off (ir), fe3b0a4 | met |
+| power | measured on a workload | passes (4 items) | R9 sign-off (power), fe3b0a4 | measured |
 
 ## RTL freeze
 
@@ -130,26 +132,33 @@ from it counts as signed off.
 ## State
 
 Closed: the specification and interface, the reference model and its cases,
-the full RTL with every design-review fix and the two changes that this
-milestone's runs called for, the RTL freeze, the testbench with all twelve
-runs passing, coverage and mutants above their bars, the latency test, the
-scan flush test and the constraints for both modes. The flow has a stage for
-every step from synthesis to GDS, the hand-off view targets and `make
-signoff`, but the stages after detailed routing and `make signoff` as a
-whole have not yet run on this design.
+the full RTL with every design-review fix and the two changes that the
+second milestone's runs called for, the RTL freeze, the testbench with all
+twelve runs passing, coverage and mutants above their bars, gate-level
+simulation of the synthesized and the final netlist, equivalence of the
+final netlist to the synthesized one, the latency test, the scan flush test
+on the final database, the constraints for both modes and their sign-off
+checks (sdc, constrained, exceptions, clocks, corners, parasitics), global
+routing without overflow, the power grid (grid, IR drop) and the GDS stream.
+Run R9 went from an empty build folder to a routed GDS with `make final`, and
+the full `signoff run` ran on it in both modes at every corner.
 
-Open, each with its figure in `signoff/pending`:
+Open, each with its figure and cause in `signoff/pending`:
 
-- No full sign-off run has been made on a routed layout. R7's detailed
-  routing was stopped after three passes (34,618, 6,931 and 5,514 violations
-  at their ends), and R8 has not been routed. The global-routing stage with
-  repair (commit b1fb255) and the final stage have not run at all; the GDS
-  stream, the layout picture and the view targets have run only on
-  development databases.
-- Setup: the path from `dst_ready` through the output FIFO's read enable into
-  `u_out_port.fifo_count` misses by 29.0 ps after the tree in R8. R7's global
-  routes read -368.8 ps before any repair there.
-- Global routing of R7 left 111 overflows under the row-buffer memories.
+- Setup at SS misses by 73.7 ps on 147 endpoints, mostly inside the
+  self-guided box sums, where two branches of the self-guided unit's gated
+  clock tree arrive 70 ps apart; hold at FF misses by 3.7 ps on 15 endpoints.
+  The flow repairs timing on global-route parasitics only; repair on the
+  extracted layout is the next step.
+- Slew: 371 pins over 320 ps at SS.
+- Detailed routing was bounded at its fifth pass and left 52 violations,
+  40 of them at the notch's inner corner, where the notch's routing
+  obstruction on every layer squeezes the routes; they give the 6 LVS shorts
+  and the 3 DRC markers. The routing ECO stage (`make route-eco`) did not
+  clear the corner in one pass and is not yet part of `make final`.
+- The final netlist against the RTL: register arrays that synthesis maps to
+  flip-flops get generated names, so the check finds no partner for 5,737
+  RTL registers and cannot prove the registers that read them.
 - The block synthesizes to 154,686 cells against the planned 50,000. The
   self-guided unit alone is about 82,800 cells (ten A/B pipelines and the box
   sums). LANES = 2 is the smallest setting that meets the 4,900-cycle slice
@@ -158,9 +167,8 @@ Open, each with its figure in `signoff/pending`:
   passes. Its clock gate is held on through every pass and for 1,023 cycles
   after, which keeps the results right and saves power only when the block
   idles.
-- The loop check has not yet read extracted parasitics. (The clock report
-  was seen to fail on R8's placed database, which has no clock tree: skew
-  55.6 ns at SS and port registers up to 31 ns from the mean.)
 - The clock-tree builder adds about 1,950 dummy loads to balance leaf loads.
 - CI runs the flow through global placement and the scan flush of that
-  database (about an hour in all); the later stages run in `make signoff`.
+  database (about an hour in all); the later stages run in `make signoff`,
+  which as one command has not yet run end to end: R9 ran its steps by hand
+  (the flow, the own checks, the views and the signoff command).
