@@ -178,3 +178,129 @@ at FF by at most 3.7 ps. The twelve worst all end in the self-guided unit:
 eight are scan-shift paths into scan inputs (seven from
 ``u_out_port.wiener_delay``) and four functional paths (from
 ``u_out_port.slot_in``, ``ev_lanes`` and ``event_pixels``).
+
+Hand-off views
+--------------
+
+``make views views-test-lef`` built every hand-off view from R9's final
+database in about 13 minutes: the abstract LEF clipped to the L
+(289.98 x 193.32 um, class BLOCK), Liberty at SS and at FF (one corner a
+session, from the SDC without driving cells), the netlist with and without
+supply pins, the SPEF, and one SDC per mode. The LEF's own notch check passed
+on the clipped abstract and failed, as it must, on the unclipped one and on a
+copy with an obstruction put into the notch's corner. The views are built,
+never committed.
+
+Sign-off
+--------
+
+``signoff run signoff/srlr.toml --record -j 11`` ran in full on R9's
+synthesized netlist, final database and GDS, both modes, at SS, TT and FF,
+with parasitics that it extracts itself. Its lines per check, in the order
+printed (the routing check's line and the verdict follow below)::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  crossings    6 of 6 items passed
+    FAIL  lvs          6 of 7 items passed
+    PASS  gatesim      24 of 24 items passed
+    FAIL  electrical   7 of 13 items passed
+    PASS  parasitics   3 of 3 items passed
+    FAIL  slack        33 of 36 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  power        4 of 4 items passed
+    PASS  macros       15 of 15 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  ir           2 of 2 items passed
+    FAIL  drc          3 of 5 items passed
+    FAIL  rtl          4 of 6 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  sdc          23 of 23 items passed
+
+Worst paths per mode and corner, from the sign-off's timing reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - worst setup (ps)
+     - path
+     - worst hold (ps)
+     - path
+   * - func, SS
+     - -73.7
+     - ``u_sgr_filter.u_box.ctx_sq[0][344]`` to ``ctx_vsq[0][410]``
+     - +23.8
+     - ``u_box.ctx_vsq[0][316]`` to ``ctx_vsq[0][194]``
+   * - func, TT
+     - +98.3
+     - ``dst_ready`` to ``u_out_port.fifo_count[5]``
+     - +9.2
+     - ``event_pixels[80]`` to ``u_sgr_filter.u_box.pix1[2][10]``
+   * - func, FF
+     - +163.3
+     - ``dst_ready`` to ``u_out_port.fifo_count[5]``
+     - -3.7
+     - ``u_out_port.wiener_delay[0][88]`` to ``u_sgr_filter.u_box.sq1[1][26]`` (scan input)
+   * - shift, SS
+     - +611.9
+     - ``u_cfg_cdc.status_word[17]`` to ``core_slice_count[13]`` (bounded crossing)
+     - +23.8
+     - as in func
+   * - shift, TT
+     - +719.4
+     - as at SS
+     - +9.2
+     - as in func
+   * - shift, FF
+     - +781.3
+     - as at SS
+     - -3.7
+     - as in func
+
+The failing items and their causes:
+
+- slack: setup at SS in func, 147 of 43,807 endpoints, 1.702 ns in all;
+  hold at FF in both modes, 15 endpoints, 25.3 ps in all.
+- electrical: slew over 320 ps on 371 pins at SS (worst 482.5 ps at
+  ``u_sgr_filter.box_a[33]`` SI), 26 at TT, 11 at FF, the same in both
+  modes. The flow's last slew repair ran on global-route parasitics.
+- lvs: 6 shorts, the router's (``_030165_`` to ``_076817_`` to
+  ``_081978_``, ``_081972_`` to ``_083124_``, ``_082512_`` to a row
+  buffer's ``macro_data[40]``, and three more); the check traced the GDS's
+  metal to the cells' pins, as the kit has no LVS deck.
+- drc: 2 M5 and 1 V4 spacing markers at (144.78, 96.71), the notch's inner
+  corner; the deck ran on 116 of the die's 580 windows, and 80,389 markers
+  of 15 rules that stock blocks also break were not judged.
+- rtl: 5,737 RTL registers without a partner in the final netlist. Register
+  arrays that synthesis maps to flip-flops (``centre_ctx``, ``unit_table``
+  and others) get generated names; the 83 registers counted different, such
+  as ``htaps0``, read them (``htaps0 <= unit_table[...]``), and 238 are
+  undecided. Equivalence of the final netlist to the synthesized one is
+  proved and both netlists pass gate-level simulation, so the check's
+  register matching, not a known defect, is the gap; synthesis that keeps
+  the arrays' names is the next step.
+
+Static IR drop at the workload's power (135 mW): VDD 19.3 mV worst
+(2.76%), VSS 18.5 mV (2.64%), against 3%.
+
+The project's own checks on the final database: floorplan and scan targets
+pass (61.1% of the L without fillers, 17 chains of 1,301 to 1,303 and 775
+flops), SLVT 16.0% of cells, the window-advance loop +76.5 ps on the
+extracted layout, the clock report with no port register outside 47.2 ps of
+the mean (``clk`` mean 370.9 ps and skew 94.3 ps at SS, 248.1 and 69.9 ps at
+FF; ``hclk`` skew 11.1 ps at SS), the scan flush of all 17 chains and its
+broken-chain case, the four-state reset simulation and the latency test
+(12 cycles over 252 pairs).

@@ -56,8 +56,8 @@ and the sign-off figures are in `runs/signoff.csv`.
 | LVS | every pin on its net | 6 shorts, the router's shorts at the notch corner and elsewhere | R9 sign-off (lvs), fe3b0a4 | open |
 | DRC | clean | 3 markers of 2 judged rules (M5 and V4 spacing) at the notch corner, on 116 of 580 windows | R9 sign-off (drc), fe3b0a4 | open |
 | antennas | clean | the kit states no antenna rules (N/A); the flow's checks found none | R9, fe3b0a4 | nothing to judge |
-| static IR drop | at most 3% per rail | passes (2 items) | R9 sign-off (ir), fe3b0a4 | met |
-| power | measured on a workload | passes (4 items) | R9 sign-off (power), fe3b0a4 | measured |
+| static IR drop | at most 3% per rail | VDD 19.3 mV (2.76%), VSS 18.5 mV (2.64%) worst | R9 sign-off (ir), fe3b0a4 | met, little margin |
+| power | measured on a workload | 135 mW on the sign-off's simulated workload at 943 ps (memories by their Liberty only) | R9 sign-off (power, ir), fe3b0a4 | measured |
 
 ## RTL freeze
 
