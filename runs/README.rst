@@ -9,6 +9,10 @@ clocks are propagated, parasitics are the placement estimate unless the row
 says otherwise, and hold is at the fast corner (FF, 0.77 V, 25 C).
 Utilization is over the L-shaped area.
 
+``signoff.csv`` is generated, not written by hand: ``signoff run
+signoff/srlr.toml --record`` writes the run's main figures there (R9's run
+wrote the present file), and later runs compare against it.
+
 .. list-table::
    :header-rows: 1
 

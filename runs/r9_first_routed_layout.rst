@@ -196,8 +196,8 @@ Sign-off
 
 ``signoff run signoff/srlr.toml --record -j 11`` ran in full on R9's
 synthesized netlist, final database and GDS, both modes, at SS, TT and FF,
-with parasitics that it extracts itself. Its lines per check, in the order
-printed (the routing check's line and the verdict follow below)::
+with parasitics that it extracts itself, in 78 minutes. Its lines per check,
+in the order printed::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         2 of 2 items passed
@@ -228,6 +228,15 @@ printed (the routing check's line and the verdict follow below)::
     PASS  constrained  19 of 19 items passed
     PASS  clocks       16 of 16 items passed
     PASS  sdc          23 of 23 items passed
+    FAIL  routing      3 of 21 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL srlr (not signed off): 22 passed; failed: rtl, routing, drc, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run started before ``signoff/pending`` listed its failing checks, so the
+verdict reads FAIL; each failing check now has a row there.
 
 Worst paths per mode and corner, from the sign-off's timing reports:
 
@@ -281,6 +290,10 @@ The failing items and their causes:
   ``_081978_``, ``_081972_`` to ``_083124_``, ``_082512_`` to a row
   buffer's ``macro_data[40]``, and three more); the check traced the GDS's
   metal to the cells' pins, as the kit has no LVS deck.
+- routing: 46 violations of the technology LEF's rules, the detailed
+  router's leftovers: most at the notch's inner corner, two end-of-line and
+  spacing markers between a net and the supply straps at (28.5, 29.2 to
+  30.0), and one V3 cut spacing at (39.3, 22.6).
 - drc: 2 M5 and 1 V4 spacing markers at (144.78, 96.71), the notch's inner
   corner; the deck ran on 116 of the die's 580 windows, and 80,389 markers
   of 15 rules that stock blocks also break were not judged.

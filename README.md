@@ -52,7 +52,7 @@ and the sign-off figures are in `runs/signoff.csv`.
 | outline | L, about 1.5:1, northeast quarter notched | 289.98 x 193.32 um box, L of 42,044.2 um2 | R9, fe3b0a4 | frozen |
 | SLVT share | at most 25% of cells | 16.0% routed | R9, fe3b0a4 | met |
 | global routing | no overflow | 0 overflows | R9, fe3b0a4 | met |
-| detailed routing | no violation | 52 router violations after the bounded fifth pass, 40 of them at the notch's inner corner | R9, fe3b0a4 | open |
+| detailed routing | no violation | 52 router violations after the bounded fifth pass, 40 of them at the notch's inner corner; the sign-off's routing check counts 46 | R9, fe3b0a4; R9 sign-off (routing) | open |
 | LVS | every pin on its net | 6 shorts, the router's shorts at the notch corner and elsewhere | R9 sign-off (lvs), fe3b0a4 | open |
 | DRC | clean | 3 markers of 2 judged rules (M5 and V4 spacing) at the notch corner, on 116 of 580 windows | R9 sign-off (drc), fe3b0a4 | open |
 | antennas | clean | the kit states no antenna rules (N/A); the flow's checks found none | R9, fe3b0a4 | nothing to judge |
