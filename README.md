@@ -96,8 +96,12 @@ that database. CI runs `.ci/run`, which installs what the tests use and calls
 
 The flow stages are `make synth`, `floorplan`, `global-place`, `place`, `cts`,
 `global-route`, `route` and `final` (fill, database, DEF, netlist, SPEF and
-GDS). Each stage keeps its database under `build/srlr/<stage>/` and is rebuilt
-when the content of its inputs changes. `make views` writes the hand-off views
+GDS). `make route-eco` continues the detailed router on the routed database;
+it is not yet between `route` and `final`. Each stage keeps its database under
+`build/srlr/<stage>/` and is rebuilt when the content of its inputs changes,
+comments included, so an edit of a stage's script redoes that stage and every
+stage after it. `scripts/drc_summary.py` sums up the router's violation
+report by type, layer and area. `make views` writes the hand-off views
 (LEF clipped to the L, Liberty at SS and FF, netlists, SPEF, one SDC per
 mode) into `build/srlr/views/`; they are built, never committed.
 
