@@ -26,7 +26,7 @@ build folder through every stage to a routed GDS, and `signoff run
 signoff/srlr.toml --record` ran in full on it, in both modes at every corner:
 its verdict is SIGNOFF FAIL, and each failing check is listed with its cause
 in `signoff/pending` and below. Figures name the run and the commit that
-made them; run records are in `runs/` (R9 in `runs/r9_first_routed_layout.rst`),
+made them; run records are in `runs/` (R9 in its record "R9: the first routed layout and the first full sign-off"),
 and the sign-off figures are in `runs/signoff.csv`.
 
 | target | specification | measured | run, commit | state |
