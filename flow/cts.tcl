@@ -20,10 +20,11 @@ foreach inst [$block getInsts] {
 }
 
 # The builder balances the latency of the trees behind the clock gates with the free tree by delay buffers at the
-# root (nine in R9). The dummy loads that it adds to leaf clusters of few sinks give each leaf buffer the load of a
-# full cluster, so that leaf delays match.
+# root (nine in R9). It builds no dummy loads: on R9's placement the tree without them had 59.1 ps of skew at SS
+# against 62.7 ps with its 2,089 dummy loads, each tree's mean insertion delay within 3 ps (run record R10, clock trees), so they
+# bought no balance for their area and clock power.
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
 # memories onto the register tree
 proc tree_leaves {root} {
