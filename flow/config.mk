@@ -80,8 +80,6 @@ HOLD_REPAIR_ARGS = -max_buffer_percent 30
 ROUTE_LAYER_ADJUSTMENT = M2-M5:0.25 M6-M7:0.10
 # Extraction added about 15% to the global routes' wire capacitance in R9 (28.0 to 32.7 fF on one scan flop's net).
 GRT_SLEW_MARGIN = 20
-# Global routing leaves half the tracks free in the notch's corner band.
-NOTCH_CORNER_ROUTE_ADJUSTMENT = 0.5
 ROUTE_THREADS  = 14
 # Each extra round takes about a minute at this size.
 ROUTE_CONGESTION_ITERATIONS = 20

@@ -9,18 +9,9 @@ foreach adjustment $::env(ROUTE_LAYER_ADJUSTMENT) {
   lassign [split $adjustment :] layers fraction
   set_global_routing_layer_adjustment $layers $fraction
 }
-# spare tracks in a band along the notch's edges near its inner corner (flow/notch.py)
-set die [[ord::get_db_block] getDieArea]
-set notch_x [expr {[ord::dbu_to_microns [$die xMax]] / 2.0}]
-set notch_y [expr {[ord::dbu_to_microns [$die yMax]] / 2.0}]
-set band [expr {$::env(CORE_MARGIN) + $::env(NOTCH_CORNER_BAND)}]
-set reach $::env(NOTCH_CORNER_REACH)
-foreach layer {M2 M3 M4 M5 M6 M7} {
-  set_global_routing_region_adjustment [list [expr {$notch_x - $band}] [expr {$notch_y - $band}] $notch_x [expr {$notch_y + $reach}]] \
-    -layer $layer -adjustment $::env(NOTCH_CORNER_ROUTE_ADJUSTMENT)
-  set_global_routing_region_adjustment [list [expr {$notch_x - $band}] [expr {$notch_y - $band}] [expr {$notch_x + $reach}] $notch_y] \
-    -layer $layer -adjustment $::env(NOTCH_CORNER_ROUTE_ADJUSTMENT)
-}
+# No region adjustment at the notch's corner band: over gcell edges that the notch leaves without tracks, this
+# OpenROAD's reduction underflows (GRT-0114, 67 edges of R10 and R11 read 65,534 tracks), so the router took the
+# corner as free. The band is kept by the rows alone (flow/notch.py).
 
 pin_access
 # Overflow that is left is reported, not fatal, so that its map can be read.
