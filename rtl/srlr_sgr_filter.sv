@@ -10,6 +10,7 @@ module srlr_sgr_filter (
   input  logic          bits10,
 
   input  logic          pass_start,
+  input  logic          pass_abort,
   input  logic          pass_dup,
   input  logic          pass_copy,
   input  logic          pass_output,
@@ -276,6 +277,14 @@ module srlr_sgr_filter (
       queue_count    <= queue_count + 4'(queue_push) - 4'(queue_pop);
       awaiting_first <= start || (awaiting_first && !first_in);
       start_settled  <= !start;
+
+      // a pass aborted before its first launch never sends its first event
+      if (pass_abort) begin
+        queue_head     <= '0;
+        queue_tail     <= '0;
+        queue_count    <= '0;
+        awaiting_first <= 1'b0;
+      end
     end
   end
 
@@ -508,6 +517,12 @@ module srlr_sgr_filter (
       if (ctx_job) begin
         ctx_pending[ctx_pick] <= 1'b0;
         ctx_seen[ctx_pick]    <= 1'b0;
+      end
+
+      // A pass aborted before its first event leaves its context result pending, so the next
+      // pass with the same tag clears it at its start.
+      if (start) begin
+        ctx_pending[~start_tag] <= 1'b0;
       end
       if (ctx_done) begin
         ctx_pending[ctx_done_tag] <= 1'b1;

@@ -67,6 +67,7 @@ module srlr_slice_ctrl
   input  logic                  window_error,
   input  logic                  eos_popped,
   output logic                  drain,
+  output logic                  pass_abort,
 
   output logic                  low_rd_req,
   output logic [7:0]            low_rd_addr,
@@ -122,6 +123,7 @@ module srlr_slice_ctrl
   output logic [5:0]            ev_index,
 
   output logic                  sgr_pass_start,
+  output logic                  sgr_pass_abort,
   output logic                  sgr_ev_valid,
   output logic                  pass_dup,
   output logic                  pass_copy,
@@ -1037,6 +1039,13 @@ module srlr_slice_ctrl
   // that its pass bookkeeping never takes part of a pass while its clock starts or stops.
   assign sgr_pass_start = state_p == P_LOAD && table_sgr[cur.table_sel];
   assign sgr_ev_valid   = token_valid[10] && token[10].sgr;
+
+  // An abort between a pass's load and its first launch leaves a pass start with no events, so
+  // the window and the self-guided unit drop it. A pair launched in the abort cycle still has its
+  // events on the way, and the unit keeps that pass.
+  assign pass_abort     = abort && state_p != P_IDLE;
+  assign sgr_pass_abort = abort && table_sgr[cur.table_sel]
+                          && (state_p == P_LOAD || (state_p == P_RUN && first && !advance));
 
   // context store traffic
 

@@ -33,6 +33,7 @@ module srlr_src_window #(
   output logic                  low_pop,
 
   input  logic                  drain,
+  input  logic                  stop,
   output logic                  eos_popped,
 
   output logic [99:0]           window,
@@ -179,7 +180,7 @@ module srlr_src_window #(
     end else begin
       count      <= candidate_next[shift];
       fill       <= use_fill && !push;
-      source     <= use_source;
+      source     <= stop ? SOURCE_NONE : use_source;
       row_in     <= use_row_in || (push && use_source != SOURCE_CLAMP && use_index == use_beats - 6'd1);
       beat_index <= push ? use_index + 6'd1 : use_index;
     end

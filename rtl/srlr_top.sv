@@ -275,6 +275,8 @@ module srlr_top
   logic         window_error;
   logic         eos_popped;
   logic         drain;
+  logic         pass_abort;
+  logic         sgr_pass_abort;
   logic         low_valid;
   logic [19:0]  low_data;
   logic         low_pop;
@@ -373,6 +375,7 @@ module srlr_top
     .window_error    (window_error),
     .eos_popped      (eos_popped),
     .drain           (drain),
+    .pass_abort      (pass_abort),
     .low_rd_req      (low_rd_req),
     .low_rd_addr     (low_rd_addr),
     .low_rd_ack      (low_rd_ack),
@@ -420,6 +423,7 @@ module srlr_top
     .ev_lanes        (ev_lanes),
     .ev_index        (ev_index),
     .sgr_pass_start  (sgr_pass_start),
+    .sgr_pass_abort  (sgr_pass_abort),
     .sgr_ev_valid    (sgr_ev_valid),
     .pass_dup        (pass_dup),
     .pass_copy       (pass_copy),
@@ -542,6 +546,7 @@ module srlr_top
     .low_data        (low_data),
     .low_pop         (low_pop),
     .drain           (drain),
+    .stop            (pass_abort),
     .eos_popped      (eos_popped),
     .window          (window),
     .row_in          (row_in),
@@ -665,6 +670,7 @@ module srlr_top
     .rst_n         (core_rst_n),
     .bits10        (cfg.bits10),
     .pass_start    (sgr_pass_start),
+    .pass_abort    (sgr_pass_abort),
     .pass_dup      (pass_dup),
     .pass_copy     (pass_copy),
     .pass_output   (pass_output),

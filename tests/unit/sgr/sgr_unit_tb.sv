@@ -41,6 +41,7 @@ module sgr_unit_tb;
     .rst_n         (rst_n),
     .bits10        (bits10),
     .pass_start    (pass_start),
+    .pass_abort    (1'b0),
     .pass_dup      (pass_dup),
     .pass_copy     (pass_copy),
     .pass_output   (pass_output),
