@@ -1,8 +1,9 @@
 // Configuration and status crossings between the register file (hclk) and the core (clk).
 // An accepted COMMIT copies the staging registers into the shadow set and raises a level request.
-// The core copies the shadow set when it takes a frame start while it sees the request and has
-// not acknowledged it, then raises the acknowledge, and the four-phase cycle closes as usual.
-// Status runs the other way with a free-running four-phase transfer of one status word.
+// When the parameter port takes a FRAME_FIRST header while the core sees the request and has not
+// acknowledged it, the core copies the shadow set into its taken set and raises the acknowledge,
+// and the four-phase cycle closes as usual. The taken set becomes the configuration in use when
+// that header's slice starts. Status runs the other way with a four-phase transfer of one word.
 module srlr_cfg_cdc
   import srlr_pkg::*;
 (
@@ -23,7 +24,9 @@ module srlr_cfg_cdc
   // core side
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        take,
+  input  logic        frame_word,
+  output logic        claim,
+  input  logic        frame_start,
   output frame_cfg_t  cfg,
   input  core_status_t status
 );
@@ -67,8 +70,8 @@ module srlr_cfg_cdc
   end
 
   // configuration request, clk side
-  // Nothing here is reset by rst_n, so a core reset never drops the acknowledge before the
-  // request falls. The state is defined by hresetn through the request.
+  // The handshake is not reset by rst_n, so a core reset never drops the acknowledge before the
+  // request falls. Its state is defined by hresetn through the request.
   logic cfg_req_seen;
 
   srlr_sync #(
@@ -81,10 +84,46 @@ module srlr_cfg_cdc
     .q     (cfg_req_seen)
   );
 
+  // taken set
+  // A FRAME_FIRST header that claims the request while an earlier taken set still waits for its
+  // frame (a one-slice frame whose header sits in the parameter FIFO) has its copy deferred to
+  // that frame's start, which keeps the earlier set intact. The request stays unacknowledged until
+  // then, so the shadow set holds still. A core reset loses the claiming headers, so a waiting
+  // set goes into use at once and a deferred claim is dropped, leaving its request pending.
+  frame_cfg_t taken;
+  logic       taken_valid;
+  logic       claim_waiting;
+  logic       copy;
+
+  assign claim = frame_word && cfg_req_seen && !cfg_ack && !claim_waiting;
+  assign copy = (claim && (!taken_valid || frame_start))
+                || (claim_waiting && frame_start && cfg_req_seen);
+
   always_ff @(posedge clk) begin
-    cfg_ack <= cfg_req_seen & (cfg_ack | take);
-    if (take && cfg_req_seen && !cfg_ack) begin
-      cfg <= shadow;
+    cfg_ack <= cfg_req_seen & (cfg_ack | copy);
+    if (copy) begin
+      taken <= shadow;
+    end
+    if (frame_start || (!rst_n && taken_valid)) begin
+      cfg <= taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken_valid   <= 1'b0;
+      claim_waiting <= 1'b0;
+    end else begin
+      if (copy) begin
+        taken_valid <= 1'b1;
+      end else if (frame_start) begin
+        taken_valid <= 1'b0;
+      end
+      if (claim && !copy) begin
+        claim_waiting <= 1'b1;
+      end else if (frame_start) begin
+        claim_waiting <= 1'b0;
+      end
     end
   end
 

@@ -13,7 +13,7 @@ module srlr_slice_ctrl
   input  logic                  rst_n,
 
   input  frame_cfg_t            cfg,
-  output logic                  take,
+  output logic                  frame_take,
 
   input  logic                  header_valid,
   input  logic [63:0]           header,
@@ -321,7 +321,7 @@ module srlr_slice_ctrl
 
   assign header_take = state_h == H_IDLE && header_valid && !next_valid && !stray_pending
                        && (!header[60] || (pe_idle && quiet));
-  assign take = header_take && header[60];
+  assign frame_take = header_take && header[60];
 
   assign start_sum = {1'b0, start_frac} + build.step;
   assign tail_sum = {1'b0, walk_end_frac} + build.step;

@@ -76,7 +76,14 @@ module srlr_top
   logic         status_stream_error;
   logic         status_param_error;
   logic         status_order_error;
-  logic         take;
+  logic         frame_word;
+  logic         claim;
+  logic         header_claim;
+  logic         frame_take;
+  logic         frame_start;
+
+  // a frame's first slice starts on the set that its header claimed at the port
+  assign frame_start = frame_take && header_claim;
 
   srlr_ahb_regs u_ahb_regs (
     .hclk             (hclk),
@@ -119,7 +126,9 @@ module srlr_top
     .order_error      (status_order_error),
     .clk              (clk),
     .rst_n            (core_rst_n),
-    .take             (take),
+    .frame_word       (frame_word),
+    .claim            (claim),
+    .frame_start      (frame_start),
     .cfg              (cfg),
     .status           (status)
   );
@@ -324,7 +333,7 @@ module srlr_top
     .clk             (clk),
     .rst_n           (core_rst_n),
     .cfg             (cfg),
-    .take            (take),
+    .frame_take      (frame_take),
     .header_valid    (header_valid),
     .header          (header),
     .header_take     (header_take),
@@ -457,8 +466,11 @@ module srlr_top
     .lrp_valid     (lrp_valid),
     .lrp_ready     (lrp_ready),
     .lrp_data      (lrp_data),
+    .frame_word    (frame_word),
+    .claim         (claim),
     .header_valid  (header_valid),
     .header        (header),
+    .header_claim  (header_claim),
     .header_take   (header_take),
     .fill_start    (fill_start),
     .fill_drop     (fill_drop),

@@ -15,8 +15,12 @@ module srlr_unit_seq #(
   output logic         lrp_ready,
   input  logic [63:0]  lrp_data,
 
+  output logic         frame_word,
+  input  logic         claim,
+
   output logic         header_valid,
   output logic [63:0]  header,
+  output logic         header_claim,
   input  logic         header_take,
 
   input  logic         fill_start,
@@ -52,7 +56,7 @@ module srlr_unit_seq #(
   // input register and parameter FIFO
   logic                in_valid;
   logic [63:0]         in_word;
-  logic [63:0]         fifo_mem [DEPTH];
+  logic [64:0]         fifo_mem [DEPTH];
   logic [PTR_BITS-1:0] wr_ptr;
   logic [PTR_BITS-1:0] rd_ptr;
   logic [PTR_BITS:0]   fifo_count;
@@ -64,8 +68,12 @@ module srlr_unit_seq #(
 
   assign accept = lrp_valid && lrp_ready;
   assign word_valid = fifo_count != '0;
-  assign word = fifo_mem[rd_ptr];
+  assign word = fifo_mem[rd_ptr][63:0];
+  assign header_claim = fifo_mem[rd_ptr][64];
   assign fifo_count_next = fifo_count + {{PTR_BITS{1'b0}}, in_valid} - {{PTR_BITS{1'b0}}, pop};
+
+  // FRAME_FIRST headers one cycle after the port, where the configuration crossing sees them
+  assign frame_word = in_valid && in_word[63] && in_word[60];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -92,7 +100,7 @@ module srlr_unit_seq #(
       in_word <= lrp_data;
     end
     if (in_valid) begin
-      fifo_mem[wr_ptr] <= in_word;
+      fifo_mem[wr_ptr] <= {claim, in_word};
     end
   end
 

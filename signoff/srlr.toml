@@ -77,7 +77,7 @@ reason = "level acknowledge of the configuration and level request of the status
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_cdc.shadow"]
-reason = "the shadow set is held from the request's rise to the acknowledge's fall, and the core copies it into cfg only while the synchronised request is high and not yet acknowledged"
+reason = "the shadow set is held from the request's rise to the acknowledge's fall, and the core copies it into its taken set only while the synchronised request is high and not yet acknowledged"
 
 [[crossing]]
 scheme = "qualified"

@@ -44,7 +44,9 @@ module cfg_cdc_tb;
   logic         stream_error;
   logic         param_error;
   logic         order_error;
-  logic         take = 1'b0;
+  logic         frame_word = 1'b0;
+  logic         claim;
+  logic         frame_start = 1'b0;
   core_status_t status = '0;
 
   srlr_ahb_regs u_regs (
@@ -56,7 +58,7 @@ module cfg_cdc_tb;
   srlr_cfg_cdc u_cdc (
     .hclk, .hresetn, .staging, .commit, .commit_rejected, .pending, .core_busy,
     .core_slice_count, .core_reset, .stream_error, .param_error, .order_error,
-    .clk, .rst_n, .take, .cfg, .status
+    .clk, .rst_n, .frame_word, .claim, .frame_start, .cfg, .status
   );
 
   // register map
@@ -305,11 +307,32 @@ module cfg_cdc_tb;
   endfunction
 
   // core side
+  // A FRAME_FIRST header at the parameter port, and its slice's start when the header claimed
+  // the request; the claims are kept in order like the parameter FIFO's tags.
+  realtime take_time = 0;
+  bit      claims [$];
+
+  task automatic header_pulse();
+    @(posedge clk);
+    #0.05 frame_word = 1'b1;
+    take_time = $realtime - 0.05;
+    #0.1 claims.push_back(claim);
+    @(posedge clk);
+    #0.05 frame_word = 1'b0;
+  endtask
+
+  task automatic start_pulse();
+    bit claimed;
+    claimed = claims.pop_front();
+    @(posedge clk);
+    #0.05 frame_start = claimed;
+    @(posedge clk);
+    #0.05 frame_start = 1'b0;
+  endtask
+
   task automatic take_pulse();
-    @(posedge clk);
-    #0.05 take = 1'b1;
-    @(posedge clk);
-    #0.05 take = 1'b0;
+    header_pulse();
+    start_pulse();
   endtask
 
   task automatic core_reset_pulse(input int cycles);
@@ -322,7 +345,7 @@ module cfg_cdc_tb;
   // monitors
   frame_cfg_t accepted [$];
   frame_cfg_t cfg_before;
-  logic       take_before = 1'b0;
+  logic       start_before = 1'b0;
   logic       cfg_defined = 1'b0;
   realtime    last_take_copy = 0;
   realtime    last_accept = 0;
@@ -356,15 +379,17 @@ module cfg_cdc_tb;
         if (cfg === accepted[i]) found = 1;
       end
       if (!found) fail("never a mix", "the configuration in use is none of the committed sets");
-      ran("changes only after take");
-      if (cfg !== cfg_before && !take_before) fail("changes only after take", "cfg changed without a take");
+      ran("changes only at a frame start");
+      if (cfg !== cfg_before && !start_before) fail("changes only at a frame start", "cfg changed without a frame start or rst_n");
     end
-    if (take === 1'b1 && u_cdc.cfg_req_seen === 1'b1 && u_cdc.cfg_ack === 1'b0) begin
-      cfg_defined <= 1'b1;
+    if (u_cdc.copy === 1'b1) begin
       last_take_copy = $realtime;
     end
+    if (frame_start === 1'b1 && u_cdc.taken_valid === 1'b1) begin
+      cfg_defined <= 1'b1;
+    end
     cfg_before <= cfg;
-    take_before <= take;
+    start_before <= frame_start || !rst_n;
   end
 
   // waits, polling, with a bound
@@ -496,7 +521,7 @@ module cfg_cdc_tb;
 
     #(delay_ns * 1.0);
     take_pulse();
-    taken = $realtime - 0.05;
+    taken = take_time;
     repeat (2) @(posedge clk);
     ran("commit taken");
     if (cfg !== first) fail("commit taken", "the core did not get the committed set");
@@ -684,6 +709,53 @@ module cfg_cdc_tb;
     wait_pending_clear("rst_n while acknowledging", 40);
   endtask
 
+  // A second FRAME_FIRST header claims while the first one's set still waits for its frame. Its
+  // copy waits for that frame's start and PENDING stays set until then, so each frame gets its own
+  // set. A core reset puts a waiting set into use and drops a deferred claim, whose request stays
+  // pending for the next header.
+  task automatic check_waiting_set(input bit reset_between);
+    frame_cfg_t in_use;
+    frame_cfg_t first;
+    frame_cfg_t second;
+    logic [31:0] status_value;
+    in_use = cfg;
+    first = random_config();
+    write_config(first);
+    commit_now();
+    #12.0;
+    header_pulse();
+    wait_pending_clear("waiting set", 40);
+    second = random_config();
+    write_config(second);
+    commit_now();
+    #12.0;
+    header_pulse();
+    #30.0;
+    read_reg(STATUS_ADDR, status_value);
+    ran("deferred claim");
+    if (status_value[0] !== 1'b1) fail("deferred claim", "PENDING cleared while the earlier set still waits");
+    if (cfg !== in_use) fail("deferred claim", "the configuration in use changed before a frame start");
+    if (reset_between) begin
+      core_reset_pulse(2);
+      claims.delete();
+      @(posedge clk);
+      ran("rst_n with a waiting set");
+      if (cfg !== first) fail("rst_n with a waiting set", "the waiting set did not go into use at rst_n");
+      take_pulse();
+      @(posedge clk);
+      if (cfg !== second) fail("rst_n with a waiting set", "the pending set was not taken after rst_n");
+      wait_pending_clear("rst_n with a waiting set", 40);
+    end else begin
+      start_pulse();
+      @(posedge clk);
+      if (cfg !== first) fail("deferred claim", "the earlier frame did not get its set");
+      wait_pending_clear("deferred claim", 40);
+      start_pulse();
+      @(posedge clk);
+      if (cfg !== second) fail("deferred claim", "the later frame did not get its set");
+    end
+  endtask
+
   // status word
   task automatic pulse_error(input int which);
     @(posedge clk);
@@ -776,6 +848,7 @@ module cfg_cdc_tb;
     for (int i = 0; i < 24; i++) check_hresetn_pending(i[0]);
     for (int i = 0; i < 16; i++) check_rst_n_pending();
     for (int i = 0; i < 24; i++) check_rst_n_acknowledging();
+    for (int i = 0; i < 8; i++) check_waiting_set(i[0]);
     check_status();
     check_random(300);
 
