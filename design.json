@@ -40,18 +40,18 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=sustained_1to1",
-      "+test=yuv_9to8",
-      "+test=sgr_edges +then=clock_stop",
-      "+test=frame_edges +then=narrow",
-      "+test=commit",
-      "+test=small +stall=1",
-      "+test=small +reset=core",
-      "+test=small +reset=ahb",
-      "+test=small +error=1",
-      "+test=yuv_9to8 +stall=1",
-      "+test=frame_edges +reset=ahb"
+      "+test=workload +take_check",
+      "+test=sustained_1to1 +take_check",
+      "+test=yuv_9to8 +take_check",
+      "+test=sgr_edges +then=clock_stop +take_check",
+      "+test=frame_edges +then=narrow +take_check",
+      "+test=commit +take_check",
+      "+test=small +stall=1 +take_check",
+      "+test=small +reset=core +take_check",
+      "+test=small +reset=ahb +take_check",
+      "+test=small +error=2 +take_check",
+      "+test=yuv_9to8 +stall=1 +take_check",
+      "+test=frame_edges +reset=ahb +take_check"
     ]
   },
   "spec": "doc/spec.rst",
