@@ -141,7 +141,7 @@ Second review
        other's left context in the context store.
      - The slices of one stripe of one plane arrive consecutively; a header
        of another plane or stripe before the stripe ends is an ORDER error.
-     - bench run ``small +error=1``; ``yuv_9to8`` interleaves by stripe
+     - bench run ``small +error=2``; ``yuv_9to8`` interleaves by stripe
      - passed
    * - R2-3
      - medium

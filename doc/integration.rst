@@ -14,8 +14,8 @@ how the block works inside in "Croaker-SRLR specification".
 
 The block is not signed off yet. Run R9 took the frozen RTL (commit 0fe33f3)
 through every stage to GDS, and the full sign-off on it ended in SIGNOFF FAIL.
-The RTL has changed three times since, each for a failing run (see the
-README's "RTL freeze"), and no sign-off has run on the changed RTL yet.
+The RTL has changed five times since, each for a failing run (see the
+README's "RTL freeze"), and no full sign-off has run on the changed RTL yet.
 Each failing class (setup at SS and hold at FF, slew, detailed routing, DRC
 and LVS at the notch's inner corner, and the netlist-against-RTL matching) is
 listed with its figure and cause in ``signoff/pending``. Every figure below
@@ -449,13 +449,14 @@ The register map, the reset values and the commit rules are in "Croaker-SRLR
 interface", sections "Registers" and "Commit". Software writes the frame
 registers (``FORMAT`` and one bank for luma at 0x100 and one for chroma at
 0x180), then writes 1 to ``COMMIT`` at 0x004. The core takes the committed set
-with the next header marked FRAME_FIRST, so a frame never mixes two
-configurations. Note that the RTL takes the set when its header engine takes
-that header, which is when the pass engine has gone idle, up to 8.4 us after
-the port accepted the header. ``STATUS.PENDING`` stays 1 until then, and a
-COMMIT written in that time is rejected. This is a listed miss
-(``commit_take`` in ``signoff/pending``): software must not write the next
-frame's set before PENDING has dropped. A second COMMIT while one is pending is rejected at once and
+when the parameter port accepts the next header marked FRAME_FIRST, and
+PENDING clears within 25 ns of that. The set goes into use when that header's
+slice starts, so a frame never mixes two configurations. One case is slower:
+when a one-slice frame's FRAME_FIRST header and the next frame's both wait in
+the parameter FIFO behind a frame still in work and the second one meets a new
+COMMIT, PENDING stays 1 until the first one's frame starts, up to about 8 us
+(``commit_deferred`` in ``signoff/pending``). Each frame still gets its own
+set. A second COMMIT while one is pending is rejected at once and
 sets ``IRQ_STATUS.REJECTED``, so software polls ``STATUS.PENDING`` before it
 commits. The register file has zero wait states and always answers OKAY, and
 only word transfers have an effect. ``ID`` reads 0x534C5231.

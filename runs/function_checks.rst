@@ -3,14 +3,16 @@ Function checks
 
 The latest run of the bench, coverage and mutants checks is ``signoff run
 signoff/srlr.toml --only lock,design,bench,coverage,mutants -j 4`` at commit
-9439a65, on the RTL of commit 0abc158. All twelve bench runs pass. The
-workload prints 4,659 cycles per 2:1 slice against the goal of 4,900. The
-twelve runs simulate 460 us together (415 us in run R9) and took 26.3 s of
-wall time in the bench check. The same run at commit 54f51a9, whose sign-off
-runs are the same, gave the same coverage and one mutant fewer caught (see
-below). The lock check had nothing to compare in that checkout and is N/A.
+aafaa3e, on the RTL of commit 01f0fa5, which fixes the bench's two listed
+misses (section "The take at the port and the abort before launch" at the
+end). All twelve bench runs pass, each now with ``+take_check``, and the
+malformed-stream run with ``+error=2``. The workload prints 4,659 cycles per
+2:1 slice against the goal of 4,900. The twelve runs simulate 469 us together
+and took 21.8 s of wall time in the bench check. The run before it, at commit
+9439a65 on the RTL of commit 0abc158, is in the tables below. The lock check
+had nothing to compare in either checkout and is N/A.
 
-The first section below gives the bench additions of this record's previous
+The first section below gives the bench additions of this record's earlier
 round, which ran on the RTL of commit 79f57cb checked out at 4168eb1. The
 sections after it give what was added since.
 
@@ -156,22 +158,9 @@ With ``+take_check`` the bench also reads ``STATUS`` at the first ``hclk``
 edge more than 25 ns after each FRAME_FIRST header that meets a pending
 COMMIT, and ``PENDING`` must read 0 there (the interface clears it within
 25 ns of the take, and the take is the header's acceptance). The bus is
-shared with the run's own transfers through a lock. On the RTL of 0abc158
-this check fails in ``commit`` (29.9 ns and 27.9 ns after the headers of
-frames 1 and 2) and in ``sgr_edges +then=clock_stop`` (29.7 ns, frame 1 of
-``sgr_edges``), and passes in the other runs. The core takes the set when
-its header engine takes the header from the port's register, which is up to
-8,366 ns after the port accepted it in ``commit``. The engine takes a
-FRAME_FIRST header only once the pass engine is idle and 30 cycles have passed
-since the last advance (``srlr_slice_ctrl.sv:317``). Until then ``PENDING``
-stays set and a COMMIT for the next frame is rejected. Read from the RTL and
-not run: a COMMIT written in that time while none is pending would apply to
-the frame whose header was already accepted. For the
-same reason a copy of the RTL whose core sees the request 12 cycles late
-still passes the 10 ns edge of the ``commit`` run. The check is left out of
-the sign-off runs because a run that fails on the unmutated RTL stops the
-mutants check. It stays a listed miss until the RTL takes the set at the
-port or the interface says otherwise.
+shared with the run's own transfers through a lock. Section "The take at
+the port and the abort before launch" below gives its failures, the fix and
+its results.
 
 Narrow stripes
 --------------
@@ -197,7 +186,9 @@ Results
 -------
 
 The first column is run R9's function checks on the bench of commit 0abc158.
-The draw of mutants is the same in all three runs.
+The first three columns are on the RTL of 0abc158 and the last on the RTL of
+01f0fa5. The draw of mutants is the same in all four runs, apart from the
+mutants that fall in changed lines.
 
 .. list-table::
    :header-rows: 1
@@ -206,13 +197,16 @@ The draw of mutants is the same in all three runs.
      - run R9, bench of 0abc158
      - bench of 54f51a9
      - bench of 9439a65
+     - aafaa3e
      - bar
    * - mutants caught, all modules
      - 26 of 30 (2 proved equivalent)
      - 27 of 30 (2 proved equivalent)
      - 28 of 30 (3 proved equivalent)
+     - 27 of 30 (2 proved equivalent)
      - 26 of 30
    * - mutants caught, control logic
+     - 14 of 20
      - 14 of 20
      - 14 of 20
      - 14 of 20
@@ -221,11 +215,13 @@ The draw of mutants is the same in all three runs.
      - 98.87% (2,281 of 2,307)
      - 98.96% (2,283 of 2,307)
      - 98.96% (2,283 of 2,307)
+     - 98.97% (2,310 of 2,334)
      - 90%
    * - branch coverage
      - 97.83% (948 of 969)
      - 98.04% (950 of 969)
      - 98.04% (950 of 969)
+     - 98.08% (970 of 989)
      - 90%
 
 The ``narrow`` case caught the lower-row interlock mutant
@@ -233,23 +229,33 @@ The ``narrow`` case caught the lower-row interlock mutant
 ``edge_index < pc.tile_count``, ``srlr_slice_ctrl.sv:308``) survived
 undecided at 54f51a9 and was proved equivalent at 9439a65, which changed no
 sign-off run, so its proof sits near the one-minute limit and the third
-figure of the first row can move between runs. The control-logic figure is
-exactly at its bar.
+figure of the first row can move between runs. It survived undecided again
+at aafaa3e, which is the one mutant fewer caught there. The control-logic
+figure is exactly at its bar. At aafaa3e the draw took one mutant in the new
+take logic (``header_claim`` inverted in ``frame_take && header_claim``,
+``srlr_top.sv:86``), which ``small +reset=core`` caught, and one in the
+parameter parser (``is_header`` stuck at 1, ``srlr_unit_seq.sv:124``), which
+``small +error=2`` caught.
 
 The new points reached are the header engine waiting for a busy unit table
 (``srlr_slice_ctrl.sv:449``) and the clamp of a zero unit count to one
 (``srlr_slice_ctrl.sv:548``), both from the ``narrow`` case. The 19 branch
 points still not reached are listed in ``coverage/uncovered.txt`` of the run.
 They include the self-guided unit's pass queue (``srlr_sgr_filter.sv:270``
-to ``283``), where the failing ``+error=2`` stream below was seen to queue a
-pass start, its pending context jobs (``476`` and ``609``), and the input
-port's lower-row beat counter reaching 63 (``srlr_in_port.sv:205``).
+to ``283``), where the ``+error=2`` stream queued a pass start before the
+fix, its pending context jobs (``476`` and ``609``), and the input port's
+lower-row beat counter reaching 63 (``srlr_in_port.sv:205``). At aafaa3e 19
+branch points are not reached. The pass queue (``srlr_sgr_filter.sv:271``,
+``274`` and ``292``) is among them, because the abort now clears the unit's
+wait, and so is the deferred claim of the crossing (``srlr_cfg_cdc.sv:122``),
+which no bench run reaches (listed miss ``commit_deferred``).
 
 Survivors
 ---------
 
 Eight mutants survive the run at 9439a65, and the ninth below survived at
-54f51a9. The answers are reasoning from the RTL and the interface, which is
+54f51a9. The same nine survive at aafaa3e, at the lines given in brackets
+there. The answers are reasoning from the RTL and the interface, which is
 not a proof, except where a run is named:
 
 .. list-table::
@@ -258,7 +264,7 @@ not a proof, except where a run is named:
    * - place
      - mutation
      - why no run catches it
-   * - ``srlr_slice_ctrl.sv:783``
+   * - ``srlr_slice_ctrl.sv:783`` (788)
      - bit 1 of ``table_release`` stuck at 1
      - It acts only when the pass engine takes a dropped slice. An early
        release of unit table 1 shows only if a new slice refills that table
@@ -267,35 +273,35 @@ not a proof, except where a run is named:
        of more than a few columns. It needs an aborted stripe followed back
        to back by slices whose last one is a few columns wide, which no run
        makes yet.
-   * - ``srlr_sgr_filter.sv:274``
+   * - ``srlr_sgr_filter.sv:274`` (275)
      - ``queue_head[2]`` stuck at 0
-     - The pass queue is used only after an abort between a pass's load and
-       its first launch. The bench's ``+error=2`` mode now makes exactly
-       that abort (see below). On a copy with this mutation its first form
-       passed, because that form never reached the abort it aims at, and the
-       final form fails on the unchanged RTL, so it cannot tell the mutant
-       apart yet.
+     - The pass queue was used only after an abort between a pass's load
+       and its first launch. Since 8c89b0a that abort clears the unit's wait
+       for the pass's first event, and the pass engine loads a pass only
+       after the first event of the one before, so we see no input that
+       fills the queue and no test that can catch the mutant. This is
+       reasoning, not a proof.
    * - ``srlr_sgr_box.sv:295``
      - an index bit of ``pix1`` inverted in ``centre_hist``
      - At a stripe's left edge it changes the centre pixels held for the
        columns left of column 0, which no restored pixel uses.
-   * - ``srlr_slice_ctrl.sv:1047``
+   * - ``srlr_slice_ctrl.sv:1047`` (1064)
      - ``ctx_rvalid`` stuck at 1 for ``ctx_loaded``
      - The third context word would be skipped only if its read came four
        or more cycles after the second. A context writeback takes three
        cycles and a second one cannot follow without a gap, so the read is
        never that late.
-   * - ``srlr_slice_ctrl.sv:308`` (proved equivalent at 9439a65)
+   * - ``srlr_slice_ctrl.sv:308`` (313; proved equivalent at 9439a65)
      - ``edge_index[0]`` stuck at 0 in ``edge_index < pc.tile_count``
      - Tile-column edges. An edge reloads the stepper with ``INIT_POS -
        16384 + e * STEP``, which is the position that the stepper carries
        anyway, so an edge that is skipped, repeated or taken from the wrong
        slot changes no output. The interface defines the reload that way,
        so no port-level test can see this logic.
-   * - ``srlr_slice_ctrl.sv:589``
+   * - ``srlr_slice_ctrl.sv:589`` (594)
      - bit 2 of ``edge_index + 1`` inverted
      - As above.
-   * - ``srlr_slice_ctrl.sv:474``
+   * - ``srlr_slice_ctrl.sv:474`` (479)
      - ``edge_index[1]`` stuck at 1
      - As above.
    * - ``srlr_sgr_box.sv:177``
@@ -306,7 +312,7 @@ not a proof, except where a run is named:
        the first event of the pass before, so the next context job writes
        at the earliest on the edge that reads, which may make the wrong
        half's content irrelevant. No run was made to confirm this.
-   * - ``srlr_slice_ctrl.sv:1231``
+   * - ``srlr_slice_ctrl.sv:1231`` (1259)
      - a constant bit of ``quiet_count`` inverted
      - The core counts 28 idle cycles instead of 30 before it takes a
        frame's first header and stops its idle-core clock. The pipeline has
@@ -322,14 +328,127 @@ beat, then after 300 cycles a header of PLANE 3 (STRIPE_FIRST set,
 FRAME_FIRST clear) with its unit words, and then the rest of the first
 slice's pixels and one more pixel slice. The first pass has been loaded and
 waits for pixels when the PLANE 3 header aborts the stripe. ``IRQ_STATUS``
-reads PARAM alone and every beat and word is taken, as expected. The clean
-run that follows then fails on the RTL of 0abc158: the self-guided unit
-queues its first pass start, the core raises a stream error 56 cycles
-after that pass starts, no output beat appears, and the watchdog ends the
-run ("no beat moved for 60000 cycles in the clean run after the malformed
-streams; dst 0 of 7168 beats"). The RTL of 9b655f8 fails the same way.
-When three beats are sent first, so that the first pass launches before the
-abort, the clean run passes. This is a listed miss: the mode stays out of
-the sign-off runs until the RTL recovers from such an abort, because a run
-that fails on the unmutated RTL stops the mutants check.
+reads PARAM alone and every beat and word is taken, as expected. Section "The
+take at the port and the abort before launch" below gives the failure of the
+clean run that follows, its cause and the fix.
 
+The take at the port and the abort before launch
+------------------------------------------------
+
+Both listed misses of the previous round were RTL defects, and both are fixed
+at their cause. The bench, its checks and the interface did not change.
+
+Abort before a pass's first launch. A debug build of the bench of 9439a65
+with a monitor on the window and the self-guided unit showed three pieces of
+state that the abort left behind when the aborted pass had been loaded but
+had not launched:
+
+- The window kept its source on the input FIFO with the row unfinished. Once
+  the drain had passed the slice's ``cdef_eos`` it went on filling itself and
+  took three beats of the next row (one at 62,231 ns, two at the start of the
+  clean run), so the clean run's first row ended three beats early and the
+  window raised the stream error at beat 30 of 32.
+- The self-guided unit still waited for the first event of the aborted pass,
+  so it queued the clean run's first pass start (at 67,993 ns) and paired
+  every later pass with the events of the one after it.
+- The unit's context result of the aborted pass stayed pending under its
+  tag, and the second pass of the clean run, which has the same tag, failed
+  the unit's own assertion (``srlr_sgr_filter.sv:555``) once the first two
+  were cleared.
+
+Commit 8c89b0a sets the window's source to none on any abort of a busy pass
+engine, clears the unit's wait and pass queue on an abort between a
+self-guided pass's load and its first launch (a pair launched in the abort
+cycle still has its events on the way, so that case is excluded), and has
+each pass start clear the context result pending under its tag. Each of the
+three is needed: copies of the fixed RTL with one of them taken out fail
+``small +error=2`` as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - ``small +error=2``
+   * - window source kept
+     - watchdog, "dst 0 of 7168 beats", as before the fix
+   * - unit wait and queue kept
+     - 862 restored beats differ from the model
+   * - context result kept
+     - assertion ``srlr_sgr_filter.sv:561`` at 68,057 ns
+   * - all three (8c89b0a)
+     - BENCH PASS
+
+The take at the port. Commit 01f0fa5 lets a FRAME_FIRST header claim a
+pending request one cycle after the parameter port accepts it: the claim is
+kept as a bit beside the word in the parameter FIFO, the core copies the
+shadow set into a new taken set and raises the acknowledge. When the header
+engine later takes a claimed header, which for a FRAME_FIRST header waits for
+the idle pass engine as before, the taken set becomes the configuration in
+use, so the frame before keeps its own set to its end. A core reset puts a
+waiting taken set into use at once, because the reset loses the header that
+claimed it. When a second FRAME_FIRST header claims while a taken set still
+waits, which needs a one-slice frame, its copy and acknowledge wait for the
+first one's frame start. PENDING then misses the 25 ns, which is the listed
+miss ``commit_deferred``; no bench run reaches it. The crossing's unit test
+now checks that case and a core reset with a waiting set (four runs each per
+seed), and a copy without the wait fails it ("PENDING cleared while the
+earlier set still waits", "the earlier frame did not get its set").
+
+The change adds 369 flip-flops: 363 in the taken set, two flags and four
+claim bits in the parameter FIFO. A Yosys elaboration of the two modules
+(``proc``, ``memory_map``) counts 785 to 1,150 bits in ``srlr_cfg_cdc`` and
+1,354 to 1,358 in ``srlr_unit_seq``. No synthesis or layout has run on it.
+
+Both options now pass in every run where they apply, so every sign-off run
+has ``+take_check``, and the malformed-stream run is ``+error=2``, which makes
+the nine malformed slices of ``+error=1`` first. Each run was made with a
+Verilator build of the bench (the ICG from the unit tests' model) before the
+sign-off's own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL of 27323aa (before)
+     - RTL of 8c89b0a (abort fix)
+     - RTL of 01f0fa5 (both)
+   * - ``commit +take_check``
+     - fails: PENDING set 29.9 ns and 27.9 ns after the headers of frames 1
+       and 2
+     - fails, the same
+     - passes
+   * - ``sgr_edges +then=clock_stop +take_check``
+     - fails: PENDING set 29.7 ns after frame 1's header
+     - fails, the same
+     - passes
+   * - ``small +error=2``
+     - fails: watchdog in the clean run, "dst 0 of 7168 beats"
+     - passes
+     - passes
+   * - the other ten runs with ``+take_check``
+     - pass
+     - not run
+     - pass
+   * - the twelve runs as listed before this round
+     - pass
+     - pass
+     - pass
+
+The sign-off's own function checks then ran at aafaa3e (``signoff run
+signoff/srlr.toml --only lock,design,bench,coverage,mutants --out ... -j 4``):
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 12 s
+   PASS  bench        16 of 16 items passed, 154 s
+   PASS  coverage     3 of 3 items passed, 205 s
+   PASS  mutants      2 of 2 items passed, 787 s
+   SIGNOFF PARTIAL srlr (not signed off): 4 passed; not applicable: lock
+
+Its figures are in the section "Results" above. The unit tests
+(``tests/unit/run.sh``, the self-guided unit's bench ``tests/unit/sgr/run.sh``
+with 38 cases, Icarus runs and the wrong-set check) and the four-state reset
+check (``tests/reset_x/run.sh``) pass on the changed RTL. Not run: the latency
+test, gate-level simulation, synthesis and the layout flow, so the flip-flop
+count above is from elaboration only and the take path has no timing figure
+yet.

@@ -77,6 +77,8 @@ or a failing test. The changes since the freeze, each with its reason:
 | 9b655f8 | The self-guided clock gate follows the unit's work: the slice control passes the unit only the starts and events of slices that use it, and the enable runs from the first pass of such a slice until 28 cycles after its last launch, the unit's drain. The 1,023-cycle hold is removed. | A failing run: with the enable following only self-guided slices, the bench run `frame_edges` with `hresetn` returned a wrong first beat in the frame after the reset (107 for 108 at clock cycle 35504). The unit takes its pass starts and column events from the ungated pass stream; while its clock still ran it took the start of a pass with no self-guided unit, and later the first event of a pass whose start it never saw. |
 | 486f786 | The output FIFO forms both next counts ahead of `dst_ready`, which only selects between them. | R9's setup repair stalled at -60.9 ps on `u_out_port.fifo_count`, whose adder lay behind the late `dst_ready` input. |
 | 768fafd | The input port's write queue holds each word's offset in the lower-row area; the base is added at its output. | The rtl check on the synthesized netlist found `u_ctx_store.ram_addr[7:6]` different from the RTL: the queue's two top address bits are always 1, synthesis removed them, and the RTL's copies start unknown. |
+| 8c89b0a | An abort between a pass's load and its first launch sets the window's source to none and clears the self-guided unit's wait for the pass's first event and its pass queue; a pass start clears the context result left under its tag. | A failing run: `small +error=2` aborted a stripe while its first pass waited for pixels, and the clean run after it raised a stream error and returned no beat until the watchdog. The window had taken three beats of the next row after the drain, and the unit queued the next pass start behind the aborted one. |
+| 01f0fa5 | A FRAME_FIRST header claims a pending COMMIT one cycle after the parameter port accepts it: the core copies the shadow set into a taken set and acknowledges, and the taken set goes into use when that header's slice starts. 369 flip-flops more. | A failing run: with `+take_check`, `commit` read PENDING still set 29.9 ns and 27.9 ns after two FRAME_FIRST headers and `sgr_edges +then=clock_stop` 29.7 ns after one, against the interface's 25 ns, because the core took the set only when its header engine took the header, up to 8.4 us after the port. |
 
 Closure starts from this outline (R8, commit 563af10, at placement):
 
@@ -173,9 +175,10 @@ netlists, equivalence of the final netlist to the synthesized one, the
 latency test, the scan flush test, the constraints for both modes and their
 sign-off checks (sdc, constrained, exceptions, clocks, corners, parasitics),
 global routing without overflow, the power grid (grid, IR drop) and the GDS
-stream. Since R9 the RTL changed three times, each for a failing run (see
+stream. Since R9 the RTL changed five times, each for a failing run (see
 "RTL freeze"): the self-guided clock gate now follows the unit's work, which
-closes the clock-stop defect.
+closes the clock-stop defect, and the bench's COMMIT take check and abort
+before a pass's first launch now pass and are in the sign-off runs.
 
 R10, the first `make signoff` as one command from a clean checkout (commit
 5c3ccc5), carries the RTL changes and the flow's fixes drawn from R9's
@@ -205,11 +208,11 @@ Open, each with its figure and cause in `signoff/pending`:
   database, whose rerouted nets took long detours (-31.9 to -308.4 ps); the
   new version's routing has not been run to the end.
 - The rtl check has passed on a synthesized netlist only.
-- Two bench checks fail on the RTL and stay out of the sign-off runs as
-  listed misses: the core takes a committed set only when its pass engine is
-  idle (PENDING reads 1 up to 8.4 us after a FRAME_FIRST header), and a
-  stripe aborted between its first pass's load and launch leaves the
-  self-guided unit one pass behind, so the next clean stream hangs.
+- One COMMIT case found by reasoning and the crossing's unit test and
+  reached by no bench run: when two FRAME_FIRST headers wait in the
+  parameter FIFO and the second claims a new COMMIT, PENDING stays set until
+  the first one's frame starts, up to about 8 us, against the interface's
+  25 ns. Each frame still gets its own set.
 - Hand-off views and power are built by make and were last built from R9's
   final database, where the views check fails on an M2 via enclosure 5 nm
   inside the notch (one of R9's router leftovers). Release 1.0 has not been
