@@ -448,7 +448,8 @@ signoff/srlr.toml --only lock,design,bench,coverage,mutants --out ... -j 4``):
 Its figures are in the section "Results" above. The unit tests
 (``tests/unit/run.sh``, the self-guided unit's bench ``tests/unit/sgr/run.sh``
 with 38 cases, Icarus runs and the wrong-set check) and the four-state reset
-check (``tests/reset_x/run.sh``) pass on the changed RTL. Not run: the latency
-test, gate-level simulation, synthesis and the layout flow, so the flip-flop
-count above is from elaboration only and the take path has no timing figure
-yet.
+check (``tests/reset_x/run.sh``) pass on the changed RTL, and so does the
+latency test (``LATENCY measured 12 cycles (largest over 252 pairs), bound
+12``). Not run: gate-level simulation, the crossing check, synthesis and the
+layout flow, so the flip-flop count above is from elaboration only and the
+take path has no timing figure yet.
