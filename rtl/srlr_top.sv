@@ -76,7 +76,14 @@ module srlr_top
   logic         status_stream_error;
   logic         status_param_error;
   logic         status_order_error;
-  logic         take;
+  logic         frame_word;
+  logic         claim;
+  logic         header_claim;
+  logic         frame_take;
+  logic         frame_start;
+
+  // a frame's first slice starts on the set that its header claimed at the port
+  assign frame_start = frame_take && header_claim;
 
   srlr_ahb_regs u_ahb_regs (
     .hclk             (hclk),
@@ -119,7 +126,9 @@ module srlr_top
     .order_error      (status_order_error),
     .clk              (clk),
     .rst_n            (core_rst_n),
-    .take             (take),
+    .frame_word       (frame_word),
+    .claim            (claim),
+    .frame_start      (frame_start),
     .cfg              (cfg),
     .status           (status)
   );
@@ -275,6 +284,8 @@ module srlr_top
   logic         window_error;
   logic         eos_popped;
   logic         drain;
+  logic         pass_abort;
+  logic         sgr_pass_abort;
   logic         low_valid;
   logic [19:0]  low_data;
   logic         low_pop;
@@ -322,7 +333,7 @@ module srlr_top
     .clk             (clk),
     .rst_n           (core_rst_n),
     .cfg             (cfg),
-    .take            (take),
+    .frame_take      (frame_take),
     .header_valid    (header_valid),
     .header          (header),
     .header_take     (header_take),
@@ -373,6 +384,7 @@ module srlr_top
     .window_error    (window_error),
     .eos_popped      (eos_popped),
     .drain           (drain),
+    .pass_abort      (pass_abort),
     .low_rd_req      (low_rd_req),
     .low_rd_addr     (low_rd_addr),
     .low_rd_ack      (low_rd_ack),
@@ -420,6 +432,7 @@ module srlr_top
     .ev_lanes        (ev_lanes),
     .ev_index        (ev_index),
     .sgr_pass_start  (sgr_pass_start),
+    .sgr_pass_abort  (sgr_pass_abort),
     .sgr_ev_valid    (sgr_ev_valid),
     .pass_dup        (pass_dup),
     .pass_copy       (pass_copy),
@@ -453,8 +466,11 @@ module srlr_top
     .lrp_valid     (lrp_valid),
     .lrp_ready     (lrp_ready),
     .lrp_data      (lrp_data),
+    .frame_word    (frame_word),
+    .claim         (claim),
     .header_valid  (header_valid),
     .header        (header),
+    .header_claim  (header_claim),
     .header_take   (header_take),
     .fill_start    (fill_start),
     .fill_drop     (fill_drop),
@@ -542,6 +558,7 @@ module srlr_top
     .low_data        (low_data),
     .low_pop         (low_pop),
     .drain           (drain),
+    .stop            (pass_abort),
     .eos_popped      (eos_popped),
     .window          (window),
     .row_in          (row_in),
@@ -665,6 +682,7 @@ module srlr_top
     .rst_n         (core_rst_n),
     .bits10        (cfg.bits10),
     .pass_start    (sgr_pass_start),
+    .pass_abort    (sgr_pass_abort),
     .pass_dup      (pass_dup),
     .pass_copy     (pass_copy),
     .pass_output   (pass_output),
