@@ -16,8 +16,8 @@ margin = block.micronsToDbu(float(os.environ["CORE_MARGIN"]))
 
 # Routes that pass the notch's inner corner all squeeze into the cells' side of it: R9 left 40 of its 52 router
 # violations within 1 um of the corner. Rows therefore keep a band free of cells along both notch edges near the
-# corner, and global routing keeps spare tracks there (flow/global_route.tcl). The band is cut out of the rows, not
-# blocked, so that the end caps and taps stand at the new row ends.
+# corner, which leaves the pins there fewer and the tracks freer. The band is cut out of the rows, not blocked, so
+# that the end caps and taps stand at the new row ends.
 band = block.micronsToDbu(float(os.environ["NOTCH_CORNER_BAND"]))
 reach = block.micronsToDbu(float(os.environ["NOTCH_CORNER_REACH"]))
 
