@@ -1,25 +1,22 @@
 #!/bin/bash
-# Full sign-off of the level: the flow from a clean checkout to GDS, the project's own checks, then the signoff command.
-# Every step runs, and the summary lists each miss.
+# Full sign-off of the level: the flow from a clean checkout to GDS, then the signoff command beside the project's
+# own checks. Every step runs, and the summary lists each miss.
 set -u
 cd "$(dirname "$0")/.."
 out=build/srlr/signoff_own
-mkdir -p "$out"
-passed=0
-failed=0
-misses=()
+rm -rf "$out/results"
+mkdir -p "$out/results"
 
 step() {
   local name=$1
   shift
-  echo "=== $name"
+  echo "=== $name started"
   local start=$SECONDS
   if "$@" > "$out/$name.log" 2>&1; then
-    passed=$((passed + 1))
+    echo pass > "$out/results/$name"
     echo "pass  $name ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    misses+=("$name")
+    echo fail > "$out/results/$name"
     echo "FAIL  $name ($((SECONDS - start)) s), last lines of $out/$name.log:"
     tail -n 15 "$out/$name.log"
   fi
@@ -27,23 +24,38 @@ step() {
 
 final=build/srlr/final
 step flow make final
-step scan_flush tests/scan/run.sh $final/final.odb build/srlr/scan_flush
-step scan_broken_chain tests/scan/broken_chain.sh $final/final.odb build/srlr/scan_broken
-step reset_x env OUT="$PWD/build/srlr/reset_x" tests/reset_x/run.sh
-step latency tests/latency/run.sh build/srlr/latency
-step floorplan_targets make -s checks-floorplan CHECK_DB=$final/final.odb
-step utilization_at_placement make -s checks-utilization CHECK_DB=build/srlr/place/place.odb
-step slvt_share make -s checks-vt CHECK_DB=$final/final.odb
-step loop_one_cycle make -s checks-loop CHECK_DB=$final/final.odb LOOP_SPEF=$final/final.spef LOOP_SLACK_MIN_PS=0
-step views make -s views views-test-lef
-step clock_tree make -s clock-reports CLOCK_DB=$final/final.odb CLOCK_SPEF=$final/final.spef CLOCK_REPORT_DIR=$out
-step signoff signoff run signoff/srlr.toml --record -j "${SIGNOFF_CORES:-11}"
-step power make -s power
+
+# The signoff command extracts and times the layout itself, so it runs beside the checks that read the same final
+# database. Power reads the sign-off's activity and follows it.
+(
+  step signoff signoff run signoff/srlr.toml --record -j "${SIGNOFF_CORES:-11}"
+  step power make -s power
+) &
+(
+  step scan_flush tests/scan/run.sh $final/final.odb build/srlr/scan_flush
+  step scan_broken_chain tests/scan/broken_chain.sh $final/final.odb build/srlr/scan_broken
+  step reset_x env OUT="$PWD/build/srlr/reset_x" tests/reset_x/run.sh
+  step latency tests/latency/run.sh build/srlr/latency
+  step floorplan_targets make -s checks-floorplan CHECK_DB=$final/final.odb
+  step utilization_at_placement make -s checks-utilization CHECK_DB=build/srlr/place/place.odb
+  step slvt_share make -s checks-vt CHECK_DB=$final/final.odb
+  step loop_one_cycle make -s checks-loop CHECK_DB=$final/final.odb LOOP_SPEF=$final/final.spef LOOP_SLACK_MIN_PS=0
+  step views make -s views views-test-lef
+  step clock_tree make -s clock-reports CLOCK_DB=$final/final.odb CLOCK_SPEF=$final/final.spef CLOCK_REPORT_DIR=$out
+) &
+wait
 grep -E '^SIGNOFF ' "$out/signoff.log" || true
 
 echo
-for name in "${misses[@]}"; do
-  echo "missed: $name"
+passed=0
+failed=0
+for result in "$out"/results/*; do
+  if [ "$(cat "$result")" = pass ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    echo "missed: $(basename "$result")"
+  fi
 done
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 13 ]
