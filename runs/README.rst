@@ -116,3 +116,16 @@ wrote the present file), and later runs compare against it.
      - 0
      - --
      - 156,305 synthesized cells
+   * - R11 (RTL of 5c3ccc5, flow of ab6d609, make signoff restarted at
+       global routing)
+     - GDS with the ECO stage; sign-off checks for the physical classes, rtl
+       and equiv (see its record)
+     - -31.8 placed; -29.6 on the global routes after repair (-155.6
+       before); -86.0 extracted after routing; +0.14 extracted after the ECO
+     - -1.58 placed; -0.42 on the global routes; -1.19 extracted after
+       routing; 0 after the ECO
+     - +10.0 after the clock trees; -8.1 extracted after routing; +4.4
+       after the ECO
+     - 0
+     - 0 router violations after the route and ECO stages
+     - 156,305 synthesized cells

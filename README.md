@@ -10,54 +10,58 @@ video. The block has an L-shaped outline with its northeast quarter left to
 the CDEF engine, ten memories, two clock domains (`clk` for the core, `hclk`
 for the AHB-Lite registers) and full scan.
 
-![Routed layout of run R9, streamed to GDS](runs/r9/routed_layout.png)
+![Routed layout of run R11, streamed to GDS](runs/r11/routed_layout.png)
 
-Routed layout of run R9 (frozen RTL, commit 0fe33f3; flow of commit
-fe3b0a4), drawn from its GDS: the ten memories (empty cells in the stream,
-as their models have no layout) are the pale blocks, the row buffers in a
-band under the notch, the context store at the north edge and the two A/B
-stores in the southeast corner; the notch left to the CDEF engine is the
-northeast quarter.
+Routed layout of run R11 (RTL of commit 5c3ccc5, flow of commit ab6d609),
+drawn from its GDS: the ten memories (empty cells in the stream, as their
+models have no layout) are the pale blocks, the row buffers in a band under
+the notch, the context store at the north edge and the two A/B stores in the
+southeast corner. The notch left to the CDEF engine is the northeast quarter.
 
 ## Targets and results
 
-The design is **not signed off**. Run R9 took the frozen RTL from an empty
-build folder through every stage to a routed GDS, and `signoff run
-signoff/srlr.toml --record` ran in full on it, in both modes at every corner:
-its verdict is SIGNOFF FAIL, and each failing check is listed with its cause
-in `signoff/pending` and below. R10, the first `make signoff` as one command
-from a clean checkout, carries the fixes for these classes but did not finish
-in its session, so R9's sign-off figures are still the latest. Figures name the
-run and the commit that made them; run records are in `runs/` (R9 in its
-record "R9: the first routed layout and the first full sign-off", R10 in "R10:
-the closure run"), and the sign-off figures are in `runs/signoff.csv`.
+The design is **not signed off**. Run R11 (RTL of commit 5c3ccc5, flow of
+commit ab6d609) is the first layout to meet timing: its router left no
+violation, and the sign-off checks for the physical classes, run by
+`signoff run signoff/srlr.toml --only` on its final database, pass for setup
+and hold in both modes at every corner, slew, capacitance and fanout, LVS and
+DRC, as well as the rtl check of the final netlist against the RTL. The
+routing check had not ended when the session closed, and its first tile grid
+marked 275 shapes that the router did not report. The full `signoff run --record` has not run on
+R11, and the RTL has changed twice since R11's commit (the COMMIT take at the
+parameter port and the recovery from an abort before a pass's first launch,
+see "RTL freeze"), so the current RTL has no layout yet. Figures name the run
+and the commit that made them; run records are in `runs/` (R9 in "R9: the
+first routed layout and the first full sign-off", R11 in "R11: the first
+routed layout with no router violation"), and the last full sign-off's
+figures (R9's) are in `runs/signoff.csv`.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| core clock at SS with OCV, func | 943 ps, no setup violation | WNS -73.7 ps, 147 of 43,807 endpoints, TNS -1.702 ns, inside the self-guided box sums | R9 sign-off, fe3b0a4 | open |
-| hold at every corner, func and shift | no violation | -3.7 ps at FF, 15 endpoints (scan shift and functional paths into the self-guided unit); SS and TT met | R9 sign-off, fe3b0a4 | open |
-| window-advance loop | one cycle, no timing exception | +76.5 ps on the extracted layout, no exception in either SDC | R9 loop check, fe3b0a4 | met |
+| core clock at SS with OCV, func | 943 ps, no setup violation | worst setup +0.1 ps at SS (`u_box.ctx_vsq[2][66]`), +150.4 ps at TT, +213.6 ps at FF; no violation in either mode | R11 sign-off checks (slack), flow ab6d609, RTL 5c3ccc5 | met on R11, no margin |
+| hold at every corner, func and shift | no violation | worst +4.4 ps at FF, +14.5 ps at TT, +25.4 ps at SS, both modes | R11 sign-off checks (slack), ab6d609 | met on R11 |
+| window-advance loop | one cycle, no timing exception | +47.8 ps on the extracted layout, no exception in either SDC | R11 loop check, ab6d609 | met |
 | fabric clock | 2.5 ns | +399.8 ps setup at SS, hold met at every corner | R9 final stage, fe3b0a4 | met |
-| port registers against the mean clock arrival | within 5% of the period or 30 ps | 0 of 165 `clk` port registers outside 47.2 ps of the mean at SS and FF; `clk` skew 94.3 ps at SS, 69.9 ps at FF | R9 clock report on the extracted layout, fe3b0a4 | met in the own report |
-| slew | Liberty's and the SDC's limits | 371 pins over 320 ps at SS (worst 482.5 ps), 26 at TT, 11 at FF; 290 of them on x1 scan flip-flops' outputs, which the flow now repairs with margin | R9 sign-off, fe3b0a4 | open |
+| port registers against the mean clock arrival | within 5% of the period or 30 ps | 0 of 158 `clk` port registers outside 47.2 ps of the mean at SS and FF; `clk` skew 94.4 ps at SS, 70.0 ps at FF | R11 clock report on the extracted layout, ab6d609 | met in the own report |
+| slew | Liberty's and the SDC's limits | no pin over a limit at any corner (worst 289.3 ps against 320 ps at SS) | R11 sign-off checks (electrical), ab6d609 | met on R11 |
 | slice cycles, 2:1, 64 rows, 128 columns | at most 4,900 | 4,659 | bench `workload`, d32f847 | met |
 | 4K120 4:2:0 frame | at most 8.83 M cycles | 7.36 M at 2:1, 7.88 M at 1:1 | bench `workload`, `sustained_1to1`, d32f847 | met |
 | input port to row buffers | at most 12 cycles | 12 cycles for all 252 measured pairs | latency test, R9 session, fe3b0a4 | met, no margin |
-| bit-exact restoration | every pixel | all 12 bench runs pass | R9 sign-off (bench), fe3b0a4 | met |
+| bit-exact restoration | every pixel | all 12 bench runs pass, with the COMMIT take check in each and the abort before a pass's first launch in the malformed-stream run | function checks (bench), aafaa3e | met |
 | gate-level simulation | every run from random and all-ones starts | passes on the synthesized and on the final netlist (24 items) | R9 sign-off (gatesim), fe3b0a4 | met |
-| equivalence | final netlist equal to the synthesized one | proved (6 items) | R9 sign-off (equiv), fe3b0a4 | met |
-| final netlist against the RTL | proved, or simulated where the proof is incomplete | R9: 5,737 RTL registers without partner (synthesis had merged array words into wide registers). With arrays mapped word by word: passes on R10's synthesized netlist, 7 of 7 items, 71 of 67,949 points on random cycles | R9 sign-off (rtl), fe3b0a4; rtl check on R10's synthesized netlist, 5c3ccc5 | open until it passes on a final netlist |
-| coverage | 90% lines and branches | passes (3 items) | R9 sign-off (coverage), fe3b0a4 | met |
-| mutants | 26 of 30, 14 of 20 in control logic | passes; survivors listed in the run records | R9 sign-off (mutants), fe3b0a4 | met |
-| scan | 17 chains, one clock each, none ending on a synchronizer | all 17 flush on the final database (1,301 to 1,303 flops on `clk`, 775 on `hclk`); the broken-chain case fails as it must | R9 scan flush test, fe3b0a4 | met |
-| size | about 50,000 cells (Croaker-SRLR requirements' estimate); about 155,000 cells (plan corrected in the specification's sizing section) | 154,686 synthesized, 164,910 standard cells routed (R9); 156,305 synthesized (R10) | R9, fe3b0a4; R10 synthesis, 5c3ccc5 | three times the estimate, at the corrected plan |
-| utilization | 54% of the L to start | 58.6% placed, 61.1% routed (fillers left out) | R9, fe3b0a4 | met |
+| equivalence | final netlist equal to the synthesized one | proved (6 items) | R11 sign-off checks (equiv), ab6d609 | met |
+| final netlist against the RTL | proved, or simulated where the proof is incomplete | passes on R11's final netlist: 7 of 8 items, the eighth only asks to remove the pending row; 70 of 67,949 compare points rest on 20,000 random cycles | R11 sign-off checks (rtl), ab6d609 | met on R11 |
+| coverage | 90% lines and branches | 98.97% of lines, 98.08% of branches | function checks (`--only lock,design,bench,coverage,mutants`), aafaa3e | met |
+| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 14 of 20; survivors listed in the function-check record | function checks, aafaa3e | met, control at its bar |
+| scan | 17 chains, one clock each, none ending on a synchronizer | all 17 flush on R11's final database (1,305 to 1,308 flops on `clk`, 775 on `hclk`); the broken-chain case fails as it must | R11 scan flush test, ab6d609 | met |
+| size | about 50,000 cells (Croaker-SRLR requirements' estimate); about 155,000 cells (plan corrected in the specification's sizing section) | 154,686 synthesized, 164,910 standard cells routed (R9); 156,305 synthesized, 164,866 routed (R11) | R9, fe3b0a4; R11, ab6d609 | three times the estimate, at the corrected plan |
+| utilization | 54% of the L to start | 58.9% placed, 61.0% routed (fillers left out) | R11, ab6d609 | met |
 | outline | L, about 1.5:1, northeast quarter notched | 289.98 x 193.32 um box, L of 42,044.2 um2 | R9, fe3b0a4 | frozen |
-| SLVT share | at most 25% of cells | 16.0% routed | R9, fe3b0a4 | met |
-| global routing | no overflow | 0 overflows | R9, fe3b0a4 | met |
-| detailed routing | no violation | R9: 52 router violations after its bound at pass 4, 40 at the notch's inner corner (sign-off's routing check: 46). The bound is gone; run on in an ECO trial, the router took R9's database to 0 violations in 7 passes | R9, fe3b0a4; ECO trial on R9's database, 44bfed3 | open |
-| LVS | every pin on its net | 6 shorts, the router's shorts at the notch corner and elsewhere | R9 sign-off (lvs), fe3b0a4 | open |
-| DRC | clean | 3 markers of 2 judged rules (M5 and V4 spacing) at the notch corner, on 116 of 580 windows | R9 sign-off (drc), fe3b0a4 | open |
+| SLVT share | at most 25% of cells | 15.3% routed | R11, ab6d609 | met |
+| global routing | no overflow | 0 overflows | R11, ab6d609 | met |
+| detailed routing | no violation | the router left 0 violations after the route stage (six passes) and after the ECO's incremental routing; sign-off's routing check had not ended when R11's session closed, and with the first of its two tile grids it marked 275 shapes (Lef58EolKeepOut, corner and metal spacing, min width, most on M3 and M4) that the router did not report | R11, ab6d609; R11 sign-off checks (routing, unfinished) | open |
+| LVS | every pin on its net | no short or open: 7 of 8 items pass, the eighth only asks to remove R9's pending row | R11 sign-off checks (lvs), ab6d609 | met on R11 |
+| DRC | clean | no marker of a judged rule on the deck's 116 of 580 windows (78,360 markers in 16 rules that stock blocks break too are not judged) | R11 sign-off checks (drc), ab6d609 | met on R11 |
 | antennas | clean | the kit states no antenna rules (N/A); the flow's checks found none | R9, fe3b0a4 | nothing to judge |
 | static IR drop | at most 3% per rail | VDD 19.3 mV (2.76%), VSS 18.5 mV (2.64%) worst | R9 sign-off (ir), fe3b0a4 | met, little margin |
 | power | measured on a workload | 135 mW on the sign-off's simulated workload at 943 ps (memories by their Liberty only) | R9 sign-off (power, ir), fe3b0a4 | measured |
@@ -140,9 +144,10 @@ beyond the standard library of Python 3.11.
 project's own checks (scan flush of every chain and its broken-chain case, the
 four-state reset simulation, the latency test, floorplan and scan targets,
 utilization over the L at placement, SLVT share, the one-cycle window-advance
-loop on the extracted layout, the clock report of each corner, the views),
-`signoff run signoff/srlr.toml --record` and the power report at the workload
-and at idle (`make power`). It takes hours and runs outside CI.
+loop on the extracted layout, the clock report of each corner, the views)
+beside `signoff run signoff/srlr.toml --record`, and after it the power
+report at the workload and at idle (`make power`). It takes hours and runs
+outside CI.
 
 Required tools, all installed on the build machine: Yosys with `read_slang`,
 OpenROAD, KLayout, Verilator, Icarus Verilog, Python 3 with pytest, the ASAP7
@@ -169,54 +174,53 @@ from it counts as signed off.
 
 Closed: the specification and interface, the reference model and its cases,
 the full RTL with every design-review fix, the testbench with all twelve runs
-passing (the self-guided clock-stop run among them), coverage and mutants
-above their bars, gate-level simulation of R9's synthesized and final
-netlists, equivalence of the final netlist to the synthesized one, the
+passing (the self-guided clock-stop run, the COMMIT take check and the abort
+before a pass's first launch among them), coverage and mutants above their
+bars, gate-level simulation of R9's synthesized and final netlists, the
 latency test, the scan flush test, the constraints for both modes and their
 sign-off checks (sdc, constrained, exceptions, clocks, corners, parasitics),
 global routing without overflow, the power grid (grid, IR drop) and the GDS
 stream. Since R9 the RTL changed five times, each for a failing run (see
-"RTL freeze"): the self-guided clock gate now follows the unit's work, which
-closes the clock-stop defect, and the bench's COMMIT take check and abort
-before a pass's first launch now pass and are in the sign-off runs.
+"RTL freeze").
 
-R10, the first `make signoff` as one command from a clean checkout (commit
-5c3ccc5), carries the RTL changes and the flow's fixes drawn from R9's
-reports: register arrays mapped word by word in synthesis, the notch
-corner's keep-out band, slew repair with margin at global routing, the
-detailed router without a bound, and the ECO stage on the extracted layout.
-Its synthesis, floorplan, placement and clock trees ran (setup met after the
-trees, WNS +0.1 ps at the end of their repair), global routing had no
-overflow, and its detailed router had finished its first pass (52,694
-violations, against R9's 50,545) when its session ended; the ECO stage, the final
-stage, the project's scripts and the sign-off did not run. The rtl check
-passes on its synthesized netlist. CI passes (`.ci/run` on a clean clone of
-ff3aeb6 with an empty HOME, 10 of 10 steps, 54 minutes beside a layout run).
+R11 closed the physical classes on its own layout. Its global routing was
+judged on true track capacities again (the notch corner's region adjustment
+had made the router take 67 gcell edges as free, which cost R10 its setup),
+its router converged to no violation in six passes, and the ECO stage on the
+extracted layout took setup from -86.0 ps to +0.1 ps by 215 Vt swaps and hold
+from -8.1 ps to +4.4 ps by 196 buffers. Sign-off's slack, electrical, LVS,
+DRC, parasitics, corners, clocks, rtl and equiv checks pass on it; slack,
+electrical, LVS, DRC and rtl report only that their pending rows have nothing
+left under them, and those rows are removed.
+The project's own checks on R11 pass: scan flush of all 17 chains and the
+broken-chain case, four-state reset, latency, floorplan and scan targets,
+utilization, SLVT share, the loop on the extracted layout and the clock
+report. `make views` built every hand-off view from R11's final database and
+read each one back, and its broken-abstract cases fail as they must. CI passes (`.ci/run` on a clean clone of ccc5b1f
+with an empty HOME, 10 of 10 steps, 128 minutes at the lowest priority
+beside R11's routing).
 
-Open, each with its figure and cause in `signoff/pending`:
+Open, each with its figure and cause in `signoff/pending` where a check
+fails:
 
-- Setup: R9's sign-off missed by 73.7 ps at SS on 147 endpoints in the
-  self-guided box sums; R10 ended its global-route repairs at -139.7 ps
-  there (-366.1 before repair), worse than R9's -63.7. Whether the word-wise
-  array mapping, the notch corner's track reservation or the slew buffering
-  with margin is the cause is not yet separated. Hold at FF missed by 3.7 ps
-  in R9.
-- Slew, LVS, routing and DRC: R9's figures (371 pins; 6 shorts; 46
-  violations; 3 markers) stand until a run reaches sign-off with the
-  unbounded router, the corner band and the ECO stage.
-- The ECO stage repairs setup by Vt swaps only since a trial on R9's
-  database, whose rerouted nets took long detours (-31.9 to -308.4 ps); the
-  new version's routing has not been run to the end.
-- The rtl check has passed on a synthesized netlist only.
+- No full `make signoff` has run to its end on one commit. R11 was started
+  on 27323aa and restarted at global routing on ab6d609 in the same build
+  folder, and only the checks named above ran on it. The RTL has changed
+  since (369 flip-flops more for the taken set), so the next run must lay out
+  the current RTL.
+- Setup closed on R11 with no margin (+0.1 ps at SS in the self-guided box
+  sums, the ECO's 5 ps margin not reached).
+- Routing: sign-off's routing check on R11 marked 275 shapes with the first
+  of its two tile grids (most Lef58EolKeepOut on M3 and M4), where the
+  router's own count after the route and ECO stages was 0. It had not ended
+  when the session closed, so its verdict and the cause are not known.
+- The self-guided clock tree arrives 43 ps after the free tree on average at
+  SS (386.4 against 343.2 ps), and the worst setup path launches 40 ps after
+  it captures. The gated trees are not balanced with the free one.
 - One COMMIT case found by reasoning and the crossing's unit test and
   reached by no bench run: when two FRAME_FIRST headers wait in the
   parameter FIFO and the second claims a new COMMIT, PENDING stays set until
   the first one's frame starts, up to about 8 us, against the interface's
   25 ns. Each frame still gets its own set.
-- Hand-off views and power are built by make and were last built from R9's
-  final database, where the views check fails on an M2 via enclosure 5 nm
-  inside the notch (one of R9's router leftovers). Release 1.0 has not been
-  made.
-- The clock-tree builder's 2,089 dummy loads are not needed for balance (a
-  trial without them gave 59.1 ps of skew against 62.7 ps); the tree is
-  still built with them.
+- Power and IR drop were last measured on R9 (135 mW at the workload, 43.7 mW
+  idle at TT). Release 1.0 has not been made.
