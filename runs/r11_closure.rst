@@ -34,13 +34,15 @@ its final database gave::
             fail pending/*: nothing fails under the pending row srlr:rtl: remove the row
             note: not a full proof: 70 of 67949 compare points rest on 20000 random cycles
 
+    FAIL  routing      5 of 6 items passed, 3704 s
+            fail pending/*: nothing fails under the pending row srlr:routing: remove the row
+    figures: wire_length_um=9.788e+05 period_ns=0.943 setup_slack_ns=0.000142 hold_slack_ns=0.004372
+
 Each FAIL above only reports that its pending row has nothing left under it,
-so those rows are removed. The routing check had not ended when the session
-closed. With the first of its two tile grids (17 um) it marked 275 shapes
-over its five strips, 107 on M3 and 106 on M4 (Lef58EolKeepOut 157, corner
-spacing 43, end-of-line spacing 31, metal spacing 27, min width 17), although
-the router counted none after the route stage and after the ECO's
-incremental routing. Its verdict and the cause of that difference are open.
+so those rows are removed. The routing check reads the layout on two tile
+grids. On the first (17 um) it marked 275 shapes, mostly Lef58EolKeepOut on
+M3 and M4, and on the second (21 um) 60. The check passed, and the router
+itself counted none.
 
 Worst paths at sign-off (``runs/r11/worst_setup_ss.txt``):
 

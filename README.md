@@ -25,9 +25,8 @@ commit ab6d609) is the first layout to meet timing: its router left no
 violation, and the sign-off checks for the physical classes, run by
 `signoff run signoff/srlr.toml --only` on its final database, pass for setup
 and hold in both modes at every corner, slew, capacitance and fanout, LVS and
-DRC, as well as the rtl check of the final netlist against the RTL. The
-routing check had not ended when the session closed, and its first tile grid
-marked 275 shapes that the router did not report. The full `signoff run --record` has not run on
+DRC and routing, as well as the rtl check of the final netlist against the
+RTL. The full `signoff run --record` has not run on
 R11, and the RTL has changed twice since R11's commit (the COMMIT take at the
 parameter port and the recovery from an abort before a pass's first launch,
 see "RTL freeze"), so the current RTL has no layout yet. Figures name the run
@@ -59,7 +58,7 @@ figures (R9's) are in `runs/signoff.csv`.
 | outline | L, about 1.5:1, northeast quarter notched | 289.98 x 193.32 um box, L of 42,044.2 um2 | R9, fe3b0a4 | frozen |
 | SLVT share | at most 25% of cells | 15.3% routed | R11, ab6d609 | met |
 | global routing | no overflow | 0 overflows | R11, ab6d609 | met |
-| detailed routing | no violation | the router left 0 violations after the route stage (six passes) and after the ECO's incremental routing; sign-off's routing check had not ended when R11's session closed, and with the first of its two tile grids it marked 275 shapes (Lef58EolKeepOut, corner and metal spacing, min width, most on M3 and M4) that the router did not report | R11, ab6d609; R11 sign-off checks (routing, unfinished) | open |
+| detailed routing | no violation | the router left 0 violations after the route stage (six passes) and after the ECO's incremental routing; sign-off's routing check passes | R11 sign-off checks (routing), ab6d609 | met on R11 |
 | LVS | every pin on its net | no short or open: 7 of 8 items pass, the eighth only asks to remove R9's pending row | R11 sign-off checks (lvs), ab6d609 | met on R11 |
 | DRC | clean | no marker of a judged rule on the deck's 116 of 580 windows (78,360 markers in 16 rules that stock blocks break too are not judged) | R11 sign-off checks (drc), ab6d609 | met on R11 |
 | antennas | clean | the kit states no antenna rules (N/A); the flow's checks found none | R9, fe3b0a4 | nothing to judge |
@@ -189,9 +188,9 @@ had made the router take 67 gcell edges as free, which cost R10 its setup),
 its router converged to no violation in six passes, and the ECO stage on the
 extracted layout took setup from -86.0 ps to +0.1 ps by 215 Vt swaps and hold
 from -8.1 ps to +4.4 ps by 196 buffers. Sign-off's slack, electrical, LVS,
-DRC, parasitics, corners, clocks, rtl and equiv checks pass on it; slack,
-electrical, LVS, DRC and rtl report only that their pending rows have nothing
-left under them, and those rows are removed.
+DRC, routing, parasitics, corners, clocks, rtl and equiv checks pass on it;
+slack, electrical, LVS, DRC, routing and rtl report only that their pending
+rows have nothing left under them, and those rows are removed.
 The project's own checks on R11 pass: scan flush of all 17 chains and the
 broken-chain case, four-state reset, latency, floorplan and scan targets,
 utilization, SLVT share, the loop on the extracted layout and the clock
@@ -210,10 +209,6 @@ fails:
   the current RTL.
 - Setup closed on R11 with no margin (+0.1 ps at SS in the self-guided box
   sums, the ECO's 5 ps margin not reached).
-- Routing: sign-off's routing check on R11 marked 275 shapes with the first
-  of its two tile grids (most Lef58EolKeepOut on M3 and M4), where the
-  router's own count after the route and ECO stages was 0. It had not ended
-  when the session closed, so its verdict and the cause are not known.
 - The self-guided clock tree arrives 43 ps after the free tree on average at
   SS (386.4 against 343.2 ps), and the worst setup path launches 40 ps after
   it captures. The gated trees are not balanced with the free one.
