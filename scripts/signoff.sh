@@ -26,9 +26,12 @@ final=build/srlr/final
 step flow make final
 
 # The signoff command extracts and times the layout itself, so it runs beside the checks that read the same final
-# database. Power reads the sign-off's activity and follows it.
+# database. Power reads the sign-off's activity and follows it. RELEASE=1 applies the release bars in the same run
+# (every pending item then fails), so that a release takes one sign-off run, which also records its figures.
+release=()
+[ "${RELEASE:-0}" = 1 ] && release=(--release)
 (
-  step signoff signoff run signoff/srlr.toml --record -j "${SIGNOFF_CORES:-11}"
+  step signoff signoff run signoff/srlr.toml --record "${release[@]}" -j "${SIGNOFF_CORES:-11}"
   step power make -s power
 ) &
 (

@@ -145,8 +145,9 @@ four-state reset simulation, the latency test, floorplan and scan targets,
 utilization over the L at placement, SLVT share, the one-cycle window-advance
 loop on the extracted layout, the clock report of each corner, the views)
 beside `signoff run signoff/srlr.toml --record`, and after it the power
-report at the workload and at idle (`make power`). It takes hours and runs
-outside CI.
+report at the workload and at idle (`make power`). `make signoff RELEASE=1`
+adds `--release` to that sign-off run, which then applies the release bars
+and fails on any pending item. It takes hours and runs outside CI.
 
 Required tools, all installed on the build machine: Yosys with `read_slang`,
 OpenROAD, KLayout, Verilator, Icarus Verilog, Python 3 with pytest, the ASAP7
