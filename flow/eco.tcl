@@ -47,6 +47,10 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MA
 # A trial on R9's routed database that also resized and rebuffered for setup routed 1,915 nets again; some took
 # detours five times their length (_007145_: 49.5 to 241.5 um) and setup fell from -31.9 to -308.4 ps.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap {*}$::env(ECO_REPAIR_TIMING_ARGS) -verbose
+# then larger cells for what the swaps leave inside the margin, with no new buffers. On R11's routed database the
+# swaps stopped at +0.07 ps on the worst endpoint, and this step sized up two cells and reached +5.2 ps (run record
+# R12, ECO step). A resized cell changes footprint, so it is legalized and its nets are routed again below.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup {*}$::env(ECO_REPAIR_TIMING_ARGS) -verbose
 
 # hold at the fast corner, with the scan paths
 unset_case_analysis [get_ports scan_en]
