@@ -129,3 +129,12 @@ wrote the present file), and later runs compare against it.
      - 0
      - 0 router violations after the route and ECO stages
      - 156,305 synthesized cells
+   * - Clock-tree balance trial (placement of ccc5b1f, clock-tree stage
+       with the balancing step)
+     - clock trees only, placement estimate; not routed
+     - -3.09 after the tree (-2.35 without the balancing step)
+     - -0.011 after the tree (-0.005 without)
+     - +4.87 after the tree (+6.29 without)
+     - --
+     - --
+     - 170,015 cells, 25,701.9 um2 with the macros
