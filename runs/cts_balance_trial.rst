@@ -110,12 +110,7 @@ re-estimates the parasitics and updates timing on the whole design.
 The builder's own options were judged by reading and not run.
 ``-balance_levels`` is obsolete in this OpenROAD (R10's record).
 ``-distance_between_buffers`` and ``-sink_clustering_levels`` change how the
-trees are buffered, not the step size of the latency balancing. A faster
-clock gate would shorten the self-guided tree instead of padding the others
-(``ICGx4_ASAP7_75t_SL`` is 10 to 16 ps faster than ``ICGx2_ASAP7_75t_R`` at
-SS by the Liberty tables, for a 10 ps input slew and 3 to 6 fF of load), but
-the gate is instantiated in the RTL wrapper and its swap would need the
-equivalence check.
+trees are buffered, not the step size of the latency balancing.
 
 Results
 -------
@@ -227,15 +222,74 @@ repeater, at about 70 ps, so the 5% derates act on about 340 ps of launch
 clock and 280 ps of capture clock, and reconvergence credits back only 8.1
 ps. Balancing the means does not remove that.
 
+A faster clock gate
+-------------------
+
+The self-guided tree can also be made earlier instead of padding the
+others. ``ICGx4_ASAP7_75t_SL`` is 10 to 16 ps faster than
+``ICGx2_ASAP7_75t_R`` at SS by the Liberty tables (10 ps input slew, 3 to
+6 fF of load). We ran the stage once more with all three gates swapped to it
+ahead of the tree builder and the balancing step kept, from a copy of the
+stage script outside the repository. The builder again put nine delay
+buffers at the root, the self-guided tree came out 12.1 ps earlier, and the
+step then added buffers only ahead of the core and Wiener gates:
+
+.. list-table:: Faster gates with the balancing step, against the committed change
+   :header-rows: 1
+
+   * - figure
+     - balanced
+     - faster gates and balanced
+   * - free, core, self-guided, Wiener mean at SS
+     - 384.6, 384.3, 377.1, 377.5 ps
+     - 365.2, 372.4, 365.0, 366.8 ps
+   * - spread of the tree means at SS
+     - 7.5 ps
+     - 7.4 ps
+   * - self-guided first branches at SS
+     - 379.6, 373.5 ps
+     - 367.5, 361.4 ps
+   * - all ``clk`` registers at SS
+     - 380.5 ps mean, 47.5 ps skew
+     - 365.8 ps mean, 51.0 ps skew
+   * - free, core, self-guided, Wiener mean at FF
+     - 254.2, 253.0, 248.8, 249.8 ps
+     - 241.7, 249.3, 244.7, 246.5 ps
+   * - all ``clk`` registers at FF
+     - 251.2 ps mean, 35.4 ps skew
+     - 244.1 ps mean, 36.9 ps skew
+   * - port registers outside the band, SS and FF
+     - 0 and 0 of 158
+     - 0 and 0 of 158
+   * - setup WNS, TNS at SS after repair
+     - -3.09 ps, -11.44 ps
+     - -2.35 ps, -5.16 ps
+   * - hold WNS at FF, hold buffers
+     - +4.87 ps, 2,400
+     - +7.68 ps, 2,397
+   * - cells, area
+     - 170,015, 25,701.9 um2
+     - 170,012, 25,701.7 um2
+
+With the faster gates the tree means are about as close as with the
+committed change (7.4 and 7.6 ps apart at SS and FF, against 7.5 and
+5.4 ps), the mean insertion is 5.4 ps below the baseline's instead of 9.3 ps
+above it, and setup comes back to the baseline's WNS. The gate is
+instantiated by name in the RTL wrapper (``srlr_clock_gate``), so the swap
+is not committed: it would have to be made there or be shown to pass the
+equivalence check, and neither was done. Its clock reports are kept beside
+the others (``clock_*_faster_gates.rpt``).
+
 What was not done
 -----------------
 
-The balanced tree was not routed. Whether the self-guided tree still comes
-out about 32 ps late on an extracted layout, as in R11, is not known, and
-no routed run carries this change. Nothing here was checked by the
-``signoff`` command, and the equivalence, clock and slack checks were not
-run on this database. The trial used R12's placement, whose RTL has the two
-changes made after R11 (8c89b0a and 01f0fa5), so R11's figures and this
-trial's are not from one netlist. The late self-guided branch of R11 was not traced in
-its routed wires. Balancing the trees on the global routes, where the
-detours are first seen, was not tried.
+Neither the balanced tree nor the one with faster gates was routed. Whether
+the self-guided tree still comes out about 32 ps late on an extracted
+layout, as in R11, is not known, and no routed run carries either change.
+Nothing here was checked by the ``signoff`` command, and its equivalence,
+clock and slack checks were not run on these databases. The trial used
+R12's placement, whose RTL has the two changes made after R11 (8c89b0a and
+01f0fa5), so R11's figures and this trial's are not from one netlist. The
+late self-guided branch of R11 was not traced in its routed wires.
+Balancing the trees on the global routes, where the detours are first seen,
+was not tried.
