@@ -81,10 +81,12 @@ So about 11 ps of R11's gap was already there on the estimate, where the
 builder's step size leaves it and the clock-tree stage can see it, and about
 32 ps arises in routing, which that stage doesn't see.
 
-The change
-----------
+The balancing step
+------------------
 
-The clock-tree stage now measures each tree's mean insertion delay at SS on
+The step is kept beside this record as a patch against the flow
+(``runs/cts_balance_trial/balance_step.patch``); it is not in the flow, and
+no routed run carries it. With it, the clock-tree stage measures each tree's mean insertion delay at SS on
 the placement estimate after the memories are hung on the tree, and adds a
 buffer ahead of the root of every tree that is more than
 ``CTS_BALANCE_TOLERANCE`` (5 ps) before the latest one: ahead of the gate's
@@ -234,7 +236,7 @@ stage script outside the repository. The builder again put nine delay
 buffers at the root, the self-guided tree came out 12.1 ps earlier, and the
 step then added buffers only ahead of the core and Wiener gates:
 
-.. list-table:: Faster gates with the balancing step, against the committed change
+.. list-table:: Faster gates with the balancing step, against the balancing step alone
    :header-rows: 1
 
    * - figure
@@ -272,7 +274,7 @@ step then added buffers only ahead of the core and Wiener gates:
      - 170,012, 25,701.7 um2
 
 With the faster gates the tree means are about as close as with the
-committed change (7.4 and 7.6 ps apart at SS and FF, against 7.5 and
+balancing step alone (7.4 and 7.6 ps apart at SS and FF, against 7.5 and
 5.4 ps), the mean insertion is 5.4 ps below the baseline's instead of 9.3 ps
 above it, and setup comes back to the baseline's WNS. The gate is
 instantiated by name in the RTL wrapper (``srlr_clock_gate``), so the swap
