@@ -1,4 +1,4 @@
-# Timing and electrical repair on the extracted parasitics of the routed database, then incremental routing
+# Timing and electrical repair on the extracted parasitics of the routed database, then detailed routing again
 source $::env(FLOW_DIR)/load_corners.tcl
 set ::clock_tree_built 1
 read_mode $::env(FUNC_SDC)
@@ -43,7 +43,7 @@ global_route -start_incremental
 # slew, capacitance and fanout
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 
-# setup at the slow corner in the functional mode, by Vt swaps only
+# setup at the slow corner in the functional mode, first by Vt swaps, which keep every cell's footprint
 # A trial on R9's routed database that also resized and rebuffered for setup routed 1,915 nets again; some took
 # detours five times their length (_007145_: 49.5 to 241.5 um) and setup fell from -31.9 to -308.4 ps.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap {*}$::env(ECO_REPAIR_TIMING_ARGS) -verbose
@@ -51,6 +51,13 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap {*
 # swaps stopped at +0.07 ps on the worst endpoint, and this step sized up two cells and reached +5.2 ps (run record
 # R12, ECO step). A resized cell changes footprint, so it is legalized and its nets are routed again below.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup {*}$::env(ECO_REPAIR_TIMING_ARGS) -verbose
+# then buffer removal and pin swaps on the endpoints still inside the margin. On R12's routed database the Vt swaps
+# reached -44.4 ps and the size-up -13.3 ps (u_box.ctx_vsq[2][90]); the buffer-removal step removed no buffer but
+# swapped the pins of four cells (-5.6 ps), and the pin-swap step those of three more (+5.0 ps) (run record R12, ECO
+# moves). A swapped pin keeps its cell but not its wire (the size-up step swaps pins too), which is one reason why
+# every signal net is routed again below.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence unbuffer {*}$::env(ECO_REPAIR_TIMING_ARGS) -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence swap {*}$::env(ECO_REPAIR_TIMING_ARGS) -verbose
 
 # hold at the fast corner, with the scan paths
 unset_case_analysis [get_ports scan_en]
@@ -93,8 +100,14 @@ foreach net [$block getNets] {
     dict set touched [$net getName] $net
   }
 }
+# Every other signal net loses its wires too and is routed again along its global route. In R12's ECO, with only
+# the touched nets' wires removed, the incremental router stopped in its first pass with DRT-1231 on a pin of a cell
+# that the repair had not changed (u_sgr_filter.u_box.ctx_vsum[2][52] SE: no access point). The clock nets keep
+# their wires unless a repair touched them, so that the clock arrivals stay those of the extraction.
 set destroyed 0
-dict for {name net} $touched {
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -105,7 +118,7 @@ puts "eco: [dict size $touched] nets touched, $destroyed wires removed"
 
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
 
-# incremental detailed routing, which also works on violations left by the route stage
+# detailed routing along the global routes
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $out/eco_drc.rpt -output_maze $out/maze.log -drc_report_iter_step 1 -verbose 1
 set antennas [check_antennas -report_file $out/antenna.rpt]

@@ -24,15 +24,31 @@ step() {
 
 final=build/srlr/final
 step flow make final
+# The checks below read the final database. Without it they fail here, since their make targets would otherwise
+# start the failed stage again.
+if [ "$(cat "$out/results/flow")" != pass ]; then
+  for name in signoff power scan_flush scan_broken_chain reset_x latency floorplan_targets utilization_at_placement \
+    slvt_share loop_one_cycle views clock_tree $([ "${RELEASE:-0}" = 1 ] && echo release); do
+    echo fail > "$out/results/$name"
+    echo "FAIL  $name (not run: the flow did not reach GDS)"
+  done
+  echo "missed: every step; the flow failed, see $out/flow.log"
+  exit 1
+fi
 
 # The signoff command extracts and times the layout itself, so it runs beside the checks that read the same final
-# database. Power reads the sign-off's activity and follows it. RELEASE=1 applies the release bars in the same run
-# (every pending item then fails), so that a release takes one sign-off run, which also records its figures.
-release=()
-[ "${RELEASE:-0}" = 1 ] && release=(--release)
+# database. Power reads the sign-off's activity and follows it. RELEASE=1 then applies the release bars in a run of
+# their own (every pending item fails there), after power: the signoff command compares a release with the recorded
+# figures, so the two cannot share a run. Each run empties build/signoff/srlr, so the recording run's folder is kept.
+expected=13
 (
-  step signoff signoff run signoff/srlr.toml --record "${release[@]}" -j "${SIGNOFF_CORES:-11}"
+  step signoff signoff run signoff/srlr.toml --record -j "${SIGNOFF_CORES:-11}"
+  rm -rf build/srlr/signoff_record
+  cp -a build/signoff/srlr build/srlr/signoff_record
   step power make -s power
+  if [ "${RELEASE:-0}" = 1 ]; then
+    step release signoff run signoff/srlr.toml --release -j "${SIGNOFF_CORES:-11}"
+  fi
 ) &
 (
   step scan_flush tests/scan/run.sh $final/final.odb build/srlr/scan_flush
@@ -48,6 +64,7 @@ release=()
 ) &
 wait
 grep -E '^SIGNOFF ' "$out/signoff.log" || true
+[ "${RELEASE:-0}" = 1 ] && { grep -E '^SIGNOFF ' "$out/release.log" || true; }
 
 echo
 passed=0
@@ -61,4 +78,5 @@ for result in "$out"/results/*; do
   fi
 done
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 13 ]
+[ "${RELEASE:-0}" = 1 ] && expected=14
+[ "$failed" -eq 0 ] && [ "$passed" -eq "$expected" ]

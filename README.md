@@ -111,8 +111,9 @@ that database. CI runs `.ci/run`, which installs what the tests use and calls
 The flow stages are `make synth`, `floorplan`, `global-place`, `place`, `cts`,
 `global-route`, `route`, `eco` and `final` (fill, database, DEF, netlist, SPEF
 and GDS). The `eco` stage repairs slew, setup at SS and hold at FF on the
-routed database's extracted parasitics and routes the changed nets again,
-incrementally. Each stage keeps its database under
+routed database's extracted parasitics and routes the signal nets again
+along their global routes (the clock nets keep their wires unless a repair
+touched them). Each stage keeps its database under
 `build/srlr/<stage>/` and is rebuilt when the content of its inputs changes,
 comments included, so an edit of a stage's script redoes that stage and every
 stage after it. `scripts/drc_summary.py` sums up the router's violation
