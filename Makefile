@@ -131,9 +131,9 @@ $(ROUTE)/inputs.sha: $(GLOBAL_ROUTE)/global_route.odb FORCE
 $(ROUTE)/route.odb: $(ROUTE)/inputs.sha
 	STAGE_DIR=$(@D) INPUT_DB=$(GLOBAL_ROUTE)/global_route.odb $(OPENROAD) -log $(@D)/route.log flow/route.tcl
 
-# repair on the extracted parasitics of the routed database, then incremental routing
+# repair on the extracted parasitics of the routed database, then incremental routing (flow/eco_route.tcl)
 $(ECO)/inputs.sha: $(ROUTE)/route.odb FORCE
-	@$(STAMP) $@ $(ROUTE)/route.odb $(FUNC_SDC) flow/load_corners.tcl flow/eco_extract.tcl flow/eco.tcl \
+	@$(STAMP) $@ $(ROUTE)/route.odb $(FUNC_SDC) flow/load_corners.tcl flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl \
 	  $(call settings,$(ECO_SETTINGS))
 
 $(ECO)/eco.odb: $(ECO)/inputs.sha

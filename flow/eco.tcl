@@ -1,4 +1,4 @@
-# Timing and electrical repair on the extracted parasitics of the routed database, then detailed routing again
+# Timing and electrical repair on the extracted parasitics of the routed database, then incremental routing
 source $::env(FLOW_DIR)/load_corners.tcl
 set ::clock_tree_built 1
 read_mode $::env(FUNC_SDC)
@@ -37,6 +37,24 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [footprint [$inst getMaster]] [$inst getLocation] [$inst getOrient]]
 }
+# and which pins each net reaches, so that a net whose pins change (a swapped pin, a load moved to a new buffer)
+# loses its wires although its cells stay where they were
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
 
 global_route -start_incremental
 
@@ -54,8 +72,8 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup {*}
 # then buffer removal and pin swaps on the endpoints still inside the margin. On R12's routed database the Vt swaps
 # reached -44.4 ps and the size-up -13.3 ps (u_box.ctx_vsq[2][90]); the buffer-removal step removed no buffer but
 # swapped the pins of four cells (-5.6 ps), and the pin-swap step those of three more (+5.0 ps) (run record R12, ECO
-# moves). A swapped pin keeps its cell but not its wire (the size-up step swaps pins too), which is one reason why
-# every signal net is routed again below.
+# moves). A swapped pin keeps its cell but not its wire (the size-up step swaps pins too), so the nets whose pins
+# changed are routed again below.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence unbuffer {*}$::env(ECO_REPAIR_TIMING_ARGS) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence swap {*}$::env(ECO_REPAIR_TIMING_ARGS) -verbose
 
@@ -93,49 +111,98 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# nets whose cells were removed lost a pin too
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    dict set touched [$net getName] $net
-  }
-}
-# Every other signal net loses its wires too and is routed again along its global route. In R12's ECO, with only
-# the touched nets' wires removed, the incremental router stopped in its first pass with DRT-1231 on a pin of a cell
-# that the repair had not changed (u_sgr_filter.u_box.ctx_vsum[2][52] SE: no access point). The clock nets keep
-# their wires unless a repair touched them, so that the clock arrivals stay those of the extraction.
-set destroyed 0
+# nets whose pins changed, and new nets
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
-  if {[$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
   }
 }
+proc destroy_wires {nets} {
+  set count 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+set destroyed [destroy_wires [dict values $touched]]
 puts "eco: [dict size $touched] nets touched, $destroyed wires removed"
 
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
 
-# detailed routing along the global routes
-set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $out/eco_drc.rpt -output_maze $out/maze.log -drc_report_iter_step 1 -verbose 1
-set antennas [check_antennas -report_file $out/antenna.rpt]
-puts "antenna violations on the routed wires: $antennas"
-if {![design_is_routed]} {
-  error "unrouted nets remain"
+# Incremental detailed routing in a session of its own (flow/eco_route.tcl), which also writes the routed database
+# and its timing. Only the touched nets lost their wires: in R13, with every signal wire removed, the router gave
+# some nets long detours and setup fell from +5.0 ps on the repair's estimate to -196.4 ps
+# (u_box.ctx_vsum[2][50] QN at 46 fF). The incremental router can stop with DRT-1231 on a pin of a cell that the
+# repair did not change, as in R12 (u_box.ctx_vsum[2][52] SE, no access point); then the wires of that cell's nets
+# and of its neighbours' within 2 um are removed too and the routing runs again.
+proc pins_without_access {file} {
+  set pins {}
+  if {[catch {open $file} handle]} {
+    return $pins
+  }
+  foreach {all pin} [regexp -all -inline -line {Pin (\S+) does not have access point} [read $handle]] {
+    lappend pins $pin
+  }
+  close $handle
+  return [lsort -unique $pins]
 }
-write_db $out/eco.odb
-
-# timing on the new extracted parasitics, after the database is written
-set_thread_count $::env(THREADS)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out/after.spef
-read_spef -corner slow $out/after.spef
-read_spef -corner fast $out/after.spef
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
-timing_summary $out/timing.rpt
-tee -file $out/timing.rpt -append -quiet {report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 1 -group_path_count 5}
-tee -file $out/timing.rpt -append -quiet {report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1 -group_path_count 5}
+proc neighbour_nets {inst distance} {
+  set block [ord::get_db_block]
+  set box [$inst getBBox]
+  set margin [expr {round($distance * [$block getDbUnitsPerMicron])}]
+  set x0 [expr {[$box xMin] - $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
+  set nets [dict create]
+  foreach other [$block getInsts] {
+    set obox [$other getBBox]
+    if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+set ::env(INPUT_DB) $out/eco_placed.odb
+set attempts 5
+for {set attempt 1} {1} {incr attempt} {
+  write_db $out/eco_placed.odb
+  file delete -force $out/eco.odb
+  set route_log $out/eco_route_$attempt.log
+  if {![catch {exec openroad -no_init -exit -log $route_log $::env(FLOW_DIR)/eco_route.tcl > $out/eco_route_$attempt.out 2>@1}]} {
+    break
+  }
+  set pins [concat [pins_without_access $route_log] [pins_without_access $out/eco_route_$attempt.out]]
+  set pins [lsort -unique $pins]
+  if {$pins eq "" || $attempt >= $attempts} {
+    error "ECO routing failed in attempt $attempt, see $route_log"
+  }
+  set nets {}
+  foreach pin $pins {
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "ECO routing: no cell $name for the pin without access point $pin"
+    }
+    lappend nets {*}[neighbour_nets $inst 2.0]
+  }
+  puts "eco: routing attempt $attempt stopped on [llength $pins] pins without access point ([join $pins {, }]);\
+    [destroy_wires $nets] more wires removed"
+}
+if {![file exists $out/eco.odb]} {
+  error "the ECO routing wrote no database"
+}
+puts "eco: routed in attempt $attempt"

@@ -111,9 +111,8 @@ that database. CI runs `.ci/run`, which installs what the tests use and calls
 The flow stages are `make synth`, `floorplan`, `global-place`, `place`, `cts`,
 `global-route`, `route`, `eco` and `final` (fill, database, DEF, netlist, SPEF
 and GDS). The `eco` stage repairs slew, setup at SS and hold at FF on the
-routed database's extracted parasitics and routes the signal nets again
-along their global routes (the clock nets keep their wires unless a repair
-touched them). Each stage keeps its database under
+routed database's extracted parasitics and routes the nets that it changed
+again, incrementally, in a session of its own (`flow/eco_route.tcl`). Each stage keeps its database under
 `build/srlr/<stage>/` and is rebuilt when the content of its inputs changes,
 comments included, so an edit of a stage's script redoes that stage and every
 stage after it. `scripts/drc_summary.py` sums up the router's violation
@@ -147,8 +146,11 @@ utilization over the L at placement, SLVT share, the one-cycle window-advance
 loop on the extracted layout, the clock report of each corner, the views)
 beside `signoff run signoff/srlr.toml --record`, and after it the power
 report at the workload and at idle (`make power`). `make signoff RELEASE=1`
-adds `--release` to that sign-off run, which then applies the release bars
-and fails on any pending item. It takes hours and runs outside CI.
+then runs `signoff run signoff/srlr.toml --release`, which applies the
+release bars and fails on any pending item; the signoff command compares a
+release with the recorded figures, so it needs a run of its own after the
+recording one. The recording run's folder is kept in
+`build/srlr/signoff_record/`. It takes hours and runs outside CI.
 
 Required tools, all installed on the build machine: Yosys with `read_slang`,
 OpenROAD, KLayout, Verilator, Icarus Verilog, Python 3 with pytest, the ASAP7
