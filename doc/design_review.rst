@@ -5,10 +5,10 @@ The architecture plan was reviewed twice before and during the RTL work by
 reading it against the requirements and working concrete cases through it.
 Each finding below gives the failing case, the fix that the specification now
 carries, and the test or run that covers it. The state column says what the
-latest run of that test showed: the function checks on the RTL of commit
-ff3aeb6 (``signoff run --only lock,design,bench,coverage,mutants`` and the
-unit tests, in CI), and the layout runs R7 to R9 (see the run records). A finding
-stays open until its test passes.
+latest run of that test showed: the full sign-off of run R14 on the RTL of
+commit 01f0fa5 (bench, coverage, mutants, gate-level simulation, timing and
+layout), the unit tests in CI, and the layout runs R7 to R14 (see the run
+records). A finding stays open until its test passes.
 
 First review
 ------------
@@ -106,9 +106,9 @@ First review
        clock-reports``); sign-off timing (clocks and ports) in ``func`` at
        every corner
      - passed: the clock report found no port register outside 47.2 ps of
-       the mean at SS or FF in R7, R8 and on R9's extracted layout, and the
-       sign-off check ``clocks`` passed on R9's routed layout (16 of 16
-       items, both modes, every corner)
+       the mean at SS or FF in R7, R8 and on the extracted layouts of R9, R11
+       and R14, and the sign-off check ``clocks`` passed on R14's routed
+       layout (16 of 16 items, both modes, every corner)
 
 Second review
 -------------
@@ -164,7 +164,10 @@ Second review
        random starts and from all ones. The ``clock_stop`` run failed with
        46 wrong beats on a copy of the frozen RTL whose hold was cut to 8
        cycles, and passes with 9b655f8 (``signoff run --only design,bench``,
-       16 of 16). Gate-level simulation with 9b655f8 has not run yet.
+       16 of 16). On the RTL of 01f0fa5, which carries 9b655f8, the bench
+       (16 of 16), the four-state reset simulation and gate-level simulation
+       of R14's synthesized and final netlists from three random starts and
+       from all ones (24 of 24) passed.
    * - R2-4
      - high
      - A second COMMIT while one is pending stalls the AHB fabric until the

@@ -7,19 +7,22 @@ ASAP7. It sits between the CDEF engine and the frame-buffer writer, takes CDEF
 output one slice at a time on ``cdef_``, the slice header and unit parameters
 on ``lrp_``, and returns restored pixels on ``dst_``, two a clock at 1.06 GHz.
 Software programs it over AHB-Lite on its own 400 MHz clock. The outline is an
-L: a 289.98 x 193.32 um box whose northeast quarter is left to the CDEF engine.
+L: a 291.6 x 194.4 um box (R14) whose northeast quarter is left to the CDEF
+engine.
 These notes say what the SoC must provide and what it may rely on. What is
 seen at the ports and registers is specified in "Croaker-SRLR interface", and
 how the block works inside in "Croaker-SRLR specification".
 
-The block is not signed off yet. Run R9 took the frozen RTL (commit 0fe33f3)
-through every stage to GDS, and the full sign-off on it ended in SIGNOFF FAIL.
-The RTL has changed five times since, each for a failing run (see the
-README's "RTL freeze"), and no full sign-off has run on the changed RTL yet.
-Each failing class (setup at SS and hold at FF, slew, detailed routing, DRC
-and LVS at the notch's inner corner, and the netlist-against-RTL matching) is
-listed with its figure and cause in ``signoff/pending``. Every figure below
-names the run that made it, R9 unless stated otherwise.
+The block is not signed off. Run R14, the release run, took the current RTL
+(commit 01f0fa5) to GDS with the flow of commit 89ab26c, and its sign-off
+ended in SIGNOFF FAIL with three checks failing: setup at SS (-49.5 ps on 17
+endpoints in the self-guided unit), one pin over the slew limit at SS, and
+the die area (the box grew with the RTL to 291.6 x 194.4 um, over the
+289.98 x 193.32 um fixed at RTL freeze). Every other check passed, among
+them hold at every corner, LVS, DRC, routing, IR drop and the netlist against
+the RTL. Each open item is listed with its figure and cause in
+``signoff/pending`` and under "Limitations and open items" below. Every
+figure below names the run that made it, R14 unless stated otherwise.
 
 Clocks
 ------
@@ -38,20 +41,20 @@ specification", section "Constraints").
      - setup / hold uncertainty
      - pin
      - drives
-     - mean insertion, skew (R9, SS / FF)
+     - mean insertion, skew (R14, SS / FF)
    * - ``clk``
      - 943 ps (1.06 GHz)
      - 30 / 8 ps
      - south edge, M5, x = 2.508 um
      - the core, the ten memories and the ports ``cdef_``, ``lrp_``,
        ``dst_``
-     - 370.9 / 248.1 ps, skew 94.3 / 69.9 ps
+     - 359.2 / 239.4 ps, skew 84.7 / 61.4 ps
    * - ``hclk``
      - 2.5 ns (400 MHz)
      - 75 / 8 ps
-     - west edge, M4, y = 114.828 um
+     - west edge, M4, y = 115.356 um
      - the register file, the fabric side of the crossing, ``irq``
-     - 107.9 / 68.5 ps, skew 11.1 / 10.6 ps
+     - 115.5 / 73.8 ps, skew 11.5 / 9.4 ps
    * - both, scan shift
      - 5 ns (200 MHz)
      - 75 / 8 ps
@@ -62,7 +65,7 @@ specification", section "Constraints").
 The port budgets count from the mean arrival of the clock at the block's
 registers, not from the clock pin. Every port register is on the ungated tree
 and lies within 5% of the period or 30 ps, whichever is larger, of that mean:
-within 47.2 ps for ``clk`` and 125 ps for ``hclk``. In R9 none of the 165
+within 47.2 ps for ``clk`` and 125 ps for ``hclk``. In R14 none of the 158
 ``clk`` port registers and none of the 775 ``hclk`` registers lay outside it,
 at SS or at FF, on the extracted layout. To the SoC this means that the
 block's clock pin must be fed early by the insertion delay, so that the
@@ -70,11 +73,11 @@ registers inside meet the CDEF engine's and the writer's registers at the same
 edge. The Liberty views carry the insertion delay as clock-tree path arcs and
 in the setup and hold arcs at the clock pin, so an SoC timing run with them,
 or with the netlist and SPEF, sees it without a manual offset. For example,
-R9's SS model asks ``cdef_valid`` for 51 ps of setup and 241 ps of hold at the
-``clk`` pin, because the registers inside see the edge some 300 ps later.
+R14's SS model asks ``cdef_valid`` for 131 to 149 ps of setup and 238 to 257 ps
+of hold at the ``clk`` pin, because the registers inside see the edge some 300 ps later.
 
 The memories' clock pins are on the register tree of ``clk`` and arrive at
-349.6 to 417.5 ps at SS. Three clock gates inside the block stop parts of the
+346.5 to 407.0 ps at SS (R14). Three clock gates inside the block stop parts of the
 core, see "Clock gating".
 
 Resets
@@ -189,7 +192,7 @@ Pins and the notch
 Pins are 0.024 x 0.24 um stubs, on M4 on the vertical edges and on M5 on the
 south edge, centred on tracks. Within a group they follow the order below,
 and buses run from bit 0 upwards. Positions are pin centres in the block's
-coordinates (origin at the southwest corner), from R9's abstract.
+coordinates (origin at the southwest corner), from R14's abstract.
 
 .. list-table::
    :header-rows: 1
@@ -201,16 +204,16 @@ coordinates (origin at the southwest corner), from R9's abstract.
      - span, pitch
    * - pixel input
      - 24
-     - notch's inner vertical edge (x = 144.99 um), M4
+     - notch's inner vertical edge (x = 145.8 um), M4
      - south to north: ``cdef_valid``, ``cdef_ready``, ``cdef_eol``,
        ``cdef_eos``, ``cdef_data[0]`` to ``[19]``
-     - y = 133.932 to 156.012 um, 0.96 um
+     - y = 134.748 to 156.828 um, 0.96 um
    * - restored output
      - 26
      - south, M5
      - west to east: ``dst_valid``, ``dst_ready``, ``dst_eol``, ``dst_eos``,
        ``dst_keep[0]``, ``[1]``, ``dst_data[0]`` to ``[19]``
-     - x = 63.516 to 87.516 um, 0.96 um
+     - x = 63.9 to 87.9 um, 0.96 um
    * - core clock and reset
      - 2
      - south, M5, next to the southwest corner
@@ -224,15 +227,15 @@ coordinates (origin at the southwest corner), from R9's abstract.
        ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hburst``,
        ``hprot``, ``hready``, ``hclk``, ``hwdata``, ``hreadyout``, ``hresp``,
        ``hrdata``, ``irq``
-     - y = 39.948 to 153.420 um, 0.576 um
+     - y = 40.476 to 153.948 um, 0.576 um
    * - supply
      - 2
      - M9 straps, see "Supply"
      - --
      - --
 
-The notch is the box's northeast quarter, from (144.99, 96.66) to the
-northeast corner (289.98, 193.32), 144.99 x 96.66 um. The block has no rows,
+The notch is the box's northeast quarter, from (145.8, 97.2) to the
+northeast corner (291.6, 194.4), 145.8 x 97.2 um in R14. The block has no rows,
 cells, wires or straps in it, and the abstract LEF is clipped to the L, so
 the notch is free on every layer for the CDEF engine. Over the L itself the
 abstract obstructs M1 to M9: the SoC routes nothing across the block, and its
@@ -243,9 +246,9 @@ Supply
 ------
 
 VDD and VSS are block pins on M9: vertical straps 1.6 um wide at a pitch of
-21.6 um, VDD at x = 7.48 um + 21.6 n and VSS at x = 4.28 um + 21.6 n (13 VDD
-and 14 VSS straps in R9). West of the notch they run from y = 1.07 to 192.25
-um, under the notch to y = 95.66 um. Inside, the grid goes down through
+21.6 um, VDD at x = 8.28 um + 21.6 n and VSS at x = 5.08 um + 21.6 n (14 VDD
+and 14 VSS straps in R14). West of the notch they run from y = 1.07 to 193.33
+um, under the notch to y = 96.2 um. Inside, the grid goes down through
 horizontal M8 straps at the same pitch, M7 straps, an M5/M6 mesh at 5.4 um and
 M1/M2 rails; the memories' M4 supply pins are joined by M5 straps
 (``flow/pdn.tcl``). The M8/M9 width and pitch were taken as the SoC's grid.
@@ -255,13 +258,14 @@ match, which changes the floorplan stage and everything after it.
 
 The specification's limit on static IR drop is 3% per rail. The sign-off
 measures the block's own drop, from ideal supplies at the M9 pins to the
-cells. In R9, at the 135 mW that the sign-off computed for the sustained
-workload, the worst drop was 19.3 mV on VDD (2.76%) and 18.5 mV on VSS
-(2.64%), both at row buffer 3, below the notch's inner corner. The SoC's own drop down
+cells. In R14, at the 128.6 mW that the sign-off computed for the sustained
+workload, the worst drop was 19.4 mV on VDD (2.78%), at row buffer 3, and
+18.3 mV on VSS (2.62%), at row buffer 5, both in the band below the notch.
+The SoC's own drop down
 to the M9 pins adds to this, so the SoC must budget its grid above the block
 with the block's share counted as the full 3%. The power behind these figures
 rests on the memories' typical-only Liberty, from which the sign-off's power
-check took 67.4 mW of the 135 mW, so the power and the drop are estimates.
+check took 67.1 mW of the 128.6 mW, so the power and the drop are estimates.
 
 Power
 ~~~~~
@@ -342,19 +346,19 @@ ends there.
 
    * - chain
      - clock
-     - flip-flops (R9)
+     - flip-flops (R14)
      - inverts
-   * - 0 to 4, 6 to 9, 11 to 13
+   * - 0, 1, 3, 5, 7, 8, 10, 12, 14
      - ``clk``
-     - 1,301 each
-     - yes
-   * - 5, 10, 14
-     - ``clk``
-     - 1,302 each
+     - 1,328 each
      - no
+   * - 2, 4, 6, 9, 11, 13
+     - ``clk``
+     - 1,329 each
+     - yes
    * - 15
      - ``clk``
-     - 1,303
+     - 1,331
      - yes
    * - 16
      - ``hclk``
@@ -362,7 +366,7 @@ ends there.
      - yes
 
 The scan flip-flop has only an inverted output, so every stage inverts and a
-chain of odd length inverts the shifted data. The longest chain needs 1,303
+chain of odd length inverts the shifted data. The longest chain needs 1,331
 shift cycles. ``scan_en`` high selects the scan input of every flip-flop and
 opens all three clock gates. ``scan_mode`` is held high in every test mode;
 no logic reads it, because every reset is synchronous and no clock is
@@ -370,9 +374,9 @@ multiplexed, and the pin is kept for the SoC's test controller. Shift runs
 both clocks at 200 MHz (the ``shift`` mode). Capture with ``scan_en`` low uses
 the functional paths.
 
-In R9 the project's scan flush test shifted a pattern through all 17 chains of
+In R14 the project's scan flush test shifted a pattern through all 17 chains of
 the final database and passed, and the same test failed on a copy with a
-broken chain, as it must. No ATPG patterns have been generated, so the fault
+broken chain (chain 5 alone), as it must. No ATPG patterns have been generated, so the fault
 coverage is not known. The chain order is in the final netlist; no separate
 scan description is written.
 
@@ -403,12 +407,20 @@ gate sees its synchronous reset.
        specification", section "Resets and clock gates")
 
 The ports, the window-advance loop, the slice control and the register file
-run on the ungated clocks. The self-guided unit returned wrong pixels when its
-clock stopped between passes, and that item (``sgr_clock_stop`` in
-``signoff/pending``) stays open until a run on the RTL with the present enable
-closes it. Whether the SoC may stop ``clk`` itself while the block is idle has
-not been specified or tested, so the SoC should keep it running whenever a
-frame may be in work.
+run on the ungated clocks. The self-guided unit once returned wrong pixels
+when its clock stopped between passes: it took its pass starts from the
+ungated pass stream and, with its clock running, the start of a pass that had
+no self-guided unit. Commit 9b655f8 passes the unit only the starts and events
+of slices that use it, and the gate's enable now follows those slices and the
+unit's 28-cycle drain, with no hold time after it. The bench run
+``clock_stop`` stops the unit's clock between passes, between slices and
+between frames and pauses the input for 1,500 to 4,000 cycles between two
+self-guided slices; it failed on a copy of the earlier RTL with its hold cut
+short and passes on the present RTL. Gate-level simulation of R14's synthesized and
+final netlists from three random starts and from all ones passes (the
+sign-off's gatesim check, 24 items). Whether the SoC may stop
+``clk`` itself while the block is idle has not been specified or tested, so
+the SoC should keep it running whenever a frame may be in work.
 
 Slice order
 -----------
@@ -474,7 +486,7 @@ The models have a typical timing view only and no layout. The constraints
 therefore derate the memories by 10% early and late, twice the cells' 5%, and
 the GDS keeps them as empty cells under their own names. Every figure that
 rests on them is an estimate: the timing of paths into and out of the
-memories, the power (the memories' Liberty gave about half of R9's 135 mW),
+memories, the power (the memories' Liberty gave about half of R14's 128.6 mW),
 the IR drop, and the area of the ten macros (2,902.6 um2). The SoC's own
 memory views must replace them before the block can be signed off for the
 chip. A replacement with another size or pin edge changes the floorplan,
@@ -492,10 +504,10 @@ Hand-off views
 OpenROAD loads the LEF and the Liberty and links both netlists against the
 cell and memory views, and KLayout compares the GDS's outline with the LEF's.
 The views are built, never committed, and ``MANIFEST`` names the database,
-its SHA-256 and the commit. The last build was from R9's final database
-(commit fe3b0a4). It failed one check: an M2 via enclosure of net
-``_007239_`` reaches 5 nm into the notch at (144.98, 96.78), one of R9's
-router violations at the notch's inner corner.
+its SHA-256 and the commit. The last build was from R14's final database
+(commit 89ab26c, SHA-256 074db60d of the database), in ``make signoff``;
+every view read back, and the abstract check failed on each of its three
+broken abstracts, as it must.
 
 .. list-table::
    :header-rows: 1
@@ -537,24 +549,23 @@ of one's own.
 Limitations and open items
 --------------------------
 
-Open in R9's sign-off (``signoff/pending`` gives each figure and cause):
+Open in R14's sign-off (``signoff/pending`` gives each figure and cause):
 
-- Setup at SS misses by 73.7 ps on 147 endpoints inside the self-guided box
-  sums, and hold at FF by 3.7 ps on 15 endpoints. The flow repairs timing on
-  global-route parasitics only.
-- 371 pins exceed the 320 ps slew limit at SS.
-- Detailed routing left violations at the notch's inner corner, which give 6
-  LVS shorts, 3 DRC markers and 46 routing violations.
-- The final netlist cannot be matched against the RTL register for register,
-  because synthesis renames register arrays. The final netlist is proved equal
-  to the synthesized one, and both pass gate-level simulation.
-- The block synthesizes to 154,686 cells against the 50,000 of the
+- Setup at SS misses by 49.5 ps on 17 endpoints in the self-guided unit
+  (``u_box.ctx_vsq[2][72]`` to ``ctx_a[99]``); TT and FF meet it (+132.4 and
+  +196.8 ps). The worst path launches 78 ps after it captures on two
+  branches of the self-guided clock tree.
+- One pin exceeds the 320 ps slew limit at SS, ``_258340_/A`` at 341.8 ps.
+- The die area is 56,687 um2 against the 56,060 um2 of the box fixed at RTL
+  freeze: the floorplan grew the box with the RTL to 291.6 x 194.4 um. The
+  pin positions, the notch and the straps above are R14's and move with the
+  box.
+- Hold at FF is met by 1.7 ps only. Flat timing at the top can read hold
+  inside a block a few picoseconds worse than the block alone.
+- A COMMIT case found by reasoning (``commit_deferred``, see "Registers").
+- The block synthesizes to 157,181 cells against the 50,000 of the
   Croaker-SRLR requirements. The specification's sizing section gives the
   breakdown by unit.
-- The self-guided unit returned wrong pixels when its clock stopped between
-  passes. Its gate's enable follows the unit's work and drain (see "Clock
-  gating"), and the item stays open until a run on the RTL with that enable
-  closes it.
 
 Limits of the implementation, which the SoC's use must respect:
 

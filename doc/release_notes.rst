@@ -4,12 +4,16 @@ Croaker-SRLR release notes
 Release 1.0
 -----------
 
-Release 1.0 will hand the Croaker-SRLR hard macro (``srlr_top``, flat on
-ASAP7 at 1.06 GHz) to chip integration. It has not been made yet: it is built
-by one ``make signoff`` from a clean checkout of the release commit, followed
-by ``signoff run signoff/srlr.toml --release``, and the latest complete
-sign-off (run R9) failed. How the SoC connects and clocks the block is
-described in "Croaker-SRLR integration notes".
+Release 1.0 hands the Croaker-SRLR hard macro (``srlr_top``, flat on ASAP7 at
+1.06 GHz) to chip integration. It was built by run R14: ``make signoff
+RELEASE=1`` in a clean clone of commit 89ab26c, which ran the flow to GDS,
+the project's own checks, ``signoff run signoff/srlr.toml --record``, the
+power report and ``signoff run signoff/srlr.toml --release``. The stages up
+to detailed routing were kept from run R12, whose build folder R14 reused
+because their inputs had not changed (see the run records "R12: the current
+RTL routed, and the ECO stage stopped by the router", "R13: the ECO with
+every signal net routed again" and "R14: the release run"). How the SoC connects and clocks the block is described in
+"Croaker-SRLR integration notes".
 
 Sign-off
 ~~~~~~~~
@@ -19,23 +23,15 @@ Sign-off
 
    * - item
      - value
-   * - verdict of ``signoff run signoff/srlr.toml``
-     - not run yet for a release; R9: SIGNOFF FAIL
-   * - run and commit
-     - R9 (RTL 0fe33f3, flow fe3b0a4) is the latest complete sign-off
-   * - project's own checks (``make signoff``)
-     - not run yet for a release
-
-Until that verdict is SIGNOFF PASS the block is not signed off, and the views
-below are handed over from the best routed database with the open items
-listed.
+@@SIGNOFF@@
 
 Hand-off items
 ~~~~~~~~~~~~~~
 
-Every view is built from the final database by the Makefile and none is
-committed. The views are written to ``build/srlr/views/`` and the layout to
-``build/srlr/final/``.
+Every view is built from R14's final database by the Makefile (``make
+views``) and none is committed. The views are written to
+``build/srlr/views/`` with a ``MANIFEST`` that names the database, its
+SHA-256 and the commit, and the layout to ``build/srlr/final/``.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +40,7 @@ committed. The views are written to ``build/srlr/views/`` and the layout to
      - file
      - notes
    * - layout
-     - ``final/final.gds``
+     - ``views/srlr_top.gds`` (``final/final.gds``)
      - the ten memories are empty cells under their own names
        (``fakeregfile_64x64``, ``fakeregfile_128x64``, ``fakeram_256x64``),
        because their models have no layout; the SoC's memory layouts replace
@@ -52,20 +48,23 @@ committed. The views are written to ``build/srlr/views/`` and the layout to
    * - abstract
      - ``views/srlr_top.lef``
      - class BLOCK, 289.98 x 193.32 um, clipped to the L so that the notch
-       is free on every layer; supply pins on M9
+       is free on every layer; signal pins on M4 and M5 at their edges,
+       supply pins on M9
    * - timing models
-     - ``views/srlr_top_ss.lib``, ``views/srlr_top_ff.lib``
+     - ``views/srlr_top_ss.lib``, ``views/srlr_top_ff.lib`` and their
+       ``_min.lib``
      - SS (0.63 V, 100 C) and FF (0.77 V, 25 C), functional mode, from the
-       extracted parasitics; the memories inside are typical-only, so the
-       memory paths are estimates
+       extracted parasitics, each written in a session with only its own
+       corner loaded and from the SDC without driving cells; the memories
+       inside are typical-only, so the memory paths are estimates
    * - netlists
      - ``views/srlr_top.v``, ``views/srlr_top_pwr.v``
      - the final netlist without and with supply pins; the plain one leaves
        out taps, fillers and decaps
    * - parasitics
-     - ``views/srlr_top.spef``
-     - one SPEF from the kit's single extraction rule set, used at every
-       corner
+     - ``views/srlr_top_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - one extraction from the kit's single rule set, under each corner's
+       name
    * - constraints
      - ``views/srlr_top_func.sdc``, ``views/srlr_top_shift.sdc``
      - one SDC a mode, with the clock tree's reference pins resolved
@@ -80,9 +79,7 @@ committed. The views are written to ``build/srlr/views/`` and the layout to
 Open items
 ~~~~~~~~~~
 
-The open items are those of ``signoff/pending`` at the release commit, each
-with its figure and cause. Until the release is made, the README's state
-section lists them.
+@@OPEN@@
 
 Changes since the previous release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -138,3 +138,34 @@ wrote the present file), and later runs compare against it.
      - --
      - --
      - 170,015 cells, 25,701.9 um2 with the macros
+   * - R12 (RTL of 01f0fa5, make signoff from a clean clone of 5baaf69
+       with an empty build folder)
+     - ECO stage, stopped by the router (DRT-1231) in its first pass
+     - -32.5 placed; -2.35 after the clock trees; -59.7 on the global routes
+       after repair; -57.5 extracted after routing; -13.3 on the ECO's
+       estimate after its setup steps
+     - -1.11 placed; -0.005 after the clock trees; -1.76 on the global
+       routes; -3.58 extracted after routing
+     - +6.3 after the clock trees; -5.8 extracted after routing
+     - 0
+     - 0 router violations after the route stage (18 passes)
+     - 157,181 synthesized cells
+   * - R13 (RTL of 01f0fa5, make signoff RELEASE=1 in a clean clone of
+       5f922c3, R12's stages to detailed routing kept)
+     - GDS; stopped before the sign-off
+     - +5.0 on the ECO's estimate; -196.4 extracted after the ECO, with every
+       signal net routed again
+     - -4.66 extracted after the ECO
+     - +5.0 on the ECO's estimate; -0.14 extracted after the ECO
+     - 0
+     - 0 router violations after the ECO (17 passes)
+     - 157,181 synthesized cells
+   * - R14 (RTL of 01f0fa5, make signoff RELEASE=1 in a clean clone of
+       89ab26c, R12's stages to detailed routing kept)
+     - @@R14STAGE@@
+     - @@R14WNS@@
+     - @@R14TNS@@
+     - @@R14HOLD@@
+     - 0
+     - @@R14DRC@@
+     - 157,181 synthesized cells

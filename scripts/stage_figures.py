@@ -9,6 +9,7 @@ line that is not found is printed as 'not found', never left out.
     python3 scripts/stage_figures.py [BUILD_DIR] > runs/rN/stages.txt
 """
 
+import glob
 import os
 import re
 import sys
@@ -115,8 +116,13 @@ def main():
     show("ECO: extracted parasitics before repair", path("eco", "timing_before.rpt"),
          head(path("eco", "timing_before.rpt"), 8))
     show("ECO repair", path("eco", "eco.log"),
-         grep(path("eco", "eco.log"), r"RSZ-00(34|38|46|32|51|94)\]|^\s*final \||^eco:"))
-    show("ECO incremental routing", path("eco", "eco.log"), router_passes(path("eco", "eco.log")))
+         grep(path("eco", "eco.log"), r"RSZ-00(34|38|43|46|32|51|94)\]|^\s*final \||^eco:"))
+    # the ECO routes in sessions of their own, one log for each attempt (eco_route_N.log); earlier flows routed in
+    # the repair session
+    attempts = sorted(glob.glob(path("eco", "eco_route_*.log")),
+                      key=lambda name: int(re.search(r"_(\d+)\.log$", name).group(1)))
+    for log in attempts or [path("eco", "eco.log")]:
+        show("ECO incremental routing", log, router_passes(log))
     show("after the ECO, new extraction", path("eco", "timing.rpt"), head(path("eco", "timing.rpt"), 10))
     show("final", path("final", "timing.rpt"), head(path("final", "timing.rpt"), 10))
 

@@ -10,9 +10,9 @@ video. The block has an L-shaped outline with its northeast quarter left to
 the CDEF engine, ten memories, two clock domains (`clk` for the core, `hclk`
 for the AHB-Lite registers) and full scan.
 
-![Routed layout of run R11, streamed to GDS](runs/r11/routed_layout.png)
+![Routed layout of run R14, streamed to GDS](runs/r14/routed_layout.png)
 
-Routed layout of run R11 (RTL of commit 5c3ccc5, flow of commit ab6d609),
+Routed layout of run R14 (RTL of commit 01f0fa5, flow of commit 89ab26c),
 drawn from its GDS: the ten memories (empty cells in the stream, as their
 models have no layout) are the pale blocks, the row buffers in a band under
 the notch, the context store at the north edge and the two A/B stores in the
@@ -20,50 +20,50 @@ southeast corner. The notch left to the CDEF engine is the northeast quarter.
 
 ## Targets and results
 
-The design is **not signed off**. Run R11 (RTL of commit 5c3ccc5, flow of
-commit ab6d609) is the first layout to meet timing: its router left no
-violation, and the sign-off checks for the physical classes, run by
-`signoff run signoff/srlr.toml --only` on its final database, pass for setup
-and hold in both modes at every corner, slew, capacitance and fanout, LVS and
-DRC and routing, as well as the rtl check of the final netlist against the
-RTL. The full `signoff run --record` has not run on
-R11, and the RTL has changed twice since R11's commit (the COMMIT take at the
-parameter port and the recovery from an abort before a pass's first launch,
-see "RTL freeze"), so the current RTL has no layout yet. Figures name the run
-and the commit that made them; run records are in `runs/` (R9 in "R9: the
-first routed layout and the first full sign-off", R11 in "R11: the first
-routed layout with no router violation"), and the last full sign-off's
-figures (R9's) are in `runs/signoff.csv`.
+The design is **not signed off**. Run R14 (RTL of commit 01f0fa5, flow of
+commit 89ab26c) is the release run: `make signoff RELEASE=1` in a clean
+clone, with the stages up to detailed routing kept from run R12, whose build
+folder it reused because their inputs had not changed. Its
+`signoff run signoff/srlr.toml --record` gave **SIGNOFF FAIL**: 24 checks
+passed, and three failed: slack (setup at SS, -49.5 ps on 17 endpoints),
+electrical (one pin at 341.8 ps against the 320 ps slew limit at SS) and
+goals (die area 56,687 um2 against the 56,060 um2 of the box fixed at RTL
+freeze). @@RELEASE@@ Every project check of `make signoff` passed on it. The
+figures below name the run and commit that made them; run records are in
+`runs/` (R12 to R14 in "R12: the current RTL routed, and the ECO stage
+stopped by the router", "R13: the ECO with every signal net routed again"
+and "R14: the release run"), and R14's recorded figures are in
+`runs/signoff.csv`.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| core clock at SS with OCV, func | 943 ps, no setup violation | worst setup +0.1 ps at SS (`u_box.ctx_vsq[2][66]`), +150.4 ps at TT, +213.6 ps at FF; no violation in either mode | R11 sign-off checks (slack), flow ab6d609, RTL 5c3ccc5 | met on R11, no margin |
-| hold at every corner, func and shift | no violation | worst +4.4 ps at FF, +14.5 ps at TT, +25.4 ps at SS, both modes | R11 sign-off checks (slack), ab6d609 | met on R11 |
-| window-advance loop | one cycle, no timing exception | +47.8 ps on the extracted layout, no exception in either SDC | R11 loop check, ab6d609 | met |
-| fabric clock | 2.5 ns | +399.8 ps setup at SS, hold met at every corner | R9 final stage, fe3b0a4 | met |
-| port registers against the mean clock arrival | within 5% of the period or 30 ps | 0 of 158 `clk` port registers outside 47.2 ps of the mean at SS and FF; `clk` skew 94.4 ps at SS, 70.0 ps at FF | R11 clock report on the extracted layout, ab6d609 | met in the own report |
-| slew | Liberty's and the SDC's limits | no pin over a limit at any corner (worst 289.3 ps against 320 ps at SS) | R11 sign-off checks (electrical), ab6d609 | met on R11 |
-| slice cycles, 2:1, 64 rows, 128 columns | at most 4,900 | 4,659 | bench `workload`, d32f847 | met |
-| 4K120 4:2:0 frame | at most 8.83 M cycles | 7.36 M at 2:1, 7.88 M at 1:1 | bench `workload`, `sustained_1to1`, d32f847 | met |
-| input port to row buffers | at most 12 cycles | 12 cycles for all 252 measured pairs | latency test, R9 session, fe3b0a4 | met, no margin |
-| bit-exact restoration | every pixel | all 12 bench runs pass, with the COMMIT take check in each and the abort before a pass's first launch in the malformed-stream run | function checks (bench), aafaa3e | met |
-| gate-level simulation | every run from random and all-ones starts | passes on the synthesized and on the final netlist (24 items) | R9 sign-off (gatesim), fe3b0a4 | met |
-| equivalence | final netlist equal to the synthesized one | proved (6 items) | R11 sign-off checks (equiv), ab6d609 | met |
-| final netlist against the RTL | proved, or simulated where the proof is incomplete | passes on R11's final netlist: 7 of 8 items, the eighth only asks to remove the pending row; 70 of 67,949 compare points rest on 20,000 random cycles | R11 sign-off checks (rtl), ab6d609 | met on R11 |
-| coverage | 90% lines and branches | 98.97% of lines, 98.08% of branches | function checks (`--only lock,design,bench,coverage,mutants`), aafaa3e | met |
-| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 14 of 20; survivors listed in the function-check record | function checks, aafaa3e | met, control at its bar |
-| scan | 17 chains, one clock each, none ending on a synchronizer | all 17 flush on R11's final database (1,305 to 1,308 flops on `clk`, 775 on `hclk`); the broken-chain case fails as it must | R11 scan flush test, ab6d609 | met |
-| size | about 50,000 cells (Croaker-SRLR requirements' estimate); about 155,000 cells (plan corrected in the specification's sizing section) | 154,686 synthesized, 164,910 standard cells routed (R9); 156,305 synthesized, 164,866 routed (R11) | R9, fe3b0a4; R11, ab6d609 | three times the estimate, at the corrected plan |
-| utilization | 54% of the L to start | 58.9% placed, 61.0% routed (fillers left out) | R11, ab6d609 | met |
-| outline | L, about 1.5:1, northeast quarter notched | 289.98 x 193.32 um box, L of 42,044.2 um2 | R9, fe3b0a4 | frozen |
-| SLVT share | at most 25% of cells | 15.3% routed | R11, ab6d609 | met |
-| global routing | no overflow | 0 overflows | R11, ab6d609 | met |
-| detailed routing | no violation | the router left 0 violations after the route stage (six passes) and after the ECO's incremental routing; sign-off's routing check passes | R11 sign-off checks (routing), ab6d609 | met on R11 |
-| LVS | every pin on its net | no short or open: 7 of 8 items pass, the eighth only asks to remove R9's pending row | R11 sign-off checks (lvs), ab6d609 | met on R11 |
-| DRC | clean | no marker of a judged rule on the deck's 116 of 580 windows (78,360 markers in 16 rules that stock blocks break too are not judged) | R11 sign-off checks (drc), ab6d609 | met on R11 |
-| antennas | clean | the kit states no antenna rules (N/A); the flow's checks found none | R9, fe3b0a4 | nothing to judge |
-| static IR drop | at most 3% per rail | VDD 19.3 mV (2.76%), VSS 18.5 mV (2.64%) worst | R9 sign-off (ir), fe3b0a4 | met, little margin |
-| power | measured on a workload | 135 mW on the sign-off's simulated workload at 943 ps (memories by their Liberty only) | R9 sign-off (power, ir), fe3b0a4 | measured |
+| core clock at SS with OCV, func | 943 ps, no setup violation | worst setup -49.5 ps at SS (`u_box.ctx_vsq[2][72]` to `ctx_a[99]`), 17 of 44,679 endpoints, TNS -0.188 ns; +132.4 ps at TT, +196.8 ps at FF | R14 sign-off (slack), flow 89ab26c, RTL 01f0fa5 | **open** (R11 met it at +0.1 ps on the RTL before 01f0fa5) |
+| hold at every corner, func and shift | no violation | worst +1.7 ps at FF, +13.7 ps at TT, +24.1 ps at SS, both modes | R14 sign-off (slack), 89ab26c | met, thin at FF |
+| window-advance loop | one cycle, no timing exception | +48.0 ps on the extracted layout, no exception in either SDC | R14 loop check, 89ab26c | met |
+| fabric clock | 2.5 ns | +473.1 ps setup at SS on the flow's extraction; hold met at every corner | R14 final stage and sign-off (slack), 89ab26c | met |
+| port registers against the mean clock arrival | within 5% of the period or 30 ps | 0 of 158 `clk` port registers outside 47.2 ps of the mean at SS and FF; `clk` skew 84.7 ps at SS, 61.4 ps at FF | R14 clock report on the extracted layout, 89ab26c | met in the own report |
+| slew | Liberty's and the SDC's limits | one pin over at SS in both modes (`_258340_/A`, 341.8 ps against 320 ps); none at TT or FF; capacitance and fanout met | R14 sign-off (electrical), 89ab26c | **open** |
+| slice cycles, 2:1, 64 rows, 128 columns | at most 4,900 | 4,659 | R14 sign-off (bench, goals), RTL 01f0fa5 | met |
+| 4K120 4:2:0 frame | at most 8.83 M cycles | 7.36 M at 2:1, 7.88 M at 1:1 | R14 sign-off (bench) | met |
+| input port to row buffers | at most 12 cycles | 12 cycles for all 252 measured pairs | R14 latency test, 89ab26c | met, no margin |
+| bit-exact restoration | every pixel | all 12 bench runs pass, with the COMMIT take check in each | R14 sign-off (bench, 16 of 16) | met |
+| gate-level simulation | every run from random and all-ones starts | passes on the synthesized and on the final netlist (24 items) | R14 sign-off (gatesim) | met |
+| equivalence | final netlist equal to the synthesized one | proved (6 items) | R14 sign-off (equiv) | met |
+| final netlist against the RTL | proved, or simulated where the proof is incomplete | passes (7 items): 22,769 of 22,845 registers' next states proved, 76 of 69,044 compare points rest on 20,000 random cycles with no difference | R14 sign-off (rtl) | met |
+| coverage | 90% lines and branches | 98.97% of lines, 98.08% of branches | R14 sign-off (coverage) | met |
+| mutants | 85% of all, 70% in control logic | 27 of 30 (90%), 14 of 20 (70%); nine survivors listed in the run's report | R14 sign-off (mutants) | met, control at its bar |
+| scan | 17 chains, one clock each, none ending on a synchronizer | all 17 flush on R14's final database (1,328 to 1,331 flops on `clk`, 775 on `hclk`); the broken-chain case fails as it must | R14 scan flush test, 89ab26c | met |
+| size | about 50,000 cells (Croaker-SRLR requirements' estimate); about 155,000 cells (plan corrected in the specification's sizing section) | 157,181 synthesized (148,412 without buffers and ties, against the limit of 150,000), 165,763 placed cells at the end | R14 sign-off (size, placement), RTL 01f0fa5 | three times the estimate, at the corrected plan |
+| outline | L, about 1.5:1, northeast quarter notched; die area at most 56,060 um2 | 291.6 x 194.4 um box, 56,687 um2, L of 42,515.3 um2 | R14 sign-off (goals), floorplan stage | **open**: the floorplan grew the box with the RTL |
+| utilization | 54% of the L to start | 58.8% placed; 60.8% at the end (fillers left out) | R14 own checks, 89ab26c | met |
+| SLVT share | at most 25% of cells | 15.8% at the end | R14 own check, 89ab26c | met |
+| global routing | no overflow | 0 overflows (M2 51.5% used) | R12's stage, kept in R14 | met |
+| detailed routing | no violation | 0 router violations after the route stage and after the ECO's routing; sign-off's routing check passes (0 opens, 0 shorts, 0 rule violations) | R14 sign-off (routing), 89ab26c | met |
+| LVS | every pin on its net | no short or open (7 of 7 items) | R14 sign-off (lvs) | met |
+| DRC | clean | no marker of a judged rule on the deck's 120 of 600 windows (84,419 markers in 15 rules that stock blocks break too are not judged) | R14 sign-off (drc) | met |
+| antennas | clean | the kit states no antenna rules (N/A); the flow's checks found none | R14 sign-off (antenna), route and ECO stages | nothing to judge |
+| static IR drop | at most 3% per rail | VDD 19.4 mV (2.78%), VSS 18.3 mV (2.62%) worst, at the row buffers under the notch | R14 sign-off (ir) | met, little margin |
+| power | measured on a workload | 128.6 mW at TT on the sign-off's simulated workload at 943 ps, 67.1 mW of it the memories' Liberty | R14 sign-off (power) | measured (estimate) |
 
 ## RTL freeze
 
@@ -179,47 +179,44 @@ Closed: the specification and interface, the reference model and its cases,
 the full RTL with every design-review fix, the testbench with all twelve runs
 passing (the self-guided clock-stop run, the COMMIT take check and the abort
 before a pass's first launch among them), coverage and mutants above their
-bars, gate-level simulation of R9's synthesized and final netlists, the
+bars, gate-level simulation of the synthesized and final netlists, the
 latency test, the scan flush test, the constraints for both modes and their
 sign-off checks (sdc, constrained, exceptions, clocks, corners, parasitics),
-global routing without overflow, the power grid (grid, IR drop) and the GDS
-stream. Since R9 the RTL changed five times, each for a failing run (see
-"RTL freeze").
+global routing without overflow, detailed routing without violation, LVS,
+DRC, the final netlist against the RTL (rtl) and against the synthesized one
+(equiv), the power grid (grid, IR drop), power and the GDS stream: each of
+these passed in R14's sign-off on the current RTL. The project's own checks
+passed on R14: scan flush of all 17 chains and the broken-chain case,
+four-state reset, latency, floorplan and scan targets, utilization, SLVT
+share, the window-advance loop on the extracted layout, the clock report and
+the hand-off views (`make views`), read back with their broken-abstract
+cases failing as they must.
 
-R11 closed the physical classes on its own layout. Its global routing was
-judged on true track capacities again (the notch corner's region adjustment
-had made the router take 67 gcell edges as free, which cost R10 its setup),
-its router converged to no violation in six passes, and the ECO stage on the
-extracted layout took setup from -86.0 ps to +0.1 ps by 215 Vt swaps and hold
-from -8.1 ps to +4.4 ps by 196 buffers. Sign-off's slack, electrical, LVS,
-DRC, routing, parasitics, corners, clocks, rtl and equiv checks pass on it;
-slack, electrical, LVS, DRC, routing and rtl report only that their pending
-rows have nothing left under them, and those rows are removed.
-The project's own checks on R11 pass: scan flush of all 17 chains and the
-broken-chain case, four-state reset, latency, floorplan and scan targets,
-utilization, SLVT share, the loop on the extracted layout and the clock
-report. `make views` built every hand-off view from R11's final database and
-read each one back, and its broken-abstract cases fail as they must. CI passes (`.ci/run` on a clean clone of ccc5b1f
-with an empty HOME, 10 of 10 steps, 128 minutes at the lowest priority
-beside R11's routing).
+Open, each with its figure and cause in `signoff/pending` or below:
 
-Open, each with its figure and cause in `signoff/pending` where a check
-fails:
-
-- No full `make signoff` has run to its end on one commit. R11 was started
-  on 27323aa and restarted at global routing on ab6d609 in the same build
-  folder, and only the checks named above ran on it. The RTL has changed
-  since (369 flip-flops more for the taken set), so the next run must lay out
-  the current RTL.
-- Setup closed on R11 with no margin (+0.1 ps at SS in the self-guided box
-  sums, the ECO's 5 ps margin not reached).
-- The self-guided clock tree arrives 43 ps after the free tree on average at
-  SS (386.4 against 343.2 ps), and the worst setup path launches 40 ps after
-  it captures. The gated trees are not balanced with the free one.
+- Setup at SS misses by 49.5 ps on 17 endpoints in the self-guided unit
+  (`srlr:slack`). The ECO's repair reached +5.0 ps on its own estimate,
+  and its incremental routing, which also routed the neighbours of a pin the
+  router could not reach (DRT-1231), took it to -49.5 ps on the new
+  extraction. The worst path launches 78 ps after it captures, on two
+  branches of the self-guided clock tree, whose registers arrive 40 ps after
+  the free tree's on average at SS (378.0 against 338.3 ps). A second repair
+  round on R14's extraction reached +5.1 ps on its estimate with 21 cells
+  resized and pin swaps on a few cells (`runs/r14/eco_round2_probe.txt`); it has not
+  been routed.
+- One pin over the slew limit at SS (`srlr:electrical`), on a net that the
+  ECO's routing laid again after its slew repair.
+- The die area (`srlr:goals`): the floorplan stage derives the box from the
+  synthesized area, and the 369 flip-flops of commit 01f0fa5 grew it to
+  291.6 x 194.4 um, over the 289.98 x 193.32 um box fixed at RTL freeze.
 - One COMMIT case found by reasoning and the crossing's unit test and
-  reached by no bench run: when two FRAME_FIRST headers wait in the
-  parameter FIFO and the second claims a new COMMIT, PENDING stays set until
-  the first one's frame starts, up to about 8 us, against the interface's
-  25 ns. Each frame still gets its own set.
-- Power and IR drop were last measured on R9 (135 mW at the workload, 43.7 mW
-  idle at TT). Release 1.0 has not been made.
+  reached by no bench run (`commit_deferred`): when two FRAME_FIRST headers
+  wait in the parameter FIFO and the second claims a new COMMIT, PENDING
+  stays set until the first one's frame starts, up to about 8 us, against
+  the interface's 25 ns. Each frame still gets its own set.
+- R14 is not a `make signoff` from an empty build folder: its stages up to
+  detailed routing are R12's, which started from one. The self-guided and
+  free clock trees are not balanced with each other.
+
+CI runs `.ci/run` on a clean clone with an empty HOME; the last measured run
+(commit 9fdfeb3) passed in 64 minutes, against the 20 that CI aims at.
