@@ -270,17 +270,18 @@ check took 67.1 mW of the 128.6 mW, so the power and the drop are estimates.
 Power
 ~~~~~
 
-The table gives the power of R9's final database (commit fe3b0a4, SHA-256
-1bc77e85 of the database) from ``make power``, with its extracted parasitics
-in the functional mode. The workload activity is the sign-off's simulation of
-the sustained 2:1 workload. The idle activity comes from a bench on the final
-netlist that resets both domains, programs and commits the first frame and
-then sends no slice data for 2,000 ``clk`` cycles, with both clocks running.
-Each memory instance carries the limits' 16 mW allowance in the memory and
-total figures, at idle too, because its model is typical-only. These figures
-are therefore estimates.
+The table gives the power of R14's final database (commit 89ab26c, SHA-256
+074db60d of the database) from ``make power``, with its extracted parasitics
+in the functional mode (``runs/r14/power.rst``). The workload activity is the
+sign-off's simulation of the sustained 2:1 workload on the final netlist.
+The idle activity comes from a bench on the final netlist that resets both
+domains, programs and commits the first frame and then sends no slice data,
+with both clocks running (1,886 ns). The memories and the totals include the
+limits' allowance for each memory instance (16 mW in all), at idle too,
+because the memory models are typical-only. These figures are therefore
+estimates.
 
-.. list-table:: Power in mW (R9)
+.. list-table:: Power in mW (R14)
    :header-rows: 1
 
    * - figure
@@ -291,30 +292,30 @@ are therefore estimates.
      - TT idle
      - FF idle
    * - total
+     - 122
      - 128
-     - 135
-     - 158
-     - 44.1
-     - 43.7
-     - 51.4
+     - 149
+     - 42.3
+     - 41.8
+     - 48.7
    * - clock network
-     - 29.7
-     - 32.4
-     - 45.1
-     - 12.6
-     - 12.9
-     - 17.9
+     - 23.9
+     - 26.1
+     - 36.1
+     - 10.2
+     - 10.6
+     - 14.6
    * - self-guided unit
-     - 23.3
-     - 25.6
-     - 29.7
-     - 0.614
-     - 0.297
-     - 0.28
+     - 22.8
+     - 25.1
+     - 29.1
+     - 0.626
+     - 0.299
+     - 0.281
    * - memories
-     - 67.2
-     - 67.2
-     - 67.2
+     - 67
+     - 67
+     - 67
      - 20.1
      - 20.1
      - 20.1
@@ -322,15 +323,17 @@ are therefore estimates.
      - 4.25
      - 1.72
      - 1.56
-     - 5.22
-     - 1.85
-     - 1.64
+     - 5.15
+     - 1.84
+     - 1.63
 
-At idle the clock gates leave the self-guided unit at 0.3 mW of its 25.6 mW
-and the clock network at 12.9 of 32.4 mW (TT). R9's RTL still held the
-self-guided gate on for 1,023 cycles after the last pass, which had run out
-before the idle window began. The idle activity annotates 22.8% of the pins
-(the netlist's own nets), and OpenSTA propagates the rest.
+At idle the clock gates leave the self-guided unit at 0.3 mW of its 25.1 mW
+and the clock network at 10.6 of 26.1 mW (TT). The self-guided gate's enable
+follows the unit's work and its 28-cycle drain (commit 9b655f8), with no hold
+time after it; R9's idle figure (0.3 mW of 25.6 mW) came from the earlier RTL,
+whose 1,023-cycle hold had run out before its idle window began. The idle activity annotates 22.8% of
+the pins (the netlist's named nets and the pins of registers, clock gates and
+memories), and OpenSTA propagates the rest.
 
 Scan
 ----

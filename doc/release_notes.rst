@@ -12,7 +12,10 @@ power report and ``signoff run signoff/srlr.toml --release``. The stages up
 to detailed routing were kept from run R12, whose build folder R14 reused
 because their inputs had not changed (see the run records "R12: the current
 RTL routed, and the ECO stage stopped by the router", "R13: the ECO with
-every signal net routed again" and "R14: the release run"). How the SoC connects and clocks the block is described in
+every signal net routed again" and "R14: the release run"). The release
+commit is 89ab26c. The commits after it add R14's records and documents and
+the pending rows of its three failing checks, and change no input of the
+flow. How the SoC connects and clocks the block is described in
 "Croaker-SRLR integration notes".
 
 Sign-off
@@ -23,7 +26,21 @@ Sign-off
 
    * - item
      - value
-@@SIGNOFF@@
+   * - verdict of ``signoff run signoff/srlr.toml --record``
+     - SIGNOFF FAIL: 24 checks passed; slack, electrical and goals failed
+   * - verdict of ``signoff run signoff/srlr.toml --release``
+     - @@RELEASE@@
+   * - run and commit
+     - R14: flow of commit 89ab26c, RTL of commit 01f0fa5; final database
+       SHA-256 074db60d (in the views' ``MANIFEST``)
+   * - project's own checks (``make signoff``)
+     - all passed: scan flush and the broken-chain case, four-state reset,
+       latency, floorplan and scan targets, utilization, SLVT share, the
+       window-advance loop, the views and the clock report
+
+The block is **not signed off**. The views below are handed over from R14's
+final database, the best routed database of the current RTL, with the open
+items listed.
 
 Hand-off items
 ~~~~~~~~~~~~~~
@@ -79,7 +96,40 @@ SHA-256 and the commit, and the layout to ``build/srlr/final/``.
 Open items
 ~~~~~~~~~~
 
-@@OPEN@@
+Each has its figure and cause in ``signoff/pending`` at the release commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure (R14)
+     - cause
+   * - setup at SS, func (``srlr:slack``)
+     - -49.5 ps on 17 of 44,679 endpoints, TNS -0.188 ns, worst
+       ``u_box.ctx_vsq[2][72]`` to ``ctx_a[99]``; TT and FF met
+     - the ECO's incremental routing took the repair's +5.0 ps to -49.5 ps;
+       the path launches 78 ps after it captures on two branches of the
+       self-guided clock tree. A second repair round reached +5.1 ps on its
+       estimate and has not been routed.
+   * - slew at SS (``srlr:electrical``)
+     - one pin, ``_258340_/A``, at 341.8 ps against 320 ps
+     - a net that the ECO's routing laid again after its slew repair
+   * - die area (``srlr:goals``)
+     - 56,687 um2 against 56,060 um2
+     - the floorplan derives the box from the synthesized area, and commit
+       01f0fa5 (369 flip-flops) grew it to 291.6 x 194.4 um
+   * - PENDING after a deferred COMMIT (``commit_deferred``)
+     - up to about 8 us against the interface's 25 ns, in one case found by
+       reasoning and reached by no bench run
+     - two FRAME_FIRST headers waiting in the parameter FIFO, the second
+       claiming a new COMMIT
+   * - memory models
+     - typical-only, no layout
+     - the kit's example memories stand in for the SoC's; every figure that
+       rests on them is an estimate
+   * - ATPG
+     - no patterns, fault coverage unknown
+     - not run; the scan flush test shows that every chain shifts
 
 Changes since the previous release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

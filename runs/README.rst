@@ -10,7 +10,7 @@ says otherwise, and hold is at the fast corner (FF, 0.77 V, 25 C).
 Utilization is over the L-shaped area.
 
 ``signoff.csv`` is generated, not written by hand: ``signoff run
-signoff/srlr.toml --record`` writes the run's main figures there (R9's run
+signoff/srlr.toml --record`` writes the run's main figures there (R14's run
 wrote the present file), and later runs compare against it.
 
 .. list-table::
@@ -162,10 +162,13 @@ wrote the present file), and later runs compare against it.
      - 157,181 synthesized cells
    * - R14 (RTL of 01f0fa5, make signoff RELEASE=1 in a clean clone of
        89ab26c, R12's stages to detailed routing kept)
-     - @@R14STAGE@@
-     - @@R14WNS@@
-     - @@R14TNS@@
-     - @@R14HOLD@@
+     - GDS, the project's own checks, the full sign-off (SIGNOFF FAIL: slack,
+       electrical, goals) and the release run
+     - +5.0 on the ECO's estimate; -49.5 extracted after the ECO and at
+       sign-off (17 endpoints)
+     - -0.188 extracted after the ECO and at sign-off
+     - +5.0 on the ECO's estimate; +1.7 at sign-off (FF)
      - 0
-     - @@R14DRC@@
+     - 0 router violations after the ECO (second attempt, five passes);
+       sign-off routing, DRC and LVS pass
      - 157,181 synthesized cells

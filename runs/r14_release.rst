@@ -156,7 +156,32 @@ full run.
 Power
 -----
 
-@@POWER@@
+``make power`` on R14's final database (``runs/r14/power.rst``), in mW with
+the memories' allowance included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS / TT / FF, workload
+     - SS / TT / FF, idle
+   * - total
+     - 122 / 128 / 149
+     - 42.3 / 41.8 / 48.7
+   * - clock network
+     - 23.9 / 26.1 / 36.1
+     - 10.2 / 10.6 / 14.6
+   * - self-guided unit
+     - 22.8 / 25.1 / 29.1
+     - 0.626 / 0.299 / 0.281
+   * - memories
+     - 67 / 67 / 67
+     - 20.1 / 20.1 / 20.1
+   * - leakage
+     - 4.25 / 1.72 / 1.56
+     - 5.15 / 1.84 / 1.63
+
+The power step took 34 minutes, most of it the build of the idle bench.
 
 What was not run
 ----------------
