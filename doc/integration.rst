@@ -540,7 +540,7 @@ broken abstracts, as it must.
      - one extraction, since the kit has one rule set
    * - constraints
      - ``srlr_top_func.sdc``, ``srlr_top_shift.sdc``
-     - as the block was signed off
+     - each mode's constraints as the sign-off read them
    * - reference model and its cases
      - ``model/``, ``tests/cases/``
      - committed; ``make model-check`` runs it on every case

@@ -29,7 +29,8 @@ Sign-off
    * - verdict of ``signoff run signoff/srlr.toml --record``
      - SIGNOFF FAIL: 24 checks passed; slack, electrical and goals failed
    * - verdict of ``signoff run signoff/srlr.toml --release``
-     - @@RELEASE@@
+     - SIGNOFF FAIL: 25 checks passed (the comparison with the recorded
+       figures among them, 23 of 23); slack, electrical and goals failed
    * - run and commit
      - R14: flow of commit 89ab26c, RTL of commit 01f0fa5; final database
        SHA-256 074db60d (in the views' ``MANIFEST``)

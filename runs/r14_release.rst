@@ -29,7 +29,17 @@ stages up to detailed routing are R12's, which started from one.
             fail die_area_um2: 56687 (at most 56060)
     SIGNOFF FAIL srlr (not signed off): 24 passed; failed: slack, electrical, goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-@@RELEASE@@
+The release run that followed the power report, ``signoff run
+signoff/srlr.toml --release``, gave the same verdict on the same three checks,
+and its comparison with the figures just recorded passed::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF FAIL srlr (not signed off): 25 passed; failed: slack, electrical, goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``runs/r14/signoff_record.txt`` and ``signoff_release.txt`` hold the two runs'
+output. The project's own pending row ``commit_deferred`` covers no check of the
+signoff command, and no check failed under it. ``make signoff`` ended with
+"12 passed, 2 failed" (the two sign-off runs).
 
 The project's own checks of ``make signoff`` all passed: scan flush of all 17
 chains (1,328 to 1,331 flip-flops on ``clk``, 775 on ``hclk``) and the

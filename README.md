@@ -28,7 +28,7 @@ folder it reused because their inputs had not changed. Its
 passed, and three failed: slack (setup at SS, -49.5 ps on 17 endpoints),
 electrical (one pin at 341.8 ps against the 320 ps slew limit at SS) and
 goals (die area 56,687 um2 against the 56,060 um2 of the box fixed at RTL
-freeze). @@RELEASE@@ Every project check of `make signoff` passed on it. The
+freeze). The release run that followed, `signoff run signoff/srlr.toml --release`, gave **SIGNOFF FAIL** on the same three checks, with 25 passing (its comparison with the recorded figures passed, 23 of 23). Every project check of `make signoff` passed on it. The
 figures below name the run and commit that made them; run records are in
 `runs/` (R12 to R14 in "R12: the current RTL routed, and the ECO stage
 stopped by the router", "R13: the ECO with every signal net routed again"
