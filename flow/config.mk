@@ -31,8 +31,14 @@ TIELO_CELL     = TIELOx1_ASAP7_75t_L L
 BUF_CELL       = BUFx2_ASAP7_75t_L A Y
 
 # floorplan
+# The outline was fixed at RTL freeze (the L's bounding box, W x H in um, with the northeast quarter notched out):
+# 54% utilization of the L at the frozen RTL's synthesis, at an aspect of 1.5. The floorplan no longer derives it from
+# the synthesized area, which grew with the clock-stop fix and gave R14 a 291.6 x 194.4 um box (56,687 um2, over the
+# outline goal of 56,060 um2). CORE_UTIL is the start utilization that the outline was sized for, reported beside the
+# utilization of the synthesized netlist.
+OUTLINE_WIDTH  = 289.98
+OUTLINE_HEIGHT = 193.32
 CORE_UTIL      = 0.54
-ASPECT_RATIO   = 1.5
 CORE_MARGIN    = 1.08
 MACRO_HALO     = 2.0
 ROWBUF_CHANNEL = 14.0

@@ -17,26 +17,29 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The L is the bounding box less its northeast quarter, so its area is 3/4 of W x H with W = ASPECT_RATIO x H.
-# H is rounded up to a multiple of four rows (1.08 um), so that the notch edge at H/2 lies on a row boundary,
-# and W to a multiple of two sites, so that W/2 lies on a site boundary.
-set l_area [expr {($cell_area + $macro_area) / $::env(CORE_UTIL)}]
-set height [expr {sqrt($l_area / (0.75 * $::env(ASPECT_RATIO)))}]
-set height [expr {ceil($height / 1.08 - 1e-6) * 1.08}]
-set width [expr {ceil($::env(ASPECT_RATIO) * $height / 0.108 - 1e-6) * 0.108}]
-set l_area_snapped [expr {0.75 * $width * $height}]
+# The outline is the one fixed at RTL freeze (flow/config.mk). Its height must be a multiple of four rows (1.08 um), so
+# that the notch edge at H/2 lies on a row boundary, and its width a multiple of two sites (0.108 um), so that W/2
+# lies on a site boundary. The L is the bounding box less its northeast quarter, so its area is 3/4 of W x H.
+set width $::env(OUTLINE_WIDTH)
+set height $::env(OUTLINE_HEIGHT)
+foreach {size step name} [list $height 1.08 height $width 0.108 width] {
+  set steps [expr {$size / $step}]
+  if {abs($steps - round($steps)) > 1e-6} {
+    error "outline $name $size um is not a multiple of $step um"
+  }
+}
+set l_area [expr {0.75 * $width * $height}]
 
 set fh [open $::env(STAGE_DIR)/outline.txt w]
 puts $fh [format "cell_area_um2 %.1f" $cell_area]
 puts $fh [format "macro_area_um2 %.1f" $macro_area]
-puts $fh [format "target_utilization %.2f" $::env(CORE_UTIL)]
-puts $fh [format "l_area_target_um2 %.1f" $l_area]
+puts $fh [format "start_utilization %.2f" $::env(CORE_UTIL)]
 puts $fh [format "width_um %.3f" $width]
 puts $fh [format "height_um %.3f" $height]
-puts $fh [format "l_area_um2 %.1f" $l_area_snapped]
-puts $fh [format "utilization_synth %.4f" [expr {($cell_area + $macro_area) / $l_area_snapped}]]
+puts $fh [format "l_area_um2 %.1f" $l_area]
+puts $fh [format "utilization_synth %.4f" [expr {($cell_area + $macro_area) / $l_area}]]
 close $fh
-puts "Outline: [format %.3f $width] x [format %.3f $height] um, L area [format %.1f $l_area_snapped] um2"
+puts "Outline: [format %.3f $width] x [format %.3f $height] um, L area [format %.1f $l_area] um2, [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $l_area}]]% at synthesis"
 
 # die and rows over the bounding box, the notch is cut out afterwards
 set margin $::env(CORE_MARGIN)
