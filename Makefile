@@ -21,7 +21,7 @@ export SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY SETUP_MARGIN FUNC_SDC SHIFT_SDC 
 export FAST_CELL_LIBS CTS_ROOT_BUFFER CTS_BUFFERS CTS_MEMORY_BUFFER CTS_MEMORY_LEVELS CTS_REPAIR_TIMING_ARGS HOLD_MARGIN HOLD_REPAIR_ARGS ROUTE_LAYER_ADJUSTMENT ROUTE_THREADS \
   ROUTE_CONGESTION_ITERATIONS
 export FILL_CELLS GDS_ALLOW_EMPTY NOTCH_CORNER_BAND NOTCH_CORNER_REACH
-export GRT_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_REPAIR_TIMING_ARGS
+export GRT_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_REPAIR_TIMING_ARGS ECO_ROUNDS ECO_SETUP_GOAL ECO_HOLD_GOAL
 
 # settings that each stage reads, stamped with its input files
 SYNTH_SETTINGS = DESIGN_NAME CELL_LIBS MACRO_LIBS DFF_LIB DONT_USE_CELLS ABC_CLOCK_PS ABC_DRIVER ABC_LOAD_FF TIEHI_CELL TIELO_CELL BUF_CELL
@@ -36,7 +36,7 @@ GLOBAL_ROUTE_SETTINGS = CELL_LIBS FAST_CELL_LIBS MACRO_LIBS SIGNAL_LAYERS CLOCK_
   ROUTE_CONGESTION_ITERATIONS GRT_SLEW_MARGIN CTS_REPAIR_TIMING_ARGS HOLD_MARGIN HOLD_REPAIR_ARGS THREADS
 ROUTE_SETTINGS = CELL_LIBS FAST_CELL_LIBS MACRO_LIBS SIGNAL_LAYERS CLOCK_LAYERS PLACE_DONT_USE ROUTE_THREADS
 ECO_SETTINGS = CELL_LIBS FAST_CELL_LIBS MACRO_LIBS SIGNAL_LAYERS CLOCK_LAYERS PLACE_DONT_USE ROUTE_THREADS THREADS HOLD_REPAIR_ARGS \
-  ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_REPAIR_TIMING_ARGS
+  ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_REPAIR_TIMING_ARGS ECO_ROUNDS ECO_SETUP_GOAL ECO_HOLD_GOAL
 FINAL_SETTINGS = CELL_LIBS FAST_CELL_LIBS MACRO_LIBS SIGNAL_LAYERS CLOCK_LAYERS FILL_CELLS GDS_ALLOW_EMPTY GDS_FILES TECH_LEF SC_LEFS \
   MACRO_LEFS
 settings = $(foreach name,$(1),'$(name)=$($(name))')
@@ -131,13 +131,14 @@ $(ROUTE)/inputs.sha: $(GLOBAL_ROUTE)/global_route.odb FORCE
 $(ROUTE)/route.odb: $(ROUTE)/inputs.sha
 	STAGE_DIR=$(@D) INPUT_DB=$(GLOBAL_ROUTE)/global_route.odb $(OPENROAD) -log $(@D)/route.log flow/route.tcl
 
-# repair on the extracted parasitics of the routed database, then incremental routing (flow/eco_route.tcl)
+# rounds of repair on the extracted parasitics of the routed database, each with its incremental routing
+# (flow/eco_rounds.sh, flow/eco.tcl, flow/eco_route.tcl)
 $(ECO)/inputs.sha: $(ROUTE)/route.odb FORCE
-	@$(STAMP) $@ $(ROUTE)/route.odb $(FUNC_SDC) flow/load_corners.tcl flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl \
-	  $(call settings,$(ECO_SETTINGS))
+	@$(STAMP) $@ $(ROUTE)/route.odb $(FUNC_SDC) flow/load_corners.tcl flow/eco_rounds.sh flow/eco_extract.tcl flow/eco.tcl \
+	  flow/eco_route.tcl $(call settings,$(ECO_SETTINGS))
 
 $(ECO)/eco.odb: $(ECO)/inputs.sha
-	STAGE_DIR=$(@D) INPUT_DB=$(ROUTE)/route.odb $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl
+	STAGE_DIR=$(@D) INPUT_DB=$(ROUTE)/route.odb OPENROAD='$(OPENROAD)' bash flow/eco_rounds.sh 2>&1 | tee $(@D)/eco_rounds.log
 	$(PYTHON) scripts/drc_summary.py $(@D)/eco_drc.rpt | tee $(@D)/drc_summary.txt
 
 # fill, final database, parasitics and the GDS

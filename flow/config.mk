@@ -99,6 +99,12 @@ ECO_HOLD_MARGIN  = 5
 ECO_SLEW_MARGIN  = 10
 ECO_CAP_MARGIN   = 10
 ECO_REPAIR_TIMING_ARGS = -repair_tns 100 -max_iterations 300
+# Rounds of repair and incremental routing, each on the round before's routed database and extraction, until the new
+# extraction meets these goals (ps; the flow's extraction gave sign-off's figures in R9 and R14) with no pin over a
+# slew, capacitance or fanout limit. The goals are sign-off's: any slack at or above zero.
+ECO_ROUNDS     = 3
+ECO_SETUP_GOAL = 0
+ECO_HOLD_GOAL  = 0
 
 # fill
 # Each Vt has its own implant, so every row gap is filled with the filler or decap of its neighbours' Vt.

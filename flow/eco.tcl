@@ -1,4 +1,5 @@
-# Timing and electrical repair on the extracted parasitics of the routed database, then incremental routing
+# One ECO round (flow/eco_rounds.sh runs them): timing and electrical repair on the extracted parasitics of the routed
+# database, then incremental routing
 source $::env(FLOW_DIR)/load_corners.tcl
 set ::clock_tree_built 1
 read_mode $::env(FUNC_SDC)
@@ -18,11 +19,17 @@ proc timing_summary {file} {
   tee -file $file -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout}
 }
 
-# extracted parasitics of the routed database, one rule set for both corners
-set ::env(SPEF_OUT) $out/before.spef
-exec openroad -no_init -exit -log $out/extract_before.log $::env(FLOW_DIR)/eco_extract.tcl > $out/extract_before.out 2>@1
-read_spef -corner slow $out/before.spef
-read_spef -corner fast $out/before.spef
+# extracted parasitics of the routed database, one rule set for both corners: from the round before, which extracted
+# the database that it routed (ECO_SPEF), or extracted here
+if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
+  set spef $::env(ECO_SPEF)
+} else {
+  set spef $out/before.spef
+  set ::env(SPEF_OUT) $spef
+  exec openroad -no_init -exit -log $out/extract_before.log $::env(FLOW_DIR)/eco_extract.tcl > $out/extract_before.out 2>@1
+}
+read_spef -corner slow $spef
+read_spef -corner fast $spef
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 timing_summary $out/timing_before.rpt
 tee -file $out/timing_before.rpt -append -quiet {report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 1 -group_path_count 5}
@@ -132,6 +139,8 @@ proc destroy_wires {nets} {
 }
 set destroyed [destroy_wires [dict values $touched]]
 puts "eco: [dict size $touched] nets touched, $destroyed wires removed"
+# flow/eco_rounds.sh stops when a round touches nothing
+set ::env(ECO_TOUCHED) [dict size $touched]
 
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
 

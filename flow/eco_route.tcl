@@ -35,3 +35,20 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 timing_summary $out/timing.rpt
 tee -file $out/timing.rpt -append -quiet {report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 1 -group_path_count 5}
 tee -file $out/timing.rpt -append -quiet {report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1 -group_path_count 5}
+
+# the round's verdict for flow/eco_rounds.sh: worst setup slack (the slow corner binds) and worst hold slack (the fast
+# corner binds) in ps, pins over a slew, capacitance or fanout limit, and the nets that the round touched
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -max_fanout
+if {![regexp {\((MET|VIOLATED)\)} [sta::redirect_string_end]]} {
+  error "the electrical report names no worst pin, MET or VIOLATED"
+}
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set electrical [regexp -all {\(VIOLATED\)} [sta::redirect_string_end]]
+set fh [open $out/verdict.txt w]
+puts $fh [format "setup_ps %.2f" [expr {[sta::worst_slack_cmd max] * 1e12}]]
+puts $fh [format "hold_ps %.2f" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+puts $fh "electrical_violations $electrical"
+puts $fh "touched_nets $::env(ECO_TOUCHED)"
+close $fh

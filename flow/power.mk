@@ -3,8 +3,9 @@
 POWER_DB ?= $(FINAL_DB)
 POWER_SPEF ?= $(VIEWS_DIR)/$(DESIGN_NAME).spef
 POWER_NETLIST ?= $(VIEWS_DIR)/$(DESIGN_NAME).v
-# the workload's activity as the sign-off's power check writes it (build/signoff/srlr/activity/activity.tcl)
-POWER_WORKLOAD_ACTIVITY ?= build/signoff/srlr/activity/activity.tcl
+# the workload's activity as the sign-off's power check writes it, from the copy of the recording run's folder that
+# scripts/signoff.sh keeps (a later signoff run empties build/signoff/srlr)
+POWER_WORKLOAD_ACTIVITY ?= $(BUILD_DIR)/signoff_record/activity/activity.tcl
 POWER_DIR ?= $(BUILD_DIR)/power
 POWER_CORNERS = SS TT FF
 POWER_IDLE = $(POWER_DIR)/idle

@@ -37,18 +37,20 @@ if [ "$(cat "$out/results/flow")" != pass ]; then
 fi
 
 # The signoff command extracts and times the layout itself, so it runs beside the checks that read the same final
-# database. Power reads the sign-off's activity and follows it. RELEASE=1 then applies the release bars in a run of
-# their own (every pending item fails there), after power: the signoff command compares a release with the recorded
-# figures, so the two cannot share a run. Each run empties build/signoff/srlr, so the recording run's folder is kept.
+# database. Each signoff run empties build/signoff/srlr, so the recording run's folder is kept as
+# build/srlr/signoff_record. Power reads the workload's activity from that copy and runs beside RELEASE=1's run of
+# the release bars (every pending item fails there), which has a run of its own: the signoff command compares a
+# release with the recorded figures, so the two cannot share a run.
 expected=13
 (
   step signoff signoff run signoff/srlr.toml --record -j "${SIGNOFF_CORES:-11}"
   rm -rf build/srlr/signoff_record
   cp -a build/signoff/srlr build/srlr/signoff_record
-  step power make -s power
+  step power make -s power &
   if [ "${RELEASE:-0}" = 1 ]; then
     step release signoff run signoff/srlr.toml --release -j "${SIGNOFF_CORES:-11}"
   fi
+  wait
 ) &
 (
   step scan_flush tests/scan/run.sh $final/final.odb build/srlr/scan_flush

@@ -113,17 +113,21 @@ def main():
          grep(path("global_route", "global_route.log"), r"RSZ-00(34|38|46|32|51|94)\]|^\s*final \|"))
     show("after global routing", path("global_route", "timing.rpt"), head(path("global_route", "timing.rpt"), 4))
     show("detailed routing", path("route", "route.log"), router_passes(path("route", "route.log")))
-    show("ECO: extracted parasitics before repair", path("eco", "timing_before.rpt"),
-         head(path("eco", "timing_before.rpt"), 8))
-    show("ECO repair", path("eco", "eco.log"),
-         grep(path("eco", "eco.log"), r"RSZ-00(34|38|43|46|32|51|94)\]|^\s*final \||^eco:"))
-    # the ECO routes in sessions of their own, one log for each attempt (eco_route_N.log); earlier flows routed in
-    # the repair session
-    attempts = sorted(glob.glob(path("eco", "eco_route_*.log")),
-                      key=lambda name: int(re.search(r"_(\d+)\.log$", name).group(1)))
-    for log in attempts or [path("eco", "eco.log")]:
-        show("ECO incremental routing", log, router_passes(log))
-    show("after the ECO, new extraction", path("eco", "timing.rpt"), head(path("eco", "timing.rpt"), 10))
+    # The ECO runs in rounds (eco/round_N, flow/eco_rounds.sh), each routing in sessions of its own, one log for each
+    # attempt (eco_route_N.log); earlier flows ran one round in the stage folder itself.
+    number = lambda name: int(re.search(r"_(\d+)(\.log)?$", name).group(1))
+    rounds = sorted(glob.glob(path("eco", "round_*")), key=number) or [path("eco")]
+    show("ECO rounds", path("eco", "eco_rounds.log"), grep(path("eco", "eco_rounds.log"), r"^eco:"))
+    for folder in rounds:
+        where = os.path.relpath(folder, build)
+        show(f"{where}: extracted parasitics before repair", os.path.join(folder, "timing_before.rpt"),
+             head(os.path.join(folder, "timing_before.rpt"), 8))
+        show(f"{where}: repair", os.path.join(folder, "eco.log"),
+             grep(os.path.join(folder, "eco.log"), r"RSZ-00(34|38|43|46|32|51|94)\]|^\s*final \||^eco:"))
+        attempts = sorted(glob.glob(os.path.join(folder, "eco_route_*.log")), key=number)
+        for log in attempts or [os.path.join(folder, "eco.log")]:
+            show(f"{where}: incremental routing", log, router_passes(log))
+        show(f"{where}: new extraction", os.path.join(folder, "timing.rpt"), head(os.path.join(folder, "timing.rpt"), 10))
     show("final", path("final", "timing.rpt"), head(path("final", "timing.rpt"), 10))
 
 

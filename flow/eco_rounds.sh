@@ -1,0 +1,72 @@
+#!/bin/bash
+# ECO stage: repair rounds on the routed database (flow/eco.tcl, with its incremental routing in flow/eco_route.tcl),
+# each on the database and extraction that the round before it routed, until the new extraction meets the goals or
+# ECO_ROUNDS rounds have run. The last round's routed database, extraction and reports become the stage's own.
+#
+# One round is not enough: R14's repair reached +5.0 ps on its estimate, but the incremental routing of its 543
+# touched nets (and of a failed pin's neighbourhood) left -49.5 ps at SS on the new extraction. A probe of a second
+# round on that extraction reached +5.1 ps with 21 resized cells (run record R14, ECO stage).
+#
+# Environment: STAGE_DIR (the stage folder), INPUT_DB (the routed database), OPENROAD (the command), ECO_ROUNDS,
+# ECO_SETUP_GOAL and ECO_HOLD_GOAL (ps, on the new extraction), and the settings that flow/eco.tcl reads.
+set -euo pipefail
+: "${STAGE_DIR:?}" "${INPUT_DB:?}" "${OPENROAD:?}" "${ECO_ROUNDS:?}" "${ECO_SETUP_GOAL:?}" "${ECO_HOLD_GOAL:?}"
+
+results="eco.odb after.spef timing.rpt eco_drc.rpt antenna.rpt verdict.txt"
+for name in $results; do
+  rm -f "$STAGE_DIR/$name"
+done
+rm -rf "$STAGE_DIR"/round_*
+
+# a verdict line's value, or a failure when the line is missing or not a number
+value() {
+  local found
+  found=$(awk -v key="$1" '$1 == key { print $2 }' "$2")
+  if ! [[ "$found" =~ ^-?[0-9]+(\.[0-9]+)?$ ]]; then
+    echo "eco: no value for $1 in $2" >&2
+    exit 1
+  fi
+  echo "$found"
+}
+
+input=$INPUT_DB
+spef=
+last=
+for round in $(seq 1 "$ECO_ROUNDS"); do
+  dir=$STAGE_DIR/round_$round
+  mkdir -p "$dir"
+  echo "eco: round $round on $input"
+  STAGE_DIR=$dir INPUT_DB=$input ECO_SPEF=$spef $OPENROAD -log "$dir/eco.log" "$FLOW_DIR/eco.tcl"
+  verdict=$dir/verdict.txt
+  setup=$(value setup_ps "$verdict")
+  hold=$(value hold_ps "$verdict")
+  electrical=$(value electrical_violations "$verdict")
+  touched=$(value touched_nets "$verdict")
+  echo "eco: round $round: setup $setup ps, hold $hold ps, $electrical electrical violations, $touched nets touched"
+  last=$dir
+  if awk -v s="$setup" -v h="$hold" -v sg="$ECO_SETUP_GOAL" -v hg="$ECO_HOLD_GOAL" -v e="$electrical" \
+       'BEGIN { exit !(s >= sg && h >= hg && e == 0) }'; then
+    echo "eco: goals met after round $round"
+    break
+  fi
+  if [ "$touched" -eq 0 ]; then
+    echo "eco: round $round changed nothing; goals not met"
+    break
+  fi
+  if [ "$round" -eq "$ECO_ROUNDS" ]; then
+    echo "eco: goals not met after $round rounds"
+  fi
+  input=$dir/eco.odb
+  spef=$dir/after.spef
+done
+
+for name in $results; do
+  if [ ! -f "$last/$name" ]; then
+    echo "eco: $last/$name is missing" >&2
+    exit 1
+  fi
+done
+# the database last, since make takes it as the stage's result
+for name in after.spef timing.rpt eco_drc.rpt antenna.rpt verdict.txt eco.odb; do
+  ln -f "$last/$name" "$STAGE_DIR/$name"
+done

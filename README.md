@@ -110,9 +110,13 @@ that database. CI runs `.ci/run`, which installs what the tests use and calls
 
 The flow stages are `make synth`, `floorplan`, `global-place`, `place`, `cts`,
 `global-route`, `route`, `eco` and `final` (fill, database, DEF, netlist, SPEF
-and GDS). The `eco` stage repairs slew, setup at SS and hold at FF on the
-routed database's extracted parasitics and routes the nets that it changed
-again, incrementally, in a session of its own (`flow/eco_route.tcl`). Each stage keeps its database under
+and GDS). The `eco` stage runs in rounds (`flow/eco_rounds.sh`): each round
+repairs slew, setup at SS and hold at FF on the extracted parasitics of the
+routed database before it, routes the nets that it changed again,
+incrementally, in a session of its own (`flow/eco_route.tcl`), and extracts
+the result; the rounds stop when that extraction has no negative slack and no
+pin over a slew, capacitance or fanout limit, or after `ECO_ROUNDS` rounds.
+Each stage keeps its database under
 `build/srlr/<stage>/` and is rebuilt when the content of its inputs changes,
 comments included, so an edit of a stage's script redoes that stage and every
 stage after it. `scripts/drc_summary.py` sums up the router's violation
