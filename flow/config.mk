@@ -98,6 +98,8 @@ ECO_SETUP_MARGIN = 5
 ECO_HOLD_MARGIN  = 5
 ECO_SLEW_MARGIN  = 10
 ECO_CAP_MARGIN   = 10
+# buffer for a load that stays over the slew limit on the extraction (flow/eco.tcl, slow loads)
+ECO_SLEW_BUFFER  = BUFx4f_ASAP7_75t_R
 ECO_REPAIR_TIMING_ARGS = -repair_tns 100 -max_iterations 300
 # Rounds of repair and incremental routing, each on the round before's routed database and extraction, until the new
 # extraction meets these goals (ps; the flow's extraction gave sign-off's figures in R9 and R14) with no pin over a

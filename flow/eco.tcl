@@ -68,6 +68,65 @@ global_route -start_incremental
 # slew, capacitance and fanout
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 
+# Load pins that stay over the slew limit on the extracted parasitics. repair_design judges nets on its own estimate
+# (EST-0027: wire load models here), so it misses a long branch that routing made slow: in R14 _258340_/A, 77 um
+# from its driver u_box.ctx_vsq[2][36] QN, read 341.8 ps (limit 320) on the extraction, and a further round's
+# repair_design found no violation there and left it at 342.3 ps. Each such load gets a buffer of its own, placed
+# halfway between its net's driver and the load's cell, so that the driver no longer carries that branch.
+proc cell_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc buffer_slow_loads {buffer_cell} {
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set loads [dict create]
+  set drivers 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getIoType] ne "INPUT"} {
+      incr drivers
+      continue
+    }
+    dict lappend loads [[$iterm getNet] getName] $pin
+  }
+  set count 0
+  dict for {net_name pins} $loads {
+    set net [$block findNet $net_name]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      puts "eco: slow loads on $net_name, which no cell drives, left alone"
+      continue
+    }
+    lassign [cell_centre [$driver getInst]] x0 y0
+    set x1 0
+    set y1 0
+    foreach pin $pins {
+      lassign [cell_centre [[sta::sta_to_db_pin $pin] getInst]] x y
+      set x1 [expr {$x1 + $x / [llength $pins]}]
+      set y1 [expr {$y1 + $y / [llength $pins]}]
+    }
+    set x [ord::dbu_to_microns [expr {round(($x0 + $x1) / 2.0)}]]
+    set y [ord::dbu_to_microns [expr {round(($y0 + $y1) / 2.0)}]]
+    # without names of its own, insert_buffer stopped with a segmentation fault in makeNewInstName
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+      -location [list $x $y] -buffer_name eco_slew_buf_$::env(ECO_ROUND)_$count -net_name eco_slew_net_$::env(ECO_ROUND)_$count
+    puts "eco: buffer for [llength $pins] slow loads of $net_name ([join [lmap pin $pins {get_full_name $pin}] {, }]) at ($x, $y)"
+    incr count
+  }
+  puts "eco: $count slow-load buffers, $drivers driver pins over the limit left to repair_design"
+}
+buffer_slow_loads $::env(ECO_SLEW_BUFFER)
+
 # setup at the slow corner in the functional mode, first by Vt swaps, which keep every cell's footprint
 # A trial on R9's routed database that also resized and rebuffered for setup routed 1,915 nets again; some took
 # detours five times their length (_007145_: 49.5 to 241.5 um) and setup fell from -31.9 to -308.4 ps.
@@ -81,7 +140,12 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup {*}
 # swapped the pins of four cells (-5.6 ps), and the pin-swap step those of three more (+5.0 ps) (run record R12, ECO
 # moves). A swapped pin keeps its cell but not its wire (the size-up step swaps pins too), so the nets whose pins
 # changed are routed again below.
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence unbuffer {*}$::env(ECO_REPAIR_TIMING_ARGS) -verbose
+# The buffer-removal step runs in the first round only. On the database of an earlier round it stopped with RSZ-0074
+# (no global route tree for net5119 from rebuffer5137/Y) in a second round on R14's routed ECO database; the pin
+# swaps that it also makes are the next step's.
+if {$::env(ECO_ROUND) == 1} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence unbuffer {*}$::env(ECO_REPAIR_TIMING_ARGS) -verbose
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence swap {*}$::env(ECO_REPAIR_TIMING_ARGS) -verbose
 
 # hold at the fast corner, with the scan paths

@@ -8,7 +8,8 @@
 # round on that extraction reached +5.1 ps with 21 resized cells (run record R14, ECO stage).
 #
 # Environment: STAGE_DIR (the stage folder), INPUT_DB (the routed database), OPENROAD (the command), ECO_ROUNDS,
-# ECO_SETUP_GOAL and ECO_HOLD_GOAL (ps, on the new extraction), and the settings that flow/eco.tcl reads.
+# ECO_SETUP_GOAL and ECO_HOLD_GOAL (ps, on the new extraction), and the settings that flow/eco.tcl reads. Each round
+# gets ECO_ROUND (its number) and ECO_SPEF (the round before's extraction, empty in the first).
 set -euo pipefail
 : "${STAGE_DIR:?}" "${INPUT_DB:?}" "${OPENROAD:?}" "${ECO_ROUNDS:?}" "${ECO_SETUP_GOAL:?}" "${ECO_HOLD_GOAL:?}"
 
@@ -36,7 +37,15 @@ for round in $(seq 1 "$ECO_ROUNDS"); do
   dir=$STAGE_DIR/round_$round
   mkdir -p "$dir"
   echo "eco: round $round on $input"
-  STAGE_DIR=$dir INPUT_DB=$input ECO_SPEF=$spef $OPENROAD -log "$dir/eco.log" "$FLOW_DIR/eco.tcl"
+  if ! STAGE_DIR=$dir INPUT_DB=$input ECO_SPEF=$spef ECO_ROUND=$round $OPENROAD -log "$dir/eco.log" "$FLOW_DIR/eco.tcl"; then
+    if [ "$round" -eq 1 ]; then
+      echo "eco: round 1 failed, see $dir/eco.log" >&2
+      exit 1
+    fi
+    # a later round starts from a routed, extracted result, which stands when the round fails
+    echo "eco: round $round failed, see $dir/eco.log; the result of round $((round - 1)) stands"
+    break
+  fi
   verdict=$dir/verdict.txt
   setup=$(value setup_ps "$verdict")
   hold=$(value hold_ps "$verdict")
