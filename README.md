@@ -223,4 +223,7 @@ Open, each with its figure and cause in `signoff/pending` or below:
   free clock trees are not balanced with each other.
 
 CI runs `.ci/run` on a clean clone with an empty HOME; the last measured run
-(commit 9fdfeb3) passed in 64 minutes, against the 20 that CI aims at.
+(commit b558271) passed in 2,572 s (43 minutes), against the 20 minutes that
+CI aims at. Most of it is the flow through placement (synthesis, floorplan,
+global placement and the placement's repair at 8 threads), which already runs
+beside the function checks; it was not shortened further.
