@@ -1,7 +1,7 @@
 #!/bin/bash
 # ECO stage: repair rounds on the routed database (flow/eco.tcl, with its incremental routing in flow/eco_route.tcl),
 # each on the database and extraction that the round before it routed, until the new extraction meets the goals or
-# ECO_ROUNDS rounds have run. The last round's routed database, extraction and reports become the stage's own.
+# ECO_ROUNDS rounds have run. The best round's routed database, extraction and reports become the stage's own.
 #
 # One round is not enough: R14's repair reached +5.0 ps on its estimate, but the incremental routing of its 543
 # touched nets (and of a failed pin's neighbourhood) left -49.5 ps at SS on the new extraction. A probe of a second
@@ -33,6 +33,7 @@ value() {
 input=$INPUT_DB
 spef=
 last=
+best=
 for round in $(seq 1 "$ECO_ROUNDS"); do
   dir=$STAGE_DIR/round_$round
   mkdir -p "$dir"
@@ -43,7 +44,7 @@ for round in $(seq 1 "$ECO_ROUNDS"); do
       exit 1
     fi
     # a later round starts from a routed, extracted result, which stands when the round fails
-    echo "eco: round $round failed, see $dir/eco.log; the result of round $((round - 1)) stands"
+    echo "eco: round $round failed, see $dir/eco.log; the best round before it stands"
     break
   fi
   verdict=$dir/verdict.txt
@@ -52,7 +53,16 @@ for round in $(seq 1 "$ECO_ROUNDS"); do
   electrical=$(value electrical_violations "$verdict")
   touched=$(value touched_nets "$verdict")
   echo "eco: round $round: setup $setup ps, hold $hold ps, $electrical electrical violations, $touched nets touched"
-  last=$dir
+  # The stage keeps the best round, not the last: in R16 a third round's pin swaps reached +5.1 ps on the repair's
+  # estimate, and its routing left -4.9 ps against the second round's -3.9 ps. Best is the fewest pins over a limit,
+  # then the least negative slack (setup and hold added); a later round wins a tie.
+  score=$(awk -v s="$setup" -v h="$hold" -v e="$electrical" \
+    'BEGIN { printf "%d %.2f", e, (s < 0 ? -s : 0) + (h < 0 ? -h : 0) }')
+  if [ -z "$last" ] || awk -v a="$score" -v b="$best" \
+       'BEGIN { split(a, x, " "); split(b, y, " "); exit !(x[1] < y[1] || (x[1] == y[1] && x[2] <= y[2])) }'; then
+    last=$dir
+    best=$score
+  fi
   if awk -v s="$setup" -v h="$hold" -v sg="$ECO_SETUP_GOAL" -v hg="$ECO_HOLD_GOAL" -v e="$electrical" \
        'BEGIN { exit !(s >= sg && h >= hg && e == 0) }'; then
     echo "eco: goals met after round $round"
@@ -69,6 +79,7 @@ for round in $(seq 1 "$ECO_ROUNDS"); do
   spef=$dir/after.spef
 done
 
+echo "eco: the stage keeps $last"
 for name in $results; do
   if [ ! -f "$last/$name" ]; then
     echo "eco: $last/$name is missing" >&2
