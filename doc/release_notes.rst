@@ -13,9 +13,12 @@ to detailed routing were kept from run R12, whose build folder R14 reused
 because their inputs had not changed (see the run records "R12: the current
 RTL routed, and the ECO stage stopped by the router", "R13: the ECO with
 every signal net routed again" and "R14: the release run"). The release
-commit is 89ab26c. The commits after it add R14's records and documents and
-the pending rows of its three failing checks, and change no input of the
-flow. How the SoC connects and clocks the block is described in
+commit is 89ab26c. The commits after it up to b558271 add R14's records and
+documents and the pending rows of its three failing checks, and change no
+input of the flow. Later commits change the flow (the outline fixed at RTL
+freeze, the ECO in rounds; see the run records "R15: the fixed outline, and
+the router held at the notch's inner corner" and "R16: ECO rounds on R14's
+routed database"); no release has been made from them. How the SoC connects and clocks the block is described in
 "Croaker-SRLR integration notes".
 
 Sign-off

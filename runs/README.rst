@@ -172,3 +172,27 @@ wrote the present file), and later runs compare against it.
      - 0 router violations after the ECO (second attempt, five passes);
        sign-off routing, DRC and LVS pass
      - 157,181 synthesized cells
+   * - R15 (RTL of 01f0fa5, make route in a clean clone of f4ec553 with an
+       empty build folder; the outline fixed at 289.98 x 193.32 um)
+     - detailed routing, stopped in its 15th pass
+     - -15.3 placed; -1.89 after the clock trees; -239.3 on the first global
+       routes, -97.5 after their repair
+     - -0.119 placed; -0.012 after the clock trees; -3.27 on the global
+       routes
+     - +6.5 on the global routes (FF)
+     - 207 on the first global routes (168 on M6), 57 gcells over capacity
+       after the repairs, at the notch's inner corner
+     - 190 router violations after 15 passes, 186 at the notch's inner
+       corner
+     - 157,181 synthesized cells
+   * - R16 (R14's routed ECO database, three ECO rounds by hand with the
+       scripts of 18de456 and d958070; final stage and sign-off in a clean
+       clone of d958070)
+     - GDS, part of the project's own checks, the full sign-off
+     - -7.76, -3.87 and -4.90 extracted after rounds 1 to 3 (each +5.1 on
+       its estimate); round 2 kept
+     - -0.0067 extracted after round 2
+     - +5.1 extracted after each round (FF)
+     - (R12's)
+     - 0 router violations after each round (6, 6 and 3 passes)
+     - 157,181 synthesized cells

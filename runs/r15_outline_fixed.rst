@@ -70,6 +70,12 @@ runs from ``u_box.ctx_sq[2][10]``, an SDFHx1 whose output carries 38.6 fF at
 430.9 ps of slew, through a NOR2x1 of 202.8 ps, to ``ctx_vsq[2][20]``; the
 last slew repair of the stage had left that net over the limit.
 
+The checks that CI runs on the placement passed on R15's placement database
+(``make ci-flow`` in the same clone: utilization over the L 59.4%, the
+floorplan and scan targets with the outline at 289.980 x 193.320 um, aspect
+1.50, the checks' bad-input cases caught, and ``signoff run --early``), and
+the scan flush test passed on it for all 17 chains.
+
 What the corner shows, and what is not known
 --------------------------------------------
 

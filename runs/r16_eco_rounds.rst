@@ -1,0 +1,88 @@
+R16: ECO rounds on R14's routed database
+========================================
+
+R16 takes the ECO rounds (``flow/eco_rounds.sh``, ``flow/eco.tcl``) to the
+routed ECO database of R14, the release run (see "R14: the release run"),
+whose sign-off missed setup by 49.5 ps and the slew limit on one pin. It is a
+trial of the rounds on a routed, extracted layout, and not a ``make
+signoff``: its rounds were started by hand from a probe script, each on the
+database and extraction of the one before, and its final stage and sign-off
+ran on the chosen round's database in a clean clone of commit d958070 with
+R12's synthesis (the netlist that R14's stages were built from). The outline
+is therefore R14's, 291.6 x 194.4 um, and the die-area goal fails as in R14.
+Stages ran at 8 threads and the detailed router at 14, except round 1, which
+ran at 6 and 6 beside R15.
+
+Rounds
+------
+
+.. list-table:: ECO rounds, each on the extraction of the round before (``runs/r16/stages.txt``)
+   :header-rows: 1
+
+   * - round
+     - repair
+     - nets touched
+     - detailed routing, violations by pass
+     - new extraction: setup at SS, hold, pins over a limit
+   * - (R14's ECO)
+     - 
+     - 
+     - 
+     - -49.45 ps, +1.65 ps, 1 (``_258340_/A``, 341.8 ps)
+   * - 1 (scripts of commit 18de456)
+     - 3 slew buffers on 5 nets; 21 cells resized (18 Vt swaps, 3
+       size-ups) and pin swaps (+5.1 ps on the repair's estimate); 8 hold
+       buffers
+     - 53
+     - 1,157; 77; 31; 5; 5; 0
+     - -7.76 ps, +5.09 ps, 1 (``_258340_/A``, 342.3 ps)
+   * - 2 (commit d958070)
+     - repair_design reported 2 nets and changed no cell; one buffer for
+       the slow load ``_258340_/A``, halfway between it and its driver,
+       77 um away; 2 cells resized (1 Vt swap, 1 size-up) and pin swaps
+       (+5.1 ps on the estimate)
+     - 18
+     - 124; 20; 7; 1; 1; 0
+     - -3.87 ps, +5.10 ps, 0
+   * - 3 (commit d958070)
+     - pin swaps on 5 cells (+5.1 ps on the estimate)
+     - 10
+     - 14; 1; 0
+     - -4.90 ps, +5.10 ps, 0
+
+Each round's routing converged in its first attempt; no pin without access
+point (DRT-1231) came up in any of them. The slew miss that R14's sign-off
+reported was closed by the slow-load buffer of round 2: ``repair_design``
+judged the net on its own estimate (wire load models, EST-0027) and found no
+violation at that pin in either round. Setup gained 41.7 ps in round 1 and
+3.9 ps in round 2, and lost 1.0 ps in round 3.
+
+Every round's repair reached +5.1 ps on its own estimate, and the extraction
+after its routing read 13 ps (round 1), 9 ps (round 2) and 10 ps (round 3)
+less. The worst path after rounds 1 and 3 is the same one,
+``u_sgr_filter.queue_head[0]`` to ``u_box.ctx_sq[3][55]``; it launches through
+``clkbuf_1_0_0_sgr_clk`` at 411.8 ps and captures through
+``clkbuf_1_1_0_sgr_clk`` at 355.9 ps, 56 ps of skew inside the self-guided
+tree against the path. Its arrival moved by 2.9 ps over the three rounds. In
+these sessions the resizer estimates the nets that it changes with wire load
+models (EST-0027), since no placement or global-route estimate is set up
+beside the extracted parasitics, so its estimate of a resized or swapped cell
+is optimistic, and the rounds stall a few ps short.
+
+Round 3 was worse than round 2. The stage as run here took the last round;
+``flow/eco_rounds.sh`` now keeps the best round instead, and the final stage
+of R16 read round 2's database.
+
+Sign-off
+--------
+
+SIGNOFF_RESULT
+
+What was not done
+-----------------
+
+R16 is not a ``make signoff`` and carries R14's outline, so it cannot be a
+sign-off of the block. A fourth round, and repair in a session that estimates
+the nets that it changes from their placement (``estimate_parasitics
+-placement`` ahead of reading the extraction) instead of wire load models,
+were not tried. The clock trees were not changed.
