@@ -76,7 +76,39 @@ of R16 read round 2's database.
 Sign-off
 --------
 
-SIGNOFF_RESULT
+``signoff run signoff/srlr.toml --record -j 11`` on R16's final database
+(in the clone of commit d958070, with that commit's ``signoff/pending``) gave
+**SIGNOFF FAIL**: 24 checks passed; electrical failed, and slack and goals
+were open under their pending rows (``runs/r16/signoff_record.txt``)::
+
+    FAIL  electrical   13 of 14 items passed, 784 s
+            fail pending/slew/*/SS: nothing fails under the pending row srlr:electrical:slew/*/SS: remove the row
+    OPEN  slack        35 of 36 items passed, 795 s
+            fail setup/func/SS: -0.003872 ns (at least 0), u_sgr_filter.u_box.ctx_sq[1][1]$_DFFE_PP_/QN to u_sgr_filter.u_box.ctx_vsq[2][90]$_DFFE_PP_/D; 3 of 44679 endpoints miss, by 0.006675 ns in all
+    OPEN  goals        1 of 2 items passed, 0 s
+            fail die_area_um2: 56687 (at most 56060)
+    SIGNOFF FAIL srlr (not signed off): 24 passed; failed: electrical; open: slack, goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+So no pin is over a slew, capacitance or fanout limit any more, and the
+electrical check failed only because the pending row for the slew miss was
+still listed; the row has been removed since. Setup misses by 3.9 ps on 3
+of 44,679 endpoints (TNS -6.7 ps), the figure of the flow's own extraction
+after round 2. The worst path (``runs/r16/worst_setup_ss.txt``) runs from
+``u_box.ctx_sq[1][1]`` to ``u_box.ctx_vsq[2][90]`` inside the self-guided
+tree's branch ``clkbuf_1_1_0_sgr_clk``; it launches at 408.4 ps and captures
+at 344.4 ps (late and early derates), 64 ps against it. Hold is +5.1 ps at
+FF. Routing, DRC, LVS, IR drop, power, clocks and every function check
+passed, as in R14. The recording run wrote R16's figures to the clone's
+``runs/signoff.csv``; the committed file is still R14's, since R16 is not a
+``make signoff``.
+
+The project's own checks that read the final database were run on it from a
+script in the clone (``own.sh``, as ``scripts/signoff.sh`` runs them, without
+the flow): scan flush of all 17 chains, floorplan and scan targets, SLVT share
+and the window-advance loop on the extracted layout passed; the clock report
+failed on its first run because the script had not made its report folder,
+and passed when run again with it. The reset, latency and view checks and the
+power report were not run on R16.
 
 What was not done
 -----------------

@@ -35,14 +35,26 @@ stopped by the router", "R13: the ECO with every signal net routed again"
 and "R14: the release run"), and R14's recorded figures are in
 `runs/signoff.csv`.
 
+Two runs followed the release. R15 ("R15: the fixed outline, and the router
+held at the notch's inner corner", commit f4ec553) built the box fixed at RTL
+freeze, 289.98 x 193.32 um (56,058.9 um2, within the die-area goal), from an
+empty build folder; its global routes overflowed at the notch's inner corner
+and its detailed router stopped there with 190 violations, so it reached no
+sign-off. R16 ("R16: ECO rounds on R14's routed database", commit d958070)
+took R14's routed database through the new ECO rounds; its sign-off
+(`signoff run --record`, not a `make signoff`) gave **SIGNOFF FAIL** with 24
+checks passing: setup at SS -3.9 ps on 3 endpoints and R14's die area stayed
+open, no pin was over a limit any more (electrical failed only on the pending
+row that this left with nothing under it, since removed).
+
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| core clock at SS with OCV, func | 943 ps, no setup violation | worst setup -49.5 ps at SS (`u_box.ctx_vsq[2][72]` to `ctx_a[99]`), 17 of 44,679 endpoints, TNS -0.188 ns; +132.4 ps at TT, +196.8 ps at FF | R14 sign-off (slack), flow 89ab26c, RTL 01f0fa5 | **open** (R11 met it at +0.1 ps on the RTL before 01f0fa5) |
-| hold at every corner, func and shift | no violation | worst +1.7 ps at FF, +13.7 ps at TT, +24.1 ps at SS, both modes | R14 sign-off (slack), 89ab26c | met, thin at FF |
+| core clock at SS with OCV, func | 943 ps, no setup violation | worst setup -49.5 ps at SS (`u_box.ctx_vsq[2][72]` to `ctx_a[99]`), 17 of 44,679 endpoints, TNS -0.188 ns; +132.4 ps at TT, +196.8 ps at FF | R14 sign-off (slack), flow 89ab26c, RTL 01f0fa5; R16 sign-off: -3.9 ps on 3 endpoints (`u_box.ctx_sq[1][1]` to `ctx_vsq[2][90]`), TNS -6.7 ps, on R14's database after ECO rounds (d958070) | **open** (R11 met it at +0.1 ps on the RTL before 01f0fa5) |
+| hold at every corner, func and shift | no violation | worst +1.7 ps at FF, +13.7 ps at TT, +24.1 ps at SS, both modes; +5.1 ps at FF in R16 | R14 sign-off (slack), 89ab26c; R16 sign-off, d958070 | met, thin at FF |
 | window-advance loop | one cycle, no timing exception | +48.0 ps on the extracted layout, no exception in either SDC | R14 loop check, 89ab26c | met |
 | fabric clock | 2.5 ns | +473.1 ps setup at SS on the flow's extraction; hold met at every corner | R14 final stage and sign-off (slack), 89ab26c | met |
 | port registers against the mean clock arrival | within 5% of the period or 30 ps | 0 of 158 `clk` port registers outside 47.2 ps of the mean at SS and FF; `clk` skew 84.7 ps at SS, 61.4 ps at FF | R14 clock report on the extracted layout, 89ab26c | met in the own report |
-| slew | Liberty's and the SDC's limits | one pin over at SS in both modes (`_258340_/A`, 341.8 ps against 320 ps); none at TT or FF; capacitance and fanout met | R14 sign-off (electrical), 89ab26c | **open** |
+| slew | Liberty's and the SDC's limits | one pin over at SS in both modes in R14 (`_258340_/A`, 341.8 ps against 320 ps); none in R16, whose ECO round gave that load a buffer of its own; capacitance and fanout met | R14 sign-off (electrical), 89ab26c; R16 sign-off (electrical), d958070 | met in R16 on R14's database; no `make signoff` has run with the fix |
 | slice cycles, 2:1, 64 rows, 128 columns | at most 4,900 | 4,659 | R14 sign-off (bench, goals), RTL 01f0fa5 | met |
 | 4K120 4:2:0 frame | at most 8.83 M cycles | 7.36 M at 2:1, 7.88 M at 1:1 | R14 sign-off (bench) | met |
 | input port to row buffers | at most 12 cycles | 12 cycles for all 252 measured pairs | R14 latency test, 89ab26c | met, no margin |
@@ -54,11 +66,11 @@ and "R14: the release run"), and R14's recorded figures are in
 | mutants | 85% of all, 70% in control logic | 27 of 30 (90%), 14 of 20 (70%); nine survivors listed in the run's report | R14 sign-off (mutants) | met, control at its bar |
 | scan | 17 chains, one clock each, none ending on a synchronizer | all 17 flush on R14's final database (1,328 to 1,331 flops on `clk`, 775 on `hclk`); the broken-chain case fails as it must | R14 scan flush test, 89ab26c | met |
 | size | about 50,000 cells (Croaker-SRLR requirements' estimate); about 155,000 cells (plan corrected in the specification's sizing section) | 157,181 synthesized (148,412 without buffers and ties, against the limit of 150,000), 165,763 placed cells at the end | R14 sign-off (size, placement), RTL 01f0fa5 | three times the estimate, at the corrected plan |
-| outline | L, about 1.5:1, northeast quarter notched; die area at most 56,060 um2 | 291.6 x 194.4 um box, 56,687 um2, L of 42,515.3 um2 | R14 sign-off (goals), floorplan stage | **open**: the floorplan grew the box with the RTL |
+| outline | L, about 1.5:1, northeast quarter notched; die area at most 56,060 um2 | 291.6 x 194.4 um box, 56,687 um2, L of 42,515.3 um2 in R14 and R16; R15's floorplan: 289.98 x 193.32 um, 56,058.9 um2, L of 42,044.2 um2 | R14 and R16 sign-off (goals); R15 floorplan stage, f4ec553 | **open**: fixed in the floorplan stage, not yet signed off (R15 stopped in detailed routing) |
 | utilization | 54% of the L to start | 58.8% placed; 60.8% at the end (fillers left out) | R14 own checks, 89ab26c | met |
 | SLVT share | at most 25% of cells | 15.8% at the end | R14 own check, 89ab26c | met |
-| global routing | no overflow | 0 overflows (M2 51.5% used) | R12's stage, kept in R14 | met |
-| detailed routing | no violation | 0 router violations after the route stage and after the ECO's routing; sign-off's routing check passes (0 opens, 0 shorts, 0 rule violations) | R14 sign-off (routing), 89ab26c | met |
+| global routing | no overflow | 0 overflows (M2 51.5% used) in R12, kept in R14; on the fixed outline, R15's first routes overflowed by 207 (168 on M6) and 57 gcells stayed over capacity after the stage's repairs, at the notch's inner corner | R12's stage; R15's stage, f4ec553 | met on R14's outline; **open** on the fixed outline |
+| detailed routing | no violation | 0 router violations after the route stage and after the ECO's routing; sign-off's routing check passes (0 opens, 0 shorts, 0 rule violations), in R16 too; R15 stopped after 15 passes with 190 violations, 186 at the notch's inner corner | R14 and R16 sign-off (routing); R15 route stage | met on R14's outline; **open** on the fixed outline |
 | LVS | every pin on its net | no short or open (7 of 7 items) | R14 sign-off (lvs) | met |
 | DRC | clean | no marker of a judged rule on the deck's 120 of 600 windows (84,419 markers in 15 rules that stock blocks break too are not judged) | R14 sign-off (drc) | met |
 | antennas | clean | the kit states no antenna rules (N/A); the flow's checks found none | R14 sign-off (antenna), route and ECO stages | nothing to judge |
@@ -115,8 +127,9 @@ repairs slew, setup at SS and hold at FF on the extracted parasitics of the
 routed database before it, routes the nets that it changed again,
 incrementally, in a session of its own (`flow/eco_route.tcl`), and extracts
 the result; the rounds stop when that extraction has no negative slack and no
-pin over a slew, capacitance or fanout limit, or after `ECO_ROUNDS` rounds.
-Each stage keeps its database under
+pin over a slew, capacitance or fanout limit, or after `ECO_ROUNDS` rounds,
+and the stage keeps the best round. A load that stays over the slew limit on
+the extraction gets a buffer of its own. Each stage keeps its database under
 `build/srlr/<stage>/` and is rebuilt when the content of its inputs changes,
 comments included, so an edit of a stage's script redoes that stage and every
 stage after it. `scripts/drc_summary.py` sums up the router's violation
@@ -198,29 +211,30 @@ cases failing as they must.
 
 Open, each with its figure and cause in `signoff/pending` or below:
 
-- Setup at SS misses by 49.5 ps on 17 endpoints in the self-guided unit
-  (`srlr:slack`). The ECO's repair reached +5.0 ps on its own estimate,
-  and its incremental routing, which also routed the neighbours of a pin the
-  router could not reach (DRT-1231), took it to -49.5 ps on the new
-  extraction. The worst path launches 78 ps after it captures, on two
-  branches of the self-guided clock tree, whose registers arrive 40 ps after
-  the free tree's on average at SS (378.0 against 338.3 ps). A second repair
-  round on R14's extraction reached +5.1 ps on its estimate with 21 cells
-  resized and pin swaps on a few cells (`runs/r14/eco_round2_probe.txt`); it has not
-  been routed.
-- One pin over the slew limit at SS (`srlr:electrical`), on a net that the
-  ECO's routing laid again after its slew repair.
-- The die area (`srlr:goals`): the floorplan stage derives the box from the
-  synthesized area, and the 369 flip-flops of commit 01f0fa5 grew it to
-  291.6 x 194.4 um, over the 289.98 x 193.32 um box fixed at RTL freeze.
+- Setup at SS (`srlr:slack`): -49.5 ps on 17 endpoints in the release run
+  R14; -3.9 ps on 3 endpoints in R16, which took R14's routed database
+  through three ECO rounds (`flow/eco_rounds.sh`) and kept the second. Each
+  round reached +5.1 ps on the resizer's estimate and lost 9 to 13 ps in its
+  routing: in these sessions the resizer judges the nets that it changes on
+  wire load models. The worst paths launch 56 to 64 ps after they capture
+  inside the self-guided clock tree.
+- The die area (`srlr:goals`): the floorplan stage now builds the
+  289.98 x 193.32 um box fixed at RTL freeze, but the one run on it, R15,
+  stopped in detailed routing with 190 violations at the notch's inner
+  corner, where its global routes had overflowed (207 on the first routes);
+  R12 had routed the same netlist without overflow in the slightly larger
+  box. The cause at the corner is not established (see R15's record), so no
+  sign-off has measured the fixed outline.
 - One COMMIT case found by reasoning and the crossing's unit test and
   reached by no bench run (`commit_deferred`): when two FRAME_FIRST headers
   wait in the parameter FIFO and the second claims a new COMMIT, PENDING
   stays set until the first one's frame starts, up to about 8 us, against
   the interface's 25 ns. Each frame still gets its own set.
 - R14 is not a `make signoff` from an empty build folder: its stages up to
-  detailed routing are R12's, which started from one. The self-guided and
-  free clock trees are not balanced with each other.
+  detailed routing are R12's, which started from one. R16 is no `make
+  signoff` at all: its rounds were started by hand on R14's database, and
+  its reset, latency and view checks and power report were not run. The
+  self-guided and free clock trees are not balanced with each other.
 
 CI runs `.ci/run` on a clean clone with an empty HOME; the last measured run
 (commit b558271) passed in 2,572 s (43 minutes), against the 20 minutes that
