@@ -95,6 +95,8 @@ ROUTE_CONGESTION_ITERATIONS = 20
 # at SS, hold -3.73 against -3.7 ps at FF), so the margins only cover the estimates for the nets that the repair
 # itself adds, before they are routed.
 ECO_SETUP_MARGIN = 5
+# setup margin of the rounds after the first (flow/eco.tcl)
+ECO_LATER_SETUP_MARGIN = 15
 ECO_HOLD_MARGIN  = 5
 ECO_SLEW_MARGIN  = 10
 ECO_CAP_MARGIN   = 10

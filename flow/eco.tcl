@@ -28,6 +28,11 @@ if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
   set ::env(SPEF_OUT) $spef
   exec openroad -no_init -exit -log $out/extract_before.log $::env(FLOW_DIR)/eco_extract.tcl > $out/extract_before.out 2>@1
 }
+# The resizer estimates the nets that it changes from the placement; without an estimate set up it used wire load
+# models (EST-0027), and its estimate ran 9 to 13 ps above the extraction after each of R16's rounds. The extraction
+# read next overrides the estimate on every net that the repair leaves alone. (R16's third round with the 15 ps
+# margin below ran so; the first round has not yet run with it.)
+estimate_parasitics -placement
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
@@ -127,14 +132,19 @@ proc buffer_slow_loads {buffer_cell} {
 }
 buffer_slow_loads $::env(ECO_SLEW_BUFFER)
 
+# The setup margin of a later round covers what its routing costs: each of R16's rounds at 5 ps reached +5.1 ps on the
+# repair's estimate and lost 9 to 13 ps in routing, and a third round at 15 ps on the second's database reached
+# +15.0 ps on its estimate and +1.5 ps on the new extraction (427 Vt swaps, 46 size-ups, 93 nets touched).
+set setup_margin [expr {$::env(ECO_ROUND) == 1 ? $::env(ECO_SETUP_MARGIN) : $::env(ECO_LATER_SETUP_MARGIN)}]
+
 # setup at the slow corner in the functional mode, first by Vt swaps, which keep every cell's footprint
 # A trial on R9's routed database that also resized and rebuffered for setup routed 1,915 nets again; some took
 # detours five times their length (_007145_: 49.5 to 241.5 um) and setup fell from -31.9 to -308.4 ps.
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap {*}$::env(ECO_REPAIR_TIMING_ARGS) -verbose
+repair_timing -setup -setup_margin $setup_margin -sequence vt_swap {*}$::env(ECO_REPAIR_TIMING_ARGS) -verbose
 # then larger cells for what the swaps leave inside the margin, with no new buffers. On R11's routed database the
 # swaps stopped at +0.07 ps on the worst endpoint, and this step sized up two cells and reached +5.2 ps (run record
 # R12, ECO step). A resized cell changes footprint, so it is legalized and its nets are routed again below.
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup {*}$::env(ECO_REPAIR_TIMING_ARGS) -verbose
+repair_timing -setup -setup_margin $setup_margin -sequence sizeup {*}$::env(ECO_REPAIR_TIMING_ARGS) -verbose
 # then buffer removal and pin swaps on the endpoints still inside the margin. On R12's routed database the Vt swaps
 # reached -44.4 ps and the size-up -13.3 ps (u_box.ctx_vsq[2][90]); the buffer-removal step removed no buffer but
 # swapped the pins of four cells (-5.6 ps), and the pin-swap step those of three more (+5.0 ps) (run record R12, ECO
@@ -144,9 +154,9 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup {*}
 # (no global route tree for net5119 from rebuffer5137/Y) in a second round on R14's routed ECO database; the pin
 # swaps that it also makes are the next step's.
 if {$::env(ECO_ROUND) == 1} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence unbuffer {*}$::env(ECO_REPAIR_TIMING_ARGS) -verbose
+  repair_timing -setup -setup_margin $setup_margin -sequence unbuffer {*}$::env(ECO_REPAIR_TIMING_ARGS) -verbose
 }
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence swap {*}$::env(ECO_REPAIR_TIMING_ARGS) -verbose
+repair_timing -setup -setup_margin $setup_margin -sequence swap {*}$::env(ECO_REPAIR_TIMING_ARGS) -verbose
 
 # hold at the fast corner, with the scan paths
 unset_case_analysis [get_ports scan_en]
