@@ -185,14 +185,16 @@ wrote the present file), and later runs compare against it.
      - 190 router violations after 15 passes, 186 at the notch's inner
        corner
      - 157,181 synthesized cells
-   * - R16 (R14's routed ECO database, three ECO rounds by hand with the
-       scripts of 18de456 and d958070; final stage and sign-off in a clean
-       clone of d958070)
-     - GDS, part of the project's own checks, the full sign-off
+   * - R16 (R14's routed ECO database, ECO rounds by hand with the
+       scripts of 18de456 and d958070 and the settings of fc2e322; final
+       stage and sign-off in a clean clone of d958070)
+     - GDS, part of the project's own checks, two full sign-offs
      - -7.76, -3.87 and -4.90 extracted after rounds 1 to 3 (each +5.1 on
-       its estimate); round 2 kept
-     - -0.0067 extracted after round 2
-     - +5.1 extracted after each round (FF)
+       its estimate); -3.9 at the first sign-off (round 2); +1.49 extracted
+       after a third round on round 2 with a 15 ps margin (+15.0 on its
+       estimate)
+     - -0.0067 extracted after round 2; 0 after the 15 ps round
+     - +5.1 extracted after rounds 1 to 3 (FF); +4.9 after the 15 ps round
      - (R12's)
-     - 0 router violations after each round (6, 6 and 3 passes)
+     - 0 router violations after each round (6, 6, 3 and 5 passes)
      - 157,181 synthesized cells

@@ -49,6 +49,14 @@ Rounds
      - 10
      - 14; 1; 0
      - -4.90 ps, +5.10 ps, 0
+   * - 3 again, on round 2's database: a 15 ps setup margin and the
+       changed nets estimated from the placement (commit fc2e322's
+       settings)
+     - 427 Vt swaps, 46 size-ups, pin swaps on 5 cells (+15.0 ps on the
+       estimate); no hold buffer
+     - 93
+     - 4,814; 278; 160; 3; 0
+     - +1.49 ps, +4.89 ps, 0
 
 Each round's routing converged in its first attempt; no pin without access
 point (DRT-1231) came up in any of them. The slew miss that R14's sign-off
@@ -70,8 +78,20 @@ beside the extracted parasitics, so its estimate of a resized or swapped cell
 is optimistic, and the rounds stall a few ps short.
 
 Round 3 was worse than round 2. The stage as run here took the last round;
-``flow/eco_rounds.sh`` now keeps the best round instead, and the final stage
-of R16 read round 2's database.
+``flow/eco_rounds.sh`` now keeps the best round instead, and the first final
+stage and sign-off of R16 read round 2's database.
+
+Since every round lost 9 to 13 ps between the repair's estimate and the new
+extraction, the third round was run again on round 2's database with a setup
+margin of 15 ps and with ``estimate_parasitics -placement`` ahead of reading
+the extraction, so that the resizer estimated the nets it changed from the
+placement rather than from wire load models (no EST-0027 warning in that
+session). It swapped 427 cells to a faster Vt and sized up 46, and the new
+extraction met setup at +1.49 ps with hold at +4.89 ps and no pin over a
+limit: the goals of the rounds. The flow now runs its later rounds so
+(``ECO_LATER_SETUP_MARGIN``, commit fc2e322); its first round has not yet run
+with the placement estimate. A second final stage and sign-off read this
+round's database (below).
 
 Sign-off
 --------
