@@ -192,7 +192,7 @@ wrote the present file), and later runs compare against it.
      - -7.76, -3.87 and -4.90 extracted after rounds 1 to 3 (each +5.1 on
        its estimate); -3.9 at the first sign-off (round 2); +1.49 extracted
        after a third round on round 2 with a 15 ps margin (+15.0 on its
-       estimate)
+       estimate) and +1.5 at the second sign-off (SIGNOFF OPEN: goals)
      - -0.0067 extracted after round 2; 0 after the 15 ps round
      - +5.1 extracted after rounds 1 to 3 (FF); +4.9 after the 15 ps round
      - (R12's)

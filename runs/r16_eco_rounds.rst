@@ -130,11 +130,36 @@ failed on its first run because the script had not made its report folder,
 and passed when run again with it. The reset, latency and view checks and the
 power report were not run on R16.
 
+Second sign-off
+---------------
+
+The final stage was run again on the database of the third round with the
+15 ps margin, and ``signoff run signoff/srlr.toml --record -j 11`` ran on it
+in the clone moved to commit fabbbe1, whose ``signoff/pending`` no longer
+lists the slew row, with the slack row left out as well, since the round's
+extraction had met setup (``runs/r16/signoff_record_second.txt``)::
+
+    PASS  electrical   13 of 13 items passed, 675 s
+    PASS  slack        36 of 36 items passed, 681 s
+    PASS  routing      5 of 5 items passed, 1663 s
+    OPEN  goals        1 of 2 items passed, 0 s
+            fail die_area_um2: 56687 (at most 56060)
+    SIGNOFF OPEN srlr (not signed off): 26 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Setup at SS is met at +1.5 ps and hold at FF at +4.9 ps, both as the flow's
+extraction gave them, with no pin over a limit. Every other check passed,
+and only the die area of R14's outline stays open. The project's own checks
+on this final database, from the same script as before, passed: scan flush
+of all 17 chains, floorplan and scan targets, SLVT share (16.0% of cells),
+the window-advance loop (+48.0 ps) and the clock report (``clk`` skew
+84.8 ps at SS and 61.5 ps at FF, no port register outside 47.2 ps of the
+mean). The layout pictures in ``runs/r16/`` are of this database.
+
 What was not done
 -----------------
 
 R16 is not a ``make signoff`` and carries R14's outline, so it cannot be a
-sign-off of the block. A fourth round, and repair in a session that estimates
-the nets that it changes from their placement (``estimate_parasitics
--placement`` ahead of reading the extraction) instead of wire load models,
-were not tried. The clock trees were not changed.
+sign-off of the block; its reset, latency and view checks and the power
+report were not run on it. The first round of the ECO has not run with the
+placement estimate, and no run has taken the present flow from an empty
+build folder through the rounds. The clock trees were not changed.

@@ -40,17 +40,17 @@ held at the notch's inner corner", commit f4ec553) built the box fixed at RTL
 freeze, 289.98 x 193.32 um (56,058.9 um2, within the die-area goal), from an
 empty build folder; its global routes overflowed at the notch's inner corner
 and its detailed router stopped there with 190 violations, so it reached no
-sign-off. R16 ("R16: ECO rounds on R14's routed database", commit d958070)
-took R14's routed database through the new ECO rounds; its sign-off
-(`signoff run --record`, not a `make signoff`) gave **SIGNOFF FAIL** with 24
-checks passing: setup at SS -3.9 ps on 3 endpoints and R14's die area stayed
-open, no pin was over a limit any more (electrical failed only on the pending
-row that this left with nothing under it, since removed).
+sign-off. R16 ("R16: ECO rounds on R14's routed database") took R14's routed
+database through the new ECO rounds (settings of commit fc2e322). Its second
+sign-off (`signoff run --record` in a clean clone of fabbbe1, not a
+`make signoff`) gave **SIGNOFF OPEN** with 26 checks passing and only goals
+open: setup at SS met at +1.5 ps, hold +4.9 ps at FF, no pin over a limit,
+and R14's die area of 56,687 um2 against 56,060.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| core clock at SS with OCV, func | 943 ps, no setup violation | worst setup -49.5 ps at SS (`u_box.ctx_vsq[2][72]` to `ctx_a[99]`), 17 of 44,679 endpoints, TNS -0.188 ns; +132.4 ps at TT, +196.8 ps at FF | R14 sign-off (slack), flow 89ab26c, RTL 01f0fa5; R16 sign-off: -3.9 ps on 3 endpoints (`u_box.ctx_sq[1][1]` to `ctx_vsq[2][90]`), TNS -6.7 ps, on R14's database after ECO rounds (d958070) | **open** (R11 met it at +0.1 ps on the RTL before 01f0fa5) |
-| hold at every corner, func and shift | no violation | worst +1.7 ps at FF, +13.7 ps at TT, +24.1 ps at SS, both modes; +5.1 ps at FF in R16 | R14 sign-off (slack), 89ab26c; R16 sign-off, d958070 | met, thin at FF |
+| core clock at SS with OCV, func | 943 ps, no setup violation | worst setup -49.5 ps at SS (`u_box.ctx_vsq[2][72]` to `ctx_a[99]`), 17 of 44,679 endpoints, TNS -0.188 ns, in R14; +1.5 ps at SS in R16's second sign-off, on R14's database after ECO rounds | R14 sign-off (slack), flow 89ab26c, RTL 01f0fa5; R16's second sign-off (settings of fc2e322) | **open** for the block (met in R16 on R14's outline, not by a `make signoff`) |
+| hold at every corner, func and shift | no violation | worst +1.7 ps at FF, +13.7 ps at TT, +24.1 ps at SS, both modes; +4.9 ps at FF in R16 | R14 sign-off (slack), 89ab26c; R16's second sign-off | met, thin at FF |
 | window-advance loop | one cycle, no timing exception | +48.0 ps on the extracted layout, no exception in either SDC | R14 loop check, 89ab26c | met |
 | fabric clock | 2.5 ns | +473.1 ps setup at SS on the flow's extraction; hold met at every corner | R14 final stage and sign-off (slack), 89ab26c | met |
 | port registers against the mean clock arrival | within 5% of the period or 30 ps | 0 of 158 `clk` port registers outside 47.2 ps of the mean at SS and FF; `clk` skew 84.7 ps at SS, 61.4 ps at FF | R14 clock report on the extracted layout, 89ab26c | met in the own report |
@@ -211,12 +211,11 @@ cases failing as they must.
 
 Open, each with its figure and cause in `signoff/pending` or below:
 
-- Setup at SS (`srlr:slack`): -49.5 ps on 17 endpoints in the release run
-  R14; -3.9 ps on 3 endpoints in R16, which took R14's routed database
-  through three ECO rounds (`flow/eco_rounds.sh`) and kept the second. Each
-  round reached +5.1 ps on the resizer's estimate and lost 9 to 13 ps in its
-  routing: in these sessions the resizer judges the nets that it changes on
-  wire load models. The worst paths launch 56 to 64 ps after they capture
+- Setup at SS: -49.5 ps on 17 endpoints in the release run R14; met at
+  +1.5 ps in R16, which took R14's routed database through ECO rounds and a
+  third round with a 15 ps margin, since each 5 ps round had lost 9 to 13 ps
+  in its routing. No `make signoff` has yet run the present rounds from an
+  empty build folder. The worst paths launch 56 to 64 ps after they capture
   inside the self-guided clock tree.
 - The die area (`srlr:goals`): the floorplan stage now builds the
   289.98 x 193.32 um box fixed at RTL freeze, but the one run on it, R15,
