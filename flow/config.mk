@@ -42,10 +42,15 @@ CORE_UTIL      = 0.54
 CORE_MARGIN    = 1.08
 MACRO_HALO     = 2.0
 ROWBUF_CHANNEL = 14.0
+# the row-buffer band's top below the notch line (um, 16 rows)
+ROWBUF_NOTCH_GAP = 4.32
 TAP_CELL       = TAPCELL_ASAP7_75t_L
 TAP_DISTANCE   = 25
-# keep-out band along the notch's edges near its inner corner: width beyond the margin and reach past the corner (um)
-NOTCH_CORNER_BAND  = 2.5
+# keep-out band along the notch's edges near its inner corner: width beyond the margin and reach past the corner (um).
+# 2.5 um cleared R9's corner for the 291.6 x 194.4 um box (R12, R14); on the fixed outline R15's global routes still
+# overflowed there and its detailed router stopped at 190 violations, 186 within 5 um of the corner, so the band is
+# 5 um: the cell-free strip above the row buffers then reaches from the corner to row buffer 3's pin channel.
+NOTCH_CORNER_BAND  = 5.0
 NOTCH_CORNER_REACH = 12
 PIN_LAYER_H    = M4
 PIN_LAYER_V    = M5

@@ -54,7 +54,7 @@ width = row_buffers[0].getMaster().getWidth()
 height = row_buffers[0].getMaster().getHeight()
 pairs = (len(row_buffers) - 1) // 2
 band_width = len(row_buffers) * width + pairs * channel
-band_top = notch_y - dbu(4.32)
+band_top = notch_y - dbu(float(os.environ["ROWBUF_NOTCH_GAP"]))
 x = notch_x - band_width // 2
 for index, inst in enumerate(row_buffers):
     orient = "R0" if index % 2 == 0 else "MY"
