@@ -42,8 +42,8 @@ CORE_UTIL      = 0.54
 CORE_MARGIN    = 1.08
 MACRO_HALO     = 2.0
 ROWBUF_CHANNEL = 14.0
-# the row-buffer band's top below the notch line (um, 16 rows)
-ROWBUF_NOTCH_GAP = 4.32
+# the row-buffer band's top below the notch line (um, 24 rows)
+ROWBUF_NOTCH_GAP = 6.48
 TAP_CELL       = TAPCELL_ASAP7_75t_L
 TAP_DISTANCE   = 25
 # keep-out band along the notch's edges near its inner corner: width beyond the margin and reach past the corner (um).
