@@ -10,7 +10,7 @@ says otherwise, and hold is at the fast corner (FF, 0.77 V, 25 C).
 Utilization is over the L-shaped area.
 
 ``signoff.csv`` is generated, not written by hand: ``signoff run
-signoff/srlr.toml --record`` writes the run's main figures there (R14's run
+signoff/srlr.toml --record`` writes the run's main figures there (R17's second run
 wrote the present file), and later runs compare against it.
 
 .. list-table::
@@ -198,3 +198,17 @@ wrote the present file), and later runs compare against it.
      - (R12's)
      - 0 router violations after each round (6, 6, 3 and 5 passes)
      - 157,181 synthesized cells
+   * - R17 (RTL of 01f0fa5, make signoff in a clean clone of 81f7fe8 with
+       an empty build folder; the corner band 5 um, the row buffers 6.48 um
+       below the notch; sign-off again at a7b3167 on its build folder)
+     - GDS, the project's own checks, three sign-off runs (record, record,
+       release)
+     - -27.5 placed; -2.00 after the clock trees; -65.3 after global
+       routing; -89.2 extracted after detailed routing; -12.0 after ECO
+       round 1, +1.32 after round 2; +1.3 at sign-off (SIGNOFF PASS at the
+       second record)
+     - -0.152 placed; -0.594 after global routing; 0 after round 2
+     - +4.9 at FF (sign-off)
+     - 0 on the first global routes (27.1% used)
+     - 0 router violations after 17 passes and after each ECO round
+     - 157,181 synthesized cells; die area 56,058.9 um2
