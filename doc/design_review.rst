@@ -8,8 +8,9 @@ carries, and the test or run that covers it. The state column says what the
 latest run of that test showed: the full sign-off of run R14 on the RTL of
 commit 01f0fa5 (bench, coverage, mutants, gate-level simulation, timing and
 layout), the unit tests in CI, and the layout runs R7 to R14 (see the run
-records). R16's sign-off, on R14's database after further ECO rounds, gave
-the same results for every function check. A finding stays open until its test passes.
+records). R16's sign-off, on R14's database after further ECO rounds, and
+R17's (``make signoff`` from an empty build folder, SIGNOFF PASS at ``srlr``)
+gave the same results for every function check. A finding stays open until its test passes.
 
 First review
 ------------

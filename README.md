@@ -10,9 +10,9 @@ video. The block has an L-shaped outline with its northeast quarter left to
 the CDEF engine, ten memories, two clock domains (`clk` for the core, `hclk`
 for the AHB-Lite registers) and full scan.
 
-![Routed layout of run R14, streamed to GDS](runs/r14/routed_layout.png)
+![Routed layout of run R17, streamed to GDS](runs/r17/routed_layout.png)
 
-Routed layout of run R14 (RTL of commit 01f0fa5, flow of commit 89ab26c),
+Routed layout of run R17 (RTL of commit 01f0fa5, flow of commit 81f7fe8),
 drawn from its GDS: the ten memories (empty cells in the stream, as their
 models have no layout) are the pale blocks, the row buffers in a band under
 the notch, the context store at the north edge and the two A/B stores in the
@@ -20,62 +20,52 @@ southeast corner. The notch left to the CDEF engine is the northeast quarter.
 
 ## Targets and results
 
-The design is **not signed off**. Run R14 (RTL of commit 01f0fa5, flow of
-commit 89ab26c) is the release run: `make signoff RELEASE=1` in a clean
-clone, with the stages up to detailed routing kept from run R12, whose build
-folder it reused because their inputs had not changed. Its
-`signoff run signoff/srlr.toml --record` gave **SIGNOFF FAIL**: 24 checks
-passed, and three failed: slack (setup at SS, -49.5 ps on 17 endpoints),
-electrical (one pin at 341.8 ps against the 320 ps slew limit at SS) and
-goals (die area 56,687 um2 against the 56,060 um2 of the box fixed at RTL
-freeze). The release run that followed, `signoff run signoff/srlr.toml --release`, gave **SIGNOFF FAIL** on the same three checks, with 25 passing (its comparison with the recorded figures passed, 23 of 23). Every project check of `make signoff` passed on it. The
-figures below name the run and commit that made them; run records are in
-`runs/` (R12 to R14 in "R12: the current RTL routed, and the ECO stage
-stopped by the router", "R13: the ECO with every signal net routed again"
-and "R14: the release run"), and R14's recorded figures are in
+The block is **signed off at `srlr`** on the outline fixed at RTL freeze.
+Run R17 ran `make signoff` in a clean clone of commit 81f7fe8 with an empty
+build folder: every stage to GDS with the ECO rounds, the project's own
+checks and `signoff run signoff/srlr.toml --record`. Setup, hold, slew,
+routing, DRC, LVS, the RTL and every function check passed there, and the
+die area measured 56,058.9 um2 against the goal of at most 56,060; its one
+failure was the die-area row of `signoff/pending`, which no longer had
+anything under it and was removed (commit 64d9a07). `make signoff RELEASE=1`
+at commit a7b3167, on R17's build folder, whose stages were all up to date
+and did not run again (the commits after 81f7fe8 change only the pending list
+and the specification), then gave **SIGNOFF PASS srlr** with 28 checks
+passing, the lock compared, and every project check passing.
+The release step of the same command, `signoff run signoff/srlr.toml --release`, gave **SIGNOFF PASS srlr** with 29 checks passing (its comparison with the recorded figures among them, 23 of 23); that run is release 1.1 ("Croaker-SRLR release notes"). The figures below name the run and commit that made them; run
+records are in `runs/` (R17 in "R17: the fixed outline routed, and `make
+signoff` from an empty build folder"), and R17's recorded figures are in
 `runs/signoff.csv`.
-
-Two runs followed the release. R15 ("R15: the fixed outline, and the router
-held at the notch's inner corner", commit f4ec553) built the box fixed at RTL
-freeze, 289.98 x 193.32 um (56,058.9 um2, within the die-area goal), from an
-empty build folder; its global routes overflowed at the notch's inner corner
-and its detailed router stopped there with 190 violations, so it reached no
-sign-off. R16 ("R16: ECO rounds on R14's routed database") took R14's routed
-database through the new ECO rounds (settings of commit fc2e322). Its second
-sign-off (`signoff run --record` in a clean clone of fabbbe1, not a
-`make signoff`) gave **SIGNOFF OPEN** with 26 checks passing and only goals
-open: setup at SS met at +1.5 ps, hold +4.9 ps at FF, no pin over a limit,
-and R14's die area of 56,687 um2 against 56,060.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| core clock at SS with OCV, func | 943 ps, no setup violation | worst setup -49.5 ps at SS (`u_box.ctx_vsq[2][72]` to `ctx_a[99]`), 17 of 44,679 endpoints, TNS -0.188 ns, in R14; +1.5 ps at SS in R16's second sign-off, on R14's database after ECO rounds | R14 sign-off (slack), flow 89ab26c, RTL 01f0fa5; R16's second sign-off (settings of fc2e322) | **open** for the block (met in R16 on R14's outline, not by a `make signoff`) |
-| hold at every corner, func and shift | no violation | worst +1.7 ps at FF, +13.7 ps at TT, +24.1 ps at SS, both modes; +4.9 ps at FF in R16 | R14 sign-off (slack), 89ab26c; R16's second sign-off | met, thin at FF |
-| window-advance loop | one cycle, no timing exception | +48.0 ps on the extracted layout, no exception in either SDC | R14 loop check, 89ab26c | met |
-| fabric clock | 2.5 ns | +473.1 ps setup at SS on the flow's extraction; hold met at every corner | R14 final stage and sign-off (slack), 89ab26c | met |
-| port registers against the mean clock arrival | within 5% of the period or 30 ps | 0 of 158 `clk` port registers outside 47.2 ps of the mean at SS and FF; `clk` skew 84.7 ps at SS, 61.4 ps at FF | R14 clock report on the extracted layout, 89ab26c | met in the own report |
-| slew | Liberty's and the SDC's limits | one pin over at SS in both modes in R14 (`_258340_/A`, 341.8 ps against 320 ps); none in R16, whose ECO round gave that load a buffer of its own; capacitance and fanout met | R14 sign-off (electrical), 89ab26c; R16 sign-off (electrical), d958070 | met in R16 on R14's database; no `make signoff` has run with the fix |
-| slice cycles, 2:1, 64 rows, 128 columns | at most 4,900 | 4,659 | R14 sign-off (bench, goals), RTL 01f0fa5 | met |
-| 4K120 4:2:0 frame | at most 8.83 M cycles | 7.36 M at 2:1, 7.88 M at 1:1 | R14 sign-off (bench) | met |
-| input port to row buffers | at most 12 cycles | 12 cycles for all 252 measured pairs | R14 latency test, 89ab26c | met, no margin |
-| bit-exact restoration | every pixel | all 12 bench runs pass, with the COMMIT take check in each | R14 sign-off (bench, 16 of 16) | met |
-| gate-level simulation | every run from random and all-ones starts | passes on the synthesized and on the final netlist (24 items) | R14 sign-off (gatesim) | met |
-| equivalence | final netlist equal to the synthesized one | proved (6 items) | R14 sign-off (equiv) | met |
-| final netlist against the RTL | proved, or simulated where the proof is incomplete | passes (7 items): 22,769 of 22,845 registers' next states proved, 76 of 69,044 compare points rest on 20,000 random cycles with no difference | R14 sign-off (rtl) | met |
-| coverage | 90% lines and branches | 98.97% of lines, 98.08% of branches | R14 sign-off (coverage) | met |
-| mutants | 85% of all, 70% in control logic | 27 of 30 (90%), 14 of 20 (70%); nine survivors listed in the run's report | R14 sign-off (mutants) | met, control at its bar |
-| scan | 17 chains, one clock each, none ending on a synchronizer | all 17 flush on R14's final database (1,328 to 1,331 flops on `clk`, 775 on `hclk`); the broken-chain case fails as it must | R14 scan flush test, 89ab26c | met |
-| size | about 50,000 cells (Croaker-SRLR requirements' estimate); about 155,000 cells (plan corrected in the specification's sizing section) | 157,181 synthesized (148,412 without buffers and ties, against the limit of 150,000), 165,763 placed cells at the end | R14 sign-off (size, placement), RTL 01f0fa5 | three times the estimate, at the corrected plan |
-| outline | L, about 1.5:1, northeast quarter notched; die area at most 56,060 um2 | 291.6 x 194.4 um box, 56,687 um2, L of 42,515.3 um2 in R14 and R16; R15's floorplan: 289.98 x 193.32 um, 56,058.9 um2, L of 42,044.2 um2 | R14 and R16 sign-off (goals); R15 floorplan stage, f4ec553 | **open**: fixed in the floorplan stage, not yet signed off (R15 stopped in detailed routing) |
-| utilization | 54% of the L to start | 58.8% placed; 60.8% at the end (fillers left out) | R14 own checks, 89ab26c | met |
-| SLVT share | at most 25% of cells | 15.8% at the end | R14 own check, 89ab26c | met |
-| global routing | no overflow | 0 overflows (M2 51.5% used) in R12, kept in R14; on the fixed outline, R15's first routes overflowed by 207 (168 on M6) and 57 gcells stayed over capacity after the stage's repairs, at the notch's inner corner | R12's stage; R15's stage, f4ec553 | met on R14's outline; **open** on the fixed outline |
-| detailed routing | no violation | 0 router violations after the route stage and after the ECO's routing; sign-off's routing check passes (0 opens, 0 shorts, 0 rule violations), in R16 too; R15 stopped after 15 passes with 190 violations, 186 at the notch's inner corner | R14 and R16 sign-off (routing); R15 route stage | met on R14's outline; **open** on the fixed outline |
-| LVS | every pin on its net | no short or open (7 of 7 items) | R14 sign-off (lvs) | met |
-| DRC | clean | no marker of a judged rule on the deck's 120 of 600 windows (84,419 markers in 15 rules that stock blocks break too are not judged) | R14 sign-off (drc) | met |
-| antennas | clean | the kit states no antenna rules (N/A); the flow's checks found none | R14 sign-off (antenna), route and ECO stages | nothing to judge |
-| static IR drop | at most 3% per rail | VDD 19.4 mV (2.78%), VSS 18.3 mV (2.62%) worst, at the row buffers under the notch | R14 sign-off (ir) | met, little margin |
-| power | measured on a workload | 128.6 mW at TT on the sign-off's simulated workload at 943 ps, 67.1 mW of it the memories' Liberty | R14 sign-off (power) | measured (estimate) |
+| core clock at SS with OCV, func | 943 ps, no setup violation | worst setup +1.3 ps at SS (`u_sgr_filter.fa_info[56]` to `ctx_r1_above[1][0]`), TNS 0, 89,494 timed endpoints; the flow's extraction after the second ECO round read +1.32 ps | R17 sign-off (slack), flow 81f7fe8, RTL 01f0fa5 | met, no margin |
+| hold at every corner, func and shift | no violation | worst +4.9 ps at FF, +10.5 ps at TT, +18.9 ps at SS, both modes | R17 sign-off (slack) | met, thin at FF |
+| window-advance loop | one cycle, no timing exception | +95.2 ps on the extracted layout, no exception in either SDC | R17 loop check, 81f7fe8 | met |
+| fabric clock | 2.5 ns | +464.4 ps setup at SS on the flow's extraction; hold met at every corner | R17 final stage and sign-off (slack), 81f7fe8 | met |
+| port registers against the mean clock arrival | within 5% of the period or 30 ps | 0 of 157 `clk` port registers outside 47.2 ps of the mean at SS and FF (sign-off's port skew 27.5 ps); `clk` skew 82.3 ps at SS, 58.3 ps at FF | R17 clock report on the extracted layout (`runs/r17/clock_slow.rpt`, `clock_fast.rpt`), sign-off (clocks) | met |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over a limit at any corner in either mode | R17 sign-off (electrical) | met |
+| slice cycles, 2:1, 64 rows, 128 columns | at most 4,900 | 4,659 | R17 sign-off (bench, goals), RTL 01f0fa5 | met |
+| 4K120 4:2:0 frame | at most 8.83 M cycles | 7.36 M at 2:1, 7.88 M at 1:1 | R17 sign-off (bench) | met |
+| input port to row buffers | at most 12 cycles | 12 cycles for all 252 measured pairs | R17 latency test, 81f7fe8 | met, no margin |
+| bit-exact restoration | every pixel | all 12 bench runs pass, with the COMMIT take check in each | R17 sign-off (bench, 16 of 16) | met |
+| gate-level simulation | every run from random and all-ones starts | passes on the synthesized and on the final netlist (24 items) | R17 sign-off (gatesim) | met |
+| equivalence | final netlist equal to the synthesized one | proved (6 items) | R17 sign-off (equiv) | met |
+| final netlist against the RTL | proved, or simulated where the proof is incomplete | passes (7 items); 76 of 69,044 compare points rest on 20,000 random cycles with no difference | R17 sign-off (rtl) | met |
+| coverage | 90% lines and branches | 98.97% of lines, 98.08% of branches | R17 sign-off (coverage) | met |
+| mutants | 85% of all, 70% in control logic | 28 of 30 (93.3%, 3 others proved equivalent), 14 of 20 (70%); the survivors are listed in the run's report | R17 sign-off (mutants) | met, control at its bar |
+| scan | 17 chains, one clock each, none ending on a synchronizer | all 17 flush on R17's final database (1,328 to 1,331 flops on `clk`, 775 on `hclk`); the broken-chain case fails as it must | R17 scan flush test, 81f7fe8 | met |
+| size | about 50,000 cells (Croaker-SRLR requirements' estimate); about 155,000 cells (plan corrected in the specification's sizing section) | 157,181 synthesized (148,412 without buffers and ties, against the limit of 150,000), 165,202 placed cells at the end | R17 sign-off (size, placement), RTL 01f0fa5 | three times the estimate, at the corrected plan |
+| outline | L, about 1.5:1, northeast quarter notched; die area at most 56,060 um2 | 289.98 x 193.32 um box, 56,058.9 um2, L of 42,044.2 um2, aspect 1.50 | R17 sign-off (goals), floorplan check | met |
+| utilization | 54% of the L to start | 54.2% at synthesis, 59.4% placed, 61.3% at the end (fillers left out) | R17 own checks, 81f7fe8 | met |
+| SLVT share | at most 25% of cells | 15.1% at the end | R17 own check, 81f7fe8 | met |
+| global routing | no overflow | 0 overflows on the first routes (27.1% of resources used, M6 18.9%) and none reported after the stage's repairs | R17 global-route stage, 81f7fe8 | met |
+| detailed routing | no violation | 0 router violations after 17 passes, and after each ECO round's routing; sign-off's routing check passes (5 of 5) | R17 route and ECO stages, sign-off (routing) | met |
+| LVS | every pin on its net | no short or open (7 of 7 items) | R17 sign-off (lvs) | met |
+| DRC | clean | no marker of a judged rule on the deck's 116 of 580 windows (76,530 markers in 16 rules that stock blocks break too are not judged) | R17 sign-off (drc) | met |
+| antennas | clean | the kit states no antenna rules (N/A); the flow's checks found none | R17 sign-off (antenna), route and ECO stages | nothing to judge |
+| static IR drop | at most 3% per rail | VDD 19.3 mV (2.75%), VSS 18.3 mV (2.62%) worst, at row buffer 3 | R17 sign-off (ir) | met, little margin |
+| power | measured on a workload | 128.1 mW at TT on the sign-off's simulated workload at 943 ps, 67.1 mW of it the memories' Liberty | R17 sign-off (power) | measured (estimate) |
 
 ## RTL freeze
 
@@ -192,51 +182,41 @@ from it counts as signed off.
 
 ## State
 
-Closed: the specification and interface, the reference model and its cases,
-the full RTL with every design-review fix, the testbench with all twelve runs
-passing (the self-guided clock-stop run, the COMMIT take check and the abort
-before a pass's first launch among them), coverage and mutants above their
-bars, gate-level simulation of the synthesized and final netlists, the
-latency test, the scan flush test, the constraints for both modes and their
-sign-off checks (sdc, constrained, exceptions, clocks, corners, parasitics),
-global routing without overflow, detailed routing without violation, LVS,
-DRC, the final netlist against the RTL (rtl) and against the synthesized one
-(equiv), the power grid (grid, IR drop), power and the GDS stream: each of
-these passed in R14's sign-off on the current RTL. The project's own checks
-passed on R14: scan flush of all 17 chains and the broken-chain case,
-four-state reset, latency, floorplan and scan targets, utilization, SLVT
-share, the window-advance loop on the extracted layout, the clock report and
-the hand-off views (`make views`), read back with their broken-abstract
-cases failing as they must.
+Closed: `signoff run signoff/srlr.toml` gives SIGNOFF PASS at `srlr` on
+R17's database (28 checks passing, the lock compared), and every project check
+of `make signoff` passed on it: scan flush of all 17 chains and the
+broken-chain case, four-state reset, latency, floorplan and scan targets,
+utilization at placement, SLVT share, the window-advance loop on the extracted
+layout, the clock report and the hand-off views (`make views`), read back with
+their broken-abstract cases failing as they must. The specification and
+interface, the reference model and its cases, the full RTL with every
+design-review fix, the testbench with all twelve runs passing, coverage and
+mutants above their bars, gate-level simulation, both equivalence checks, the
+constraints of both modes, routing, DRC, LVS, IR drop and power are among the
+checks that passed.
 
-Open, each with its figure and cause in `signoff/pending` or below:
+Open, or met without margin:
 
-- Setup at SS: -49.5 ps on 17 endpoints in the release run R14; met at
-  +1.5 ps in R16, which took R14's routed database through ECO rounds and a
-  third round with a 15 ps margin, since each 5 ps round had lost 9 to 13 ps
-  in its routing. No `make signoff` has yet run the present rounds from an
-  empty build folder. The worst paths launch 56 to 64 ps after they capture
-  inside the self-guided clock tree.
-- The die area (`srlr:goals`): the floorplan stage now builds the
-  289.98 x 193.32 um box fixed at RTL freeze, but the one run on it, R15,
-  stopped in detailed routing with 190 violations at the notch's inner
-  corner, where its global routes had overflowed (207 on the first routes);
-  R12 had routed the same netlist without overflow in the slightly larger
-  box. The cause at the corner is not established (see R15's record), so no
-  sign-off has measured the fixed outline.
 - One COMMIT case found by reasoning and the crossing's unit test and
-  reached by no bench run (`commit_deferred`): when two FRAME_FIRST headers
-  wait in the parameter FIFO and the second claims a new COMMIT, PENDING
-  stays set until the first one's frame starts, up to about 8 us, against
-  the interface's 25 ns. Each frame still gets its own set.
-- R14 is not a `make signoff` from an empty build folder: its stages up to
-  detailed routing are R12's, which started from one. R16 is no `make
-  signoff` at all: its rounds were started by hand on R14's database, and
-  its reset, latency and view checks and power report were not run. The
-  self-guided and free clock trees are not balanced with each other.
+  reached by no bench run (`commit_deferred` in `signoff/pending`, a row of
+  the project's own): when two FRAME_FIRST headers wait in the parameter FIFO
+  and the second claims a new COMMIT, PENDING stays set until the first one's
+  frame starts, up to about 8 us, against the interface's 25 ns. Each frame
+  still gets its own set.
+- Setup at SS is met by +1.3 ps and hold at FF by +4.9 ps, with no margin
+  beyond the specification's uncertainties. The worst setup path launches
+  41.7 ps after it captures inside the self-guided clock tree, whose branches
+  are not balanced with the free tree's (`clk` skew 82.3 ps at SS); its data
+  runs through a chain of ten BUFx2 repair buffers of fan-out ten.
+- The IR drop is 2.75% against 3%, at row buffer 3.
+- The sign-off verdict comes from a second `make signoff` on R17's build
+  folder: the first, from the empty folder, failed only on a pending row
+  that had nothing under it any more (see R17's record). The first ECO round
+  lost about 17 ps between the placement estimate and its new extraction;
+  the second round, at a 15 ps margin, met.
 
 CI runs `.ci/run` on a clean clone with an empty HOME; the last measured run
-(commit b558271) passed in 2,572 s (43 minutes), against the 20 minutes that
+(commit 177fd37) passed in 1,621 s (27 minutes), against the 20 minutes that
 CI aims at. Most of it is the flow through placement (synthesis, floorplan,
 global placement and the placement's repair at 8 threads), which already runs
 beside the function checks; it was not shortened further.
