@@ -7,22 +7,22 @@ ASAP7. It sits between the CDEF engine and the frame-buffer writer, takes CDEF
 output one slice at a time on ``cdef_``, the slice header and unit parameters
 on ``lrp_``, and returns restored pixels on ``dst_``, two a clock at 1.06 GHz.
 Software programs it over AHB-Lite on its own 400 MHz clock. The outline is an
-L: a 291.6 x 194.4 um box (R14) whose northeast quarter is left to the CDEF
+L: a 289.98 x 193.32 um box whose northeast quarter is left to the CDEF
 engine.
 These notes say what the SoC must provide and what it may rely on. What is
 seen at the ports and registers is specified in "Croaker-SRLR interface", and
 how the block works inside in "Croaker-SRLR specification".
 
-The block is not signed off. Run R14, the release run, took the current RTL
-(commit 01f0fa5) to GDS with the flow of commit 89ab26c, and its sign-off
-ended in SIGNOFF FAIL with three checks failing: setup at SS (-49.5 ps on 17
-endpoints in the self-guided unit), one pin over the slew limit at SS, and
-the die area (the box grew with the RTL to 291.6 x 194.4 um, over the
-289.98 x 193.32 um fixed at RTL freeze). Every other check passed, among
-them hold at every corner, LVS, DRC, routing, IR drop and the netlist against
-the RTL. Each open item is listed with its figure and cause in
-``signoff/pending`` and under "Limitations and open items" below. Every
-figure below names the run that made it, R14 unless stated otherwise.
+The block is signed off at its own level. Run R17 took the current RTL
+(commit 01f0fa5) to GDS with the flow of commit 81f7fe8, in one
+``make signoff`` from an empty build folder, and ``signoff run
+signoff/srlr.toml`` on its database gave SIGNOFF PASS with 28 checks
+passing: setup at SS (+1.3 ps), hold at every corner (+4.9 ps at FF), slew,
+capacitance and fanout, LVS, DRC, routing, IR drop, the netlist against the
+RTL and the die area of the box fixed at RTL freeze among them. What remains
+open, and the limits that the SoC's use must respect, are listed under
+"Limitations and open items" below. Every figure below names the run that
+made it, R17 unless stated otherwise.
 
 Clocks
 ------
@@ -41,20 +41,20 @@ specification", section "Constraints").
      - setup / hold uncertainty
      - pin
      - drives
-     - mean insertion, skew (R14, SS / FF)
+     - mean insertion, skew (R17, SS / FF)
    * - ``clk``
      - 943 ps (1.06 GHz)
      - 30 / 8 ps
      - south edge, M5, x = 2.508 um
      - the core, the ten memories and the ports ``cdef_``, ``lrp_``,
        ``dst_``
-     - 359.2 / 239.4 ps, skew 84.7 / 61.4 ps
+     - 350.0 / 232.9 ps, skew 82.3 / 58.3 ps
    * - ``hclk``
      - 2.5 ns (400 MHz)
      - 75 / 8 ps
-     - west edge, M4, y = 115.356 um
+     - west edge, M4, y = 114.828 um
      - the register file, the fabric side of the crossing, ``irq``
-     - 115.5 / 73.8 ps, skew 11.5 / 9.4 ps
+     - 132.3 / 85.7 ps, skew 10.3 / 8.8 ps
    * - both, scan shift
      - 5 ns (200 MHz)
      - 75 / 8 ps
@@ -65,7 +65,7 @@ specification", section "Constraints").
 The port budgets count from the mean arrival of the clock at the block's
 registers, not from the clock pin. Every port register is on the ungated tree
 and lies within 5% of the period or 30 ps, whichever is larger, of that mean:
-within 47.2 ps for ``clk`` and 125 ps for ``hclk``. In R14 none of the 158
+within 47.2 ps for ``clk`` and 125 ps for ``hclk``. In R17 none of the 157
 ``clk`` port registers and none of the 775 ``hclk`` registers lay outside it,
 at SS or at FF, on the extracted layout. To the SoC this means that the
 block's clock pin must be fed early by the insertion delay, so that the
@@ -73,11 +73,11 @@ registers inside meet the CDEF engine's and the writer's registers at the same
 edge. The Liberty views carry the insertion delay as clock-tree path arcs and
 in the setup and hold arcs at the clock pin, so an SoC timing run with them,
 or with the netlist and SPEF, sees it without a manual offset. For example,
-R14's SS model asks ``cdef_valid`` for 131 to 149 ps of setup and 238 to 257 ps
+R17's SS model asks ``cdef_valid`` for 153 to 165 ps of setup and 218 to 255 ps
 of hold at the ``clk`` pin, because the registers inside see the edge some 300 ps later.
 
 The memories' clock pins are on the register tree of ``clk`` and arrive at
-346.5 to 407.0 ps at SS (R14). Three clock gates inside the block stop parts of the
+342.6 to 402.9 ps at SS (R17). Three clock gates inside the block stop parts of the
 core, see "Clock gating".
 
 Resets
@@ -192,7 +192,7 @@ Pins and the notch
 Pins are 0.024 x 0.24 um stubs, on M4 on the vertical edges and on M5 on the
 south edge, centred on tracks. Within a group they follow the order below,
 and buses run from bit 0 upwards. Positions are pin centres in the block's
-coordinates (origin at the southwest corner), from R14's abstract.
+coordinates (origin at the southwest corner), from R17's abstract.
 
 .. list-table::
    :header-rows: 1
@@ -204,16 +204,16 @@ coordinates (origin at the southwest corner), from R14's abstract.
      - span, pitch
    * - pixel input
      - 24
-     - notch's inner vertical edge (x = 145.8 um), M4
+     - notch's inner vertical edge (x = 144.99 um), M4
      - south to north: ``cdef_valid``, ``cdef_ready``, ``cdef_eol``,
        ``cdef_eos``, ``cdef_data[0]`` to ``[19]``
-     - y = 134.748 to 156.828 um, 0.96 um
+     - y = 133.932 to 156.012 um, 0.96 um
    * - restored output
      - 26
      - south, M5
      - west to east: ``dst_valid``, ``dst_ready``, ``dst_eol``, ``dst_eos``,
        ``dst_keep[0]``, ``[1]``, ``dst_data[0]`` to ``[19]``
-     - x = 63.9 to 87.9 um, 0.96 um
+     - x = 63.516 to 87.516 um, 0.96 um
    * - core clock and reset
      - 2
      - south, M5, next to the southwest corner
@@ -227,15 +227,15 @@ coordinates (origin at the southwest corner), from R14's abstract.
        ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hburst``,
        ``hprot``, ``hready``, ``hclk``, ``hwdata``, ``hreadyout``, ``hresp``,
        ``hrdata``, ``irq``
-     - y = 40.476 to 153.948 um, 0.576 um
+     - y = 39.948 to 153.42 um, 0.576 um
    * - supply
      - 2
      - M9 straps, see "Supply"
      - --
      - --
 
-The notch is the box's northeast quarter, from (145.8, 97.2) to the
-northeast corner (291.6, 194.4), 145.8 x 97.2 um in R14. The block has no rows,
+The notch is the box's northeast quarter, from (144.99, 96.66) to the
+northeast corner (289.98, 193.32), 144.99 x 96.66 um. The block has no rows,
 cells, wires or straps in it, and the abstract LEF is clipped to the L, so
 the notch is free on every layer for the CDEF engine. Over the L itself the
 abstract obstructs M1 to M9: the SoC routes nothing across the block, and its
@@ -246,9 +246,9 @@ Supply
 ------
 
 VDD and VSS are block pins on M9: vertical straps 1.6 um wide at a pitch of
-21.6 um, VDD at x = 8.28 um + 21.6 n and VSS at x = 5.08 um + 21.6 n (14 VDD
-and 14 VSS straps in R14). West of the notch they run from y = 1.07 to 193.33
-um, under the notch to y = 96.2 um. Inside, the grid goes down through
+21.6 um, VDD at x = 8.28 um + 21.6 n and VSS at x = 5.08 um + 21.6 n (13 VDD
+and 14 VSS straps in R17). West of the notch they run from y = 1.07 to 192.25
+um, under the notch to y = 95.66 um. Inside, the grid goes down through
 horizontal M8 straps at the same pitch, M7 straps, an M5/M6 mesh at 5.4 um and
 M1/M2 rails; the memories' M4 supply pins are joined by M5 straps
 (``flow/pdn.tcl``). The M8/M9 width and pitch were taken as the SoC's grid.
@@ -258,21 +258,21 @@ match, which changes the floorplan stage and everything after it.
 
 The specification's limit on static IR drop is 3% per rail. The sign-off
 measures the block's own drop, from ideal supplies at the M9 pins to the
-cells. In R14, at the 128.6 mW that the sign-off computed for the sustained
-workload, the worst drop was 19.4 mV on VDD (2.78%), at row buffer 3, and
-18.3 mV on VSS (2.62%), at row buffer 5, both in the band below the notch.
+cells. In R17, at the 128.1 mW that the sign-off computed for the sustained
+workload, the worst drop was 19.3 mV on VDD (2.75%) and 18.3 mV on VSS
+(2.62%), both at row buffer 3, in the band below the notch.
 The SoC's own drop down
 to the M9 pins adds to this, so the SoC must budget its grid above the block
 with the block's share counted as the full 3%. The power behind these figures
 rests on the memories' typical-only Liberty, from which the sign-off's power
-check took 67.1 mW of the 128.6 mW, so the power and the drop are estimates.
+check took 67.1 mW of the 128.1 mW, so the power and the drop are estimates.
 
 Power
 ~~~~~
 
-The table gives the power of R14's final database (commit 89ab26c, SHA-256
-074db60d of the database) from ``make power``, with its extracted parasitics
-in the functional mode (``runs/r14/power.rst``). The workload activity is the
+The table gives the power of R17's final database (SHA-256 e67edd8b of the
+database) from ``make power``, with its extracted parasitics in the
+functional mode (``runs/r17/power.rst``). The workload activity is the
 sign-off's simulation of the sustained 2:1 workload on the final netlist.
 The idle activity comes from a bench on the final netlist that resets both
 domains, programs and commits the first frame and then sends no slice data,
@@ -281,7 +281,7 @@ limits' allowance for each memory instance (16 mW in all), at idle too,
 because the memory models are typical-only. These figures are therefore
 estimates.
 
-.. list-table:: Power in mW (R14)
+.. list-table:: Power in mW (R17)
    :header-rows: 1
 
    * - figure
@@ -294,22 +294,22 @@ estimates.
    * - total
      - 122
      - 128
-     - 149
-     - 42.3
-     - 41.8
-     - 48.7
+     - 148
+     - 42.1
+     - 41.7
+     - 48.6
    * - clock network
-     - 23.9
-     - 26.1
-     - 36.1
-     - 10.2
-     - 10.6
-     - 14.6
+     - 23.5
+     - 25.7
+     - 35.6
+     - 10.1
+     - 10.4
+     - 14.5
    * - self-guided unit
      - 22.8
-     - 25.1
+     - 25.0
      - 29.1
-     - 0.626
+     - 0.627
      - 0.299
      - 0.281
    * - memories
@@ -320,18 +320,18 @@ estimates.
      - 20.1
      - 20.1
    * - leakage
-     - 4.25
-     - 1.72
-     - 1.56
-     - 5.15
-     - 1.84
-     - 1.63
+     - 4.14
+     - 1.71
+     - 1.55
+     - 5.01
+     - 1.82
+     - 1.62
 
-At idle the clock gates leave the self-guided unit at 0.3 mW of its 25.1 mW
-and the clock network at 10.6 of 26.1 mW (TT). The self-guided gate's enable
+At idle the clock gates leave the self-guided unit at 0.3 mW of its 25.0 mW
+and the clock network at 10.4 of 25.7 mW (TT). The self-guided gate's enable
 follows the unit's work and its 28-cycle drain (commit 9b655f8), with no hold
 time after it; R9's idle figure (0.3 mW of 25.6 mW) came from the earlier RTL,
-whose 1,023-cycle hold had run out before its idle window began. The idle activity annotates 22.8% of
+whose 1,023-cycle hold had run out before its idle window began. The idle activity annotates 22.6% of
 the pins (the netlist's named nets and the pins of registers, clock gates and
 memories), and OpenSTA propagates the rest.
 
@@ -349,7 +349,7 @@ ends there.
 
    * - chain
      - clock
-     - flip-flops (R14)
+     - flip-flops (R17)
      - inverts
    * - 0, 1, 3, 5, 7, 8, 10, 12, 14
      - ``clk``
@@ -377,7 +377,7 @@ multiplexed, and the pin is kept for the SoC's test controller. Shift runs
 both clocks at 200 MHz (the ``shift`` mode). Capture with ``scan_en`` low uses
 the functional paths.
 
-In R14 the project's scan flush test shifted a pattern through all 17 chains of
+In R17 the project's scan flush test shifted a pattern through all 17 chains of
 the final database and passed, and the same test failed on a copy with a
 broken chain (chain 5 alone), as it must. No ATPG patterns have been generated, so the fault
 coverage is not known. The chain order is in the final netlist; no separate
@@ -419,7 +419,7 @@ unit's 28-cycle drain, with no hold time after it. The bench run
 ``clock_stop`` stops the unit's clock between passes, between slices and
 between frames and pauses the input for 1,500 to 4,000 cycles between two
 self-guided slices; it failed on a copy of the earlier RTL with its hold cut
-short and passes on the present RTL. Gate-level simulation of R14's synthesized and
+short and passes on the present RTL. Gate-level simulation of R17's synthesized and
 final netlists from three random starts and from all ones passes (the
 sign-off's gatesim check, 24 items). Whether the SoC may stop
 ``clk`` itself while the block is idle has not been specified or tested, so
@@ -489,7 +489,7 @@ The models have a typical timing view only and no layout. The constraints
 therefore derate the memories by 10% early and late, twice the cells' 5%, and
 the GDS keeps them as empty cells under their own names. Every figure that
 rests on them is an estimate: the timing of paths into and out of the
-memories, the power (the memories' Liberty gave about half of R14's 128.6 mW),
+memories, the power (the memories' Liberty gave about half of R17's 128.1 mW),
 the IR drop, and the area of the ten macros (2,902.6 um2). The SoC's own
 memory views must replace them before the block can be signed off for the
 chip. A replacement with another size or pin edge changes the floorplan,
@@ -507,8 +507,8 @@ Hand-off views
 OpenROAD loads the LEF and the Liberty and links both netlists against the
 cell and memory views, and KLayout compares the GDS's outline with the LEF's.
 The views are built, never committed, and ``MANIFEST`` names the database,
-its SHA-256 and the commit. The last build was from R14's final database
-(commit 89ab26c, SHA-256 074db60d of the database), in ``make signoff``;
+its SHA-256 and the commit. The last build was from R17's final database
+(SHA-256 e67edd8b of the database, commit a7b3167), in ``make signoff``;
 every view read back, and the abstract check failed on each of its three
 broken abstracts, as it must.
 
@@ -552,20 +552,16 @@ of one's own.
 Limitations and open items
 --------------------------
 
-Open in R14's sign-off (``signoff/pending`` gives each figure and cause):
+Open, or met without margin, in R17:
 
-- Setup at SS misses by 49.5 ps on 17 endpoints in the self-guided unit
-  (``u_box.ctx_vsq[2][72]`` to ``ctx_a[99]``); TT and FF meet it (+132.4 and
-  +196.8 ps). The worst path launches 78 ps after it captures on two
-  branches of the self-guided clock tree.
-- One pin exceeds the 320 ps slew limit at SS, ``_258340_/A`` at 341.8 ps.
-- The die area is 56,687 um2 against the 56,060 um2 of the box fixed at RTL
-  freeze: the floorplan grew the box with the RTL to 291.6 x 194.4 um. The
-  pin positions, the notch and the straps above are R14's and move with the
-  box.
-- Hold at FF is met by 1.7 ps only. Flat timing at the top can read hold
+- Setup at SS is met by 1.3 ps (``u_sgr_filter.fa_info[56]`` to
+  ``ctx_r1_above[1][0]``), TT and FF by 134.2 and 199.4 ps. The worst path
+  launches 41.7 ps after it captures inside the self-guided clock tree.
+- Hold at FF is met by 4.9 ps only. Flat timing at the top can read hold
   inside a block a few picoseconds worse than the block alone.
-- A COMMIT case found by reasoning (``commit_deferred``, see "Registers").
+- The static IR drop is 2.75% against 3%, see "Supply".
+- A COMMIT case found by reasoning (``commit_deferred`` in
+  ``signoff/pending``, see "Registers").
 - The block synthesizes to 157,181 cells against the 50,000 of the
   Croaker-SRLR requirements. The specification's sizing section gives the
   breakdown by unit.

@@ -1,6 +1,89 @@
 Croaker-SRLR release notes
 ==========================
 
+Release 1.1
+-----------
+
+Release 1.1 hands the signed-off Croaker-SRLR hard macro (``srlr_top``, flat
+on ASAP7 at 1.06 GHz, RTL of commit 01f0fa5) to chip integration. It was
+built by run R17: ``make signoff`` in a clean clone of commit 81f7fe8 with an
+empty build folder ran the flow to GDS, with the ECO rounds, the project's own
+checks and the recording sign-off. ``make signoff RELEASE=1`` at commit
+a7b3167 then ran on R17's build folder, whose stages were all up to date (the
+commits after 81f7fe8 change only the pending list and the specification's
+text), with the project's checks, the views, ``signoff run
+signoff/srlr.toml --record``, the power report and ``signoff run
+signoff/srlr.toml --release`` (see the run record "R17: the fixed outline
+routed, and ``make signoff`` from an empty build folder"). The release commit
+is a7b3167. How the SoC connects and clocks the block is described in
+"Croaker-SRLR integration notes", whose figures are R17's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - verdict of ``signoff run signoff/srlr.toml --record``
+     - SIGNOFF PASS srlr: 28 checks passed, the lock compared
+   * - verdict of ``signoff run signoff/srlr.toml --release``
+     - SIGNOFF PASS srlr: 29 checks passed, the comparison with the recorded
+       figures among them (23 of 23)
+   * - run and commit
+     - R17: flow of commit 81f7fe8, release commit a7b3167, RTL of commit
+       01f0fa5; final database SHA-256 e67edd8b (in the views' ``MANIFEST``)
+   * - project's own checks (``make signoff RELEASE=1``)
+     - 14 of 14 passed: scan flush and the broken-chain case, four-state
+       reset, latency, floorplan and scan targets, utilization, SLVT share,
+       the window-advance loop, the views, the clock report, the power report
+       and both sign-off runs
+   * - outline
+     - 289.98 x 193.32 um (56,058.9 um2), the box fixed at RTL freeze; the
+       notch from (144.99, 96.66) to the northeast corner
+
+The hand-off items are those of release 1.0 below, built by ``make views``
+from R17's final database into ``build/srlr/views/``, never committed.
+
+Open items and margins of release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure (R17)
+     - note
+   * - setup at SS, func
+     - +1.3 ps, worst ``u_sgr_filter.fa_info[56]`` to
+       ``ctx_r1_above[1][0]``; TT +134.2 ps, FF +199.4 ps
+     - met with no margin; the path launches 41.7 ps after it captures
+       inside the self-guided clock tree
+   * - hold at FF
+     - +4.9 ps
+     - flat timing at the top can read hold inside a block a few
+       picoseconds worse than the block alone
+   * - static IR drop
+     - 2.75% (VDD) against 3%
+     - at row buffer 3
+   * - PENDING after a deferred COMMIT (``commit_deferred``)
+     - up to about 8 us against the interface's 25 ns, in one case found by
+       reasoning and reached by no bench run
+     - two FRAME_FIRST headers waiting in the parameter FIFO, the second
+       claiming a new COMMIT
+   * - memory models
+     - typical-only, no layout
+     - the kit's example memories stand in for the SoC's; every figure that
+       rests on them is an estimate
+   * - ATPG
+     - no patterns, fault coverage unknown
+     - not run; the scan flush test shows that every chain shifts
+
+Changes since release 1.0: the floorplan takes the box fixed at RTL freeze
+(289.98 x 193.32 um instead of R14's 291.6 x 194.4 um), so pin positions, the
+notch and the supply straps moved (13 VDD and 14 VSS straps); the keep-out band
+at the notch's inner corner is 5 um wide and the row buffers stand 6.48 um
+below the notch; the ECO stage runs in rounds on the routed layout's
+extraction. The RTL is unchanged. Release 1.0's three failing checks (setup,
+one slew pin, die area) pass.
+
 Release 1.0
 -----------
 
@@ -18,7 +101,7 @@ documents and the pending rows of its three failing checks, and change no
 input of the flow. Later commits change the flow (the outline fixed at RTL
 freeze, the ECO in rounds; see the run records "R15: the fixed outline, and
 the router held at the notch's inner corner" and "R16: ECO rounds on R14's
-routed database"); no release has been made from them. How the SoC connects and clocks the block is described in
+routed database"); release 1.1 above was made from them. How the SoC connects and clocks the block is described in
 "Croaker-SRLR integration notes".
 
 Sign-off
