@@ -216,7 +216,7 @@ Open, or met without margin:
   the second round, at a 15 ps margin, met.
 
 CI runs `.ci/run` on a clean clone with an empty HOME; the last measured run
-(commit 177fd37) passed in 1,621 s (27 minutes), against the 20 minutes that
-CI aims at. Most of it is the flow through placement (synthesis, floorplan,
+(commit 35570fd, on the build machine) passed in 1,454 s (24 minutes), against
+the 20 minutes that CI aims at. Most of it is the flow through placement (synthesis, floorplan,
 global placement and the placement's repair at 8 threads), which already runs
 beside the function checks; it was not shortened further.
