@@ -98,8 +98,9 @@ row"); the row was removed at commit 64d9a07 while the sign-off step was
 running, too late for it, since the command reads the pending list at its
 start. ``runs/r17/signoff_record_first.txt`` lists that run's checks and
 figures from its report, and ``runs/r17/worst_setup_ss.txt`` its worst setup
-path at SS: a scan flop's output through a chain of ten BUFx2 repair buffers
-of fan-out ten, +1.3 ps.
+path at SS: a scan flop's output through a chain of ten BUFx2 buffers of
+fan-out ten, which synthesis built for its fan-out (their names are the
+synthesized netlist's), +1.3 ps.
 
 The project's own checks in that ``make signoff`` all passed: scan flush of
 all 17 chains and the broken-chain case, four-state reset, latency, floorplan

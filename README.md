@@ -207,7 +207,8 @@ Open, or met without margin:
   beyond the specification's uncertainties. The worst setup path launches
   41.7 ps after it captures inside the self-guided clock tree, whose branches
   are not balanced with the free tree's (`clk` skew 82.3 ps at SS); its data
-  runs through a chain of ten BUFx2 repair buffers of fan-out ten.
+  runs through a chain of ten BUFx2 buffers of fan-out ten that
+  synthesis built for the start point's fan-out.
 - The IR drop is 2.75% against 3%, at row buffer 3.
 - The sign-off verdict comes from a second `make signoff` on R17's build
   folder: the first, from the empty folder, failed only on a pending row
