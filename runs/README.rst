@@ -212,3 +212,13 @@ wrote the present file), and later runs compare against it.
      - 0 on the first global routes (27.1% used)
      - 0 router violations after 17 passes and after each ECO round
      - 157,181 synthesized cells; die area 56,058.9 um2
+   * - R18 (RTL of 01f0fa5, make signoff RELEASE=1 in a clean clone of
+       8ebdabf with an empty build folder; release 1.1 rebuilt)
+     - GDS, the project's own checks, the recording sign-off run
+     - every stage figure equal to R17's; +1.32 after ECO round 2; +1.3 at
+       sign-off (SIGNOFF PASS)
+     - equal to R17's
+     - +4.9 at FF (sign-off)
+     - 0 on the first global routes, as R17
+     - 0 router violations, the same pass counts as R17
+     - final database SHA-256 e67edd8b, equal to release 1.1's
