@@ -194,3 +194,104 @@ Second review
        across slices.
      - every bench run compares ``dst_keep``
      - passed
+
+Review of the COMMIT change
+---------------------------
+
+Release 1.1 lets PENDING stay set up to about 8 us when a FRAME_FIRST header
+claims a new COMMIT while the taken set of a one-slice frame still waits in
+the parameter FIFO (``commit_deferred`` in ``signoff/pending``). The change
+planned for release 1.2 removes the deferred claim: the parameter port holds
+``lrp_ready`` low while a taken set waits and a new request is pending, so
+the next FRAME_FIRST header is accepted only after the waiting frame has
+started and then claims and copies at once. The plan was reviewed before any
+patch was written, against the requirements, the specification's
+"Configuration and status crossings" and the interface's "Parameters",
+"Ordering rules", "Malformed streams", "Commit" and "Resets", by working the
+COMMIT cases through it cycle by cycle. Nothing was simulated in the review.
+Every finding is open: the plan is revised and the patch written only after
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 30 14 8
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - state
+   * - C1
+     - high
+     - ``rst_n`` falls while the port accepts a FRAME_FIRST header with a
+       COMMIT pending and no set waiting. The header claims and the
+       acknowledge rises, but the same reset edge clears the FIFO, so the set
+       never reaches ``cfg``. PENDING clears and the restarted frame runs on
+       the old set. Release 1.1 has the same fault, and the planned hold
+       makes it likely, since the waiting header is accepted at the first
+       edge after the hold falls.
+     - The claim also needs the core out of reset, so the request stays
+       pending for the first FRAME_FIRST header after ``rst_n``, as the
+       interface's "Resets" says.
+     - none yet: needs a bench run with ``rst_n`` at that edge
+     - open
+   * - C2
+     - high
+     - Malformed stream: two stray unit words ahead of a waiting one-slice
+       frame, a COMMIT pending, and a source that sends a slice's pixels
+       only after its header is accepted. Each stray word drops a slice and
+       uses up a pixel slice, so the waiting frame can start only after
+       pixels that follow the held header. The port holds until ``rst_n``.
+       Release 1.1 does not hang here.
+     - Drop the hold once a stray word has been seen while a set waits, and
+       defer that claim as release 1.1 does, with the late PENDING listed
+       for that case; or state in the interface that a source must not hold
+       pixels back until the parameters are accepted.
+     - none yet
+     - open
+   * - C3
+     - medium
+     - The bench's ``commit`` run (three two-slice frames, each COMMIT
+       written about 20 ns after the previous header) meets the hold at
+       every frame boundary, for thousands of cycles, not only with
+       one-slice frames as the plan said.
+     - State the cost: with a full FIFO about one cycle a frame, because
+       ``lrp_ready`` rises one edge later than before; measure it on a
+       multi-frame run that commits ahead, and weigh the second taken set
+       (363 flip-flops and about 1,100 cells) again.
+     - none yet
+     - open
+   * - C4
+     - low
+     - A header accepted without a claim while the hold rises can come up to
+       four ``clk`` cycles (3.8 ns) after the COMMIT, not 2.8 ns.
+     - Correct the figure; it is still inside the interface's 10 ns.
+     - specification text
+     - open
+   * - C5
+     - low
+     - With each synchronizer missing its first edge, PENDING clears
+       0.94 + 7.5 + 2.5 + 2.83 + 0.94 + 7.5 = 22.2 ns after the take, not
+       18.1 ns as "Configuration and status crossings" says.
+     - Give 22.2 ns, which leaves 2.8 ns against the interface's 25 ns.
+     - the crossing's unit test (15.2 ns measured over eight seeds)
+     - open
+   * - C6
+     - medium
+     - A frame runs on set S0 while a one-slice frame's header has claimed S1
+       and waits. ``rst_n`` moves S1 into ``cfg``, and a restart of the
+       frame's stripe with STRIPE_FIRST but not FRAME_FIRST, which the
+       interface allows, runs on S1. Release 1.1 behaves so too.
+     - Say in the interface that after ``rst_n`` the last acknowledged set
+       is in use.
+     - none yet
+     - open
+   * - C7
+     - medium
+     - No bench run reaches the failing case (two one-slice frames waiting,
+       the second with a new COMMIT written after the first header).
+     - A directed case with three one-slice frames, each COMMIT written just
+       after the previous header, checked by the take check.
+     - none yet
+     - open
