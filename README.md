@@ -202,7 +202,12 @@ Open, or met without margin:
   the project's own): when two FRAME_FIRST headers wait in the parameter FIFO
   and the second claims a new COMMIT, PENDING stays set until the first one's
   frame starts, up to about 8 us, against the interface's 25 ns. Each frame
-  still gets its own set.
+  still gets its own set. The change for release 1.2 (the parameter port
+  holding back while a taken set waits and a new request is pending) has a
+  reviewed plan with seven open findings, two of them faults of the plan
+  (a COMMIT lost at a core reset, and a hold that a malformed stream can
+  make permanent), in the design review record; no patch, ECO stage or ECO
+  sign-off exists yet.
 - Setup at SS is met by +1.3 ps and hold at FF by +4.9 ps, with no margin
   beyond the specification's uncertainties. The worst setup path launches
   41.7 ps after it captures inside the self-guided clock tree, whose branches
@@ -210,6 +215,10 @@ Open, or met without margin:
   runs through a chain of ten BUFx2 buffers of fan-out ten that
   synthesis built for the start point's fan-out.
 - The IR drop is 2.75% against 3%, at row buffer 3.
+- R18 rebuilt release 1.1 from a clean clone of 8ebdabf with an empty build
+  folder: its final database has the release's SHA-256 (e67edd8b), every
+  stage figure equals R17's, and its recording sign-off run gave SIGNOFF PASS
+  srlr (28 passed).
 - The sign-off verdict comes from a second `make signoff` on R17's build
   folder: the first, from the empty folder, failed only on a pending row
   that had nothing under it any more (see R17's record). The first ECO round
