@@ -214,9 +214,10 @@ wrote the present file), and later runs compare against it.
      - 157,181 synthesized cells; die area 56,058.9 um2
    * - R18 (RTL of 01f0fa5, make signoff RELEASE=1 in a clean clone of
        8ebdabf with an empty build folder; release 1.1 rebuilt)
-     - GDS, the project's own checks, the recording sign-off run
+     - GDS, the project's own checks (14 of 14), sign-off at record and
+       release
      - every stage figure equal to R17's; +1.32 after ECO round 2; +1.3 at
-       sign-off (SIGNOFF PASS)
+       sign-off (SIGNOFF PASS at record and release)
      - equal to R17's
      - +4.9 at FF (sign-off)
      - 0 on the first global routes, as R17

@@ -39,6 +39,9 @@ The recording sign-off run on R18's database gave
 same eight mutant survivors as R17. The lock holds no locked limits file
 on this machine, and the lock check passed on what it holds.
 
-The release run (``--release``) and the project's own steps of the same
-``make signoff RELEASE=1`` had not finished when this record was written,
-so their verdicts are not recorded here.
+The release run of the same ``make signoff RELEASE=1`` gave
+``SIGNOFF PASS srlr: 29 passed`` (``r18/signoff_release.txt``), and all 14
+of the project's own steps passed (``r18/make_signoff.txt``: scan flush and
+broken chain, four-state reset, latency, floorplan targets, utilization,
+SLVT share, the one-cycle loop, views, clock trees, power and both sign-off
+runs).

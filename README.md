@@ -217,8 +217,9 @@ Open, or met without margin:
 - The IR drop is 2.75% against 3%, at row buffer 3.
 - R18 rebuilt release 1.1 from a clean clone of 8ebdabf with an empty build
   folder: its final database has the release's SHA-256 (e67edd8b), every
-  stage figure equals R17's, and its recording sign-off run gave SIGNOFF PASS
-  srlr (28 passed).
+  stage figure equals R17's, its sign-off runs gave SIGNOFF PASS srlr at
+  record (28 passed) and release (29 passed), and 14 of 14 project steps
+  passed.
 - The sign-off verdict comes from a second `make signoff` on R17's build
   folder: the first, from the empty folder, failed only on a pending row
   that had nothing under it any more (see R17's record). The first ECO round
