@@ -1,0 +1,242 @@
+"""Structural comparison of two synthesized netlists for the functional ECO.
+
+Every net gets a signature: a register output by the register's name, a port by its name, a macro pin by the macro's
+name and pin, a constant by its value, and a gate's output by its cell type and its inputs' signatures. Equal
+signatures are the same logic, so an endpoint (a register input) whose signature differs between the two netlists
+has changed, and a net of the new netlist whose signature also exists in the old one is logic the layout already has.
+"""
+import re
+from collections import defaultdict
+
+INSTANCE = re.compile(r"^\s+(\S+)\s+(\\\S+|\S+)\s+\($")
+ASSIGN = re.compile(r"^\s+assign\s+(.*\S)\s+=\s+(.*\S)\s*;$")
+PIN = re.compile(r"^\s+\.(\w+)\((.*)\),?$")
+PORT = re.compile(r"^\s+(input|output)\s+(\[(\d+):(\d+)\]\s+)?(\\\S+|\S+);$")
+WIRE = re.compile(r"^\s+wire\s+\[(\d+):(\d+)\]\s+(\\\S+|\S+);$")
+SLICE = re.compile(r"^(.*)\[(\d+):(\d+)\]$")
+CONSTANT = re.compile(r"^(\d+)'h([0-9a-fA-F]+)$")
+
+REGISTER_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
+
+
+def plain(name):
+    """A name as the layout database and the reports spell it, without Verilog escapes."""
+    name = name.strip()
+    if name.startswith("\\"):
+        name = name[1:]
+    return name.replace("\\", "")
+
+
+def register_name(instance):
+    """The register's name, without the flip-flop kind that synthesis appends."""
+    return REGISTER_SUFFIX.sub("", plain(instance))
+
+
+def split_bits(expression, widths=None):
+    """The nets of a pin connection, most significant first."""
+    widths = widths or {}
+    expression = expression.strip()
+    if expression.startswith("{"):
+        parts = []
+        depth = 0
+        current = ""
+        for char in expression[1:-1]:
+            if char == "," and depth == 0:
+                parts.append(current)
+                current = ""
+                continue
+            depth += char == "{"
+            depth -= char == "}"
+            current += char
+        parts.append(current)
+        bits = []
+        for part in parts:
+            bits.extend(split_bits(part, widths))
+        return bits
+    match = CONSTANT.match(expression)
+    if match:
+        width = int(match.group(1))
+        value = int(match.group(2), 16)
+        return [f"1'b{(value >> bit) & 1}" for bit in reversed(range(width))]
+    name = plain(expression)
+    match = SLICE.match(name)
+    if match and match.group(1) in widths:
+        high, low = int(match.group(2)), int(match.group(3))
+        step = -1 if high >= low else 1
+        return [f"{match.group(1)}[{bit}]" for bit in range(high, low + step, step)]
+    if name in widths:
+        high, low = widths[name]
+        step = -1 if high >= low else 1
+        return [f"{name}[{bit}]" for bit in range(high, low + step, step)]
+    return [name]
+
+
+class Netlist:
+    """Cells, pins and ports of one flat module, with pin directions from the masters."""
+
+    def __init__(self, path, directions):
+        self.cells = {}
+        self.inputs = set()
+        self.outputs = set()
+        self.directions = directions
+        widths = {}
+        current = None
+        with open(path) as handle:
+            for line in handle:
+                if current is None:
+                    match = PORT.match(line)
+                    if match:
+                        kind, _, high, low, name = match.groups()
+                        name = plain(name)
+                        if high is not None:
+                            widths[name] = (int(high), int(low))
+                        names = [name] if high is None else [f"{name}[{bit}]" for bit in
+                                                            range(min(int(high), int(low)), max(int(high), int(low)) + 1)]
+                        (self.inputs if kind == "input" else self.outputs).update(names)
+                        continue
+                    match = WIRE.match(line)
+                    if match:
+                        widths[plain(match.group(3))] = (int(match.group(1)), int(match.group(2)))
+                        continue
+                    match = ASSIGN.match(line)
+                    if match:
+                        targets = split_bits(match.group(1), widths)
+                        sources = split_bits(match.group(2), widths)
+                        if len(targets) != len(sources):
+                            raise SystemExit(f"eco: unequal widths in {path}: {line.rstrip()}")
+                        for target, source in zip(targets, sources):
+                            self.cells[f"$assign${target}"] = ("$assign", {"A": source, "Y": target})
+                        continue
+                    match = INSTANCE.match(line)
+                    if match and match.group(1) not in ("module", "input", "output", "wire"):
+                        current = (plain(match.group(1)), plain(match.group(2)), {})
+                    continue
+                if line.strip() == ");":
+                    self.cells[current[1]] = (current[0], current[2])
+                    current = None
+                    continue
+                match = PIN.match(line)
+                if not match:
+                    raise SystemExit(f"eco: unread line in {path}: {line.rstrip()}")
+                pin, expression = match.groups()
+                bits = split_bits(expression, widths)
+                if len(bits) == 1:
+                    current[2][pin] = bits[0]
+                else:
+                    width = len(bits)
+                    for index, net in enumerate(bits):
+                        current[2][f"{pin}[{width - 1 - index}]"] = net
+
+        self.driver = {}
+        self.loads = defaultdict(list)
+        for name, (kind, pins) in self.cells.items():
+            for pin, net in pins.items():
+                direction = self.direction(kind, pin)
+                if direction == "OUTPUT":
+                    if net in self.driver:
+                        raise SystemExit(f"eco: net {net} has two drivers in {path}")
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads[net].append((name, pin))
+
+    def direction(self, kind, pin):
+        base = pin.split("[")[0]
+        if kind.startswith("$"):
+            return "OUTPUT" if base in ("Y", "Q") else "INPUT"
+        try:
+            return self.directions[kind][base]
+        except KeyError:
+            raise SystemExit(f"eco: no direction for pin {pin} of {kind}")
+
+    def is_register(self, name):
+        kind = self.cells[name][0]
+        return kind.startswith("DFF") or (kind.startswith("$_") and "DFF" in kind)
+
+    def registers(self):
+        return {register_name(name): name for name in self.cells if self.is_register(name)}
+
+
+class Signatures:
+    """Hash-consed signatures, shared by the netlists compared, so that equal logic gets the same number."""
+
+    def __init__(self, leaf_kinds):
+        self.table = {}
+        self.leaf_kinds = leaf_kinds
+
+    def intern(self, key):
+        return self.table.setdefault(key, len(self.table))
+
+    def of_netlist(self, netlist):
+        memo = {}
+
+        def leaf(net):
+            if net.startswith("1'b"):
+                return ("const", net[3])
+            if net in netlist.inputs:
+                return ("port", net)
+            if net not in netlist.driver:
+                return ("undriven", net)
+            name, pin = netlist.driver[net]
+            kind = netlist.cells[name][0]
+            if kind.startswith("TIEHI"):
+                return ("const", "1")
+            if kind.startswith("TIELO"):
+                return ("const", "0")
+            if netlist.is_register(name):
+                return ("register", register_name(name), pin)
+            if any(kind.startswith(prefix) for prefix in self.leaf_kinds):
+                return ("cell", name, pin)
+            return None
+
+        for start in list(netlist.driver) + list(netlist.inputs) + list(netlist.loads):
+            if start in memo:
+                continue
+            stack = [start]
+            while stack:
+                net = stack[-1]
+                if net in memo:
+                    stack.pop()
+                    continue
+                key = leaf(net)
+                if key is not None:
+                    memo[net] = self.intern(key)
+                    stack.pop()
+                    continue
+                name, pin = netlist.driver[net]
+                kind, pins = netlist.cells[name]
+                if kind == "$assign":
+                    source = pins["A"]
+                    if source.startswith("1'b"):
+                        memo[net] = self.intern(("const", source[3]))
+                        stack.pop()
+                    elif source in memo:
+                        memo[net] = memo[source]
+                        stack.pop()
+                    else:
+                        stack.append(source)
+                    continue
+                inputs = sorted((p, n) for p, n in pins.items() if netlist.direction(kind, p) != "OUTPUT")
+                waiting = [n for _, n in inputs if n not in memo]
+                if waiting:
+                    stack.extend(waiting)
+                    continue
+                memo[net] = self.intern((kind, pin, tuple((p, memo[n]) for p, n in inputs)))
+                stack.pop()
+        return memo
+
+
+def endpoints(netlist, leaf_kinds):
+    """Register inputs, leaf cell inputs and output ports, each with the net that reaches it."""
+    points = {}
+    for name, (kind, pins) in netlist.cells.items():
+        if netlist.is_register(name):
+            for pin, net in pins.items():
+                if netlist.direction(kind, pin) != "OUTPUT":
+                    points[("register", register_name(name), pin)] = net
+        elif kind.startswith(leaf_kinds):
+            for pin, net in pins.items():
+                if netlist.direction(kind, pin) != "OUTPUT":
+                    points[("cell", name, pin)] = net
+    for port in netlist.outputs:
+        points[("port", port)] = port
+    return points

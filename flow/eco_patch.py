@@ -1,0 +1,319 @@
+"""Functional ECO on the released layout: the logic that the patched RTL's synthesis changed, placed and routed.
+
+The registers whose next state changed are found by comparing the released synthesis with the patched one
+(flow/eco_netlist.py). Their new input cones are built in the database from the patched netlist, reusing every net
+whose logic the layout already has, and the gates that fed only their old inputs are removed. The new cells are placed
+beside the cells they connect to, legalized with every other cell locked, and only the touched nets lose their wires.
+flow/eco_route.tcl routes them in a session of its own.
+
+Environment: INPUT_DB (the released final database), RELEASE_NETLIST and ECO_NETLIST (the two syntheses),
+STAGE_DIR, FLOW_DIR and what flow/load_corners.tcl reads.
+"""
+import json
+import os
+import sys
+
+import odb
+from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from eco_netlist import Netlist, Signatures, endpoints, plain, register_name  # noqa: E402
+
+out = os.environ["STAGE_DIR"]
+tech = Tech()
+design = Design(tech)
+design.evalTclString("source $::env(FLOW_DIR)/load_corners.tcl")
+block = design.getBlock()
+db = block.getDataBase()
+log = open(os.path.join(out, "eco_patch.log"), "w")
+
+
+def say(text):
+    print(f"eco: {text}")
+    log.write(text + "\n")
+
+
+# pin directions of every master
+directions = {}
+for library in db.getLibs():
+    for master in library.getMasters():
+        directions[master.getName()] = {mterm.getName().split("[")[0]: mterm.getIoType()
+                                        for mterm in master.getMTerms()}
+
+leaf_kinds = ("ICG", "fake")
+
+
+def signature(memo, net):
+    if net.startswith("1'b"):
+        return signatures.intern(("const", net[3]))
+    return memo[net]
+
+
+# Registers whose next state changed, from the two syntheses at their generic gates, before technology mapping
+# spreads a small change over unrelated logic. A register's inputs (data, enable, reset) are compared together.
+signatures = Signatures(leaf_kinds)
+generic = {}
+for side in ("RELEASE", "PATCHED"):
+    netlist = Netlist(os.environ[f"GENERIC_{side}"], directions)
+    memo = signatures.of_netlist(netlist)
+    generic[side] = {point: signature(memo, net) for point, net in endpoints(netlist, leaf_kinds).items()}
+
+
+def grouped(points):
+    result = {}
+    for point, number in points.items():
+        key = point[:2]
+        result.setdefault(key, []).append((point[2:], number))
+    return {key: sorted(value) for key, value in result.items()}
+
+
+release_points = grouped(generic["RELEASE"])
+patched_points = grouped(generic["PATCHED"])
+for point in sorted(set(release_points) ^ set(patched_points)):
+    side = "patched" if point in patched_points else "released"
+    say(f"only in the {side} synthesis: {point}")
+if set(patched_points) - set(release_points):
+    sys.exit("eco: the patch adds registers, cells or ports, which this stage does not place")
+changed = sorted(point for point in patched_points if patched_points[point] != release_points[point])
+say(f"{len(changed)} registers changed")
+for point in changed:
+    say(f"  {point[1]}")
+    if point[0] != "register":
+        sys.exit(f"eco: {point} changed; only registers are patched")
+
+# the patched gate-level netlist, whose cones are built, and the released one, whose nets the layout may still have
+release = Netlist(os.environ["RELEASE_NETLIST"], directions)
+patched = Netlist(os.environ["ECO_NETLIST"], directions)
+release_signature = signatures.of_netlist(release)
+patched_signature = signatures.of_netlist(patched)
+patched_registers = patched.registers()
+
+# the layout's cells and nets by their plain names
+instances = {plain(inst.getName()): inst for inst in block.getInsts()}
+nets = {plain(net.getName()): net for net in block.getNets()}
+registers = {}
+for name, inst in instances.items():
+    if inst.getMaster().getName().startswith(("DFF", "SDF")):
+        registers[register_name(name)] = inst
+
+# nets of the released netlist by signature, where the layout still has a net of that name with a driver
+release_nets = {}
+for net, number in release_signature.items():
+    release_nets.setdefault(number, []).append(net)
+
+
+def driven(net):
+    return net is not None and (any(iterm.isOutputSignal() for iterm in net.getITerms())
+                                or any(bterm.getIoType() == "INPUT" for bterm in net.getBTerms()))
+
+
+def existing(number):
+    for name in sorted(release_nets.get(number, [])):
+        net = nets.get(name)
+        if driven(net):
+            return net
+    return None
+
+
+created_cells = []
+created_nets = []
+built = {}
+
+
+def new_net(stem=None):
+    net = odb.dbNet_create(block, f"eco_net_{len(created_nets)}")
+    created_nets.append(net)
+    return net
+
+
+def realize(net_name):
+    """The layout's net for a net of the patched netlist, building its driver and cone where the layout lacks it."""
+    number = signature(patched_signature, net_name)
+    if number in built:
+        return built[number]
+    found = existing(number)
+    if found is not None:
+        built[number] = found
+        return found
+    if net_name.startswith("1'b") or patched.driver.get(net_name, ("", ""))[0] and \
+            patched.cells[patched.driver[net_name][0]][0].startswith(("TIEHI", "TIELO")):
+        value = net_name[3] if net_name.startswith("1'b") else \
+            ("1" if patched.cells[patched.driver[net_name][0]][0].startswith("TIEHI") else "0")
+        master_name, pin = os.environ["TIEHI_CELL" if value == "1" else "TIELO_CELL"].split()
+        index = len(created_cells)
+        inst = odb.dbInst_create(block, db.findMaster(master_name), f"eco_cell_{index}")
+        created_cells.append(inst)
+        result = new_net(f"{index}")
+        inst.findITerm(pin).connect(result)
+    elif net_name in patched.inputs:
+        bterm = block.findBTerm(net_name)
+        result = bterm.getNet() if bterm is not None else None
+        if result is None:
+            sys.exit(f"eco: input {net_name} has no net in the layout")
+    elif net_name not in patched.driver:
+        sys.exit(f"eco: {net_name} has no driver in the patched netlist")
+    else:
+        cell, pin = patched.driver[net_name]
+        kind, pins = patched.cells[cell]
+        if patched.is_register(cell):
+            inst = registers.get(register_name(cell))
+            if inst is None:
+                sys.exit(f"eco: register {register_name(cell)} is not in the layout")
+            result = inst.findITerm(pin).getNet()
+            if result is None:
+                result = new_net(f"{len(created_nets)}")
+                inst.findITerm(pin).connect(result)
+        elif kind.startswith(leaf_kinds):
+            inst = instances.get(cell)
+            if inst is None:
+                sys.exit(f"eco: cell {cell} is not in the layout")
+            result = inst.findITerm(pin).getNet()
+        else:
+            master = db.findMaster(kind)
+            index = len(created_cells)
+            inst = odb.dbInst_create(block, master, f"eco_cell_{index}")
+            created_cells.append(inst)
+            result = new_net(f"{index}")
+            for input_pin, input_net in sorted(pins.items()):
+                if patched.direction(kind, input_pin) == "OUTPUT":
+                    continue
+                inst.findITerm(input_pin).connect(realize(input_net))
+            inst.findITerm(pin).connect(result)
+    built[number] = result
+    return result
+
+
+# remember every net's pins, so that the nets whose pins change lose their wires
+def net_pins(net):
+    return sorted([f"{plain(i.getInst().getName())}/{i.getMTerm().getName()}" for i in net.getITerms()]
+                  + [b.getName() for b in net.getBTerms()])
+
+
+pins_before = {net.getName(): net_pins(net) for net in block.getNets() if not net.isSpecial()}
+start_status = {inst.getName(): inst.getPlacementStatus() for inst in block.getInsts()}
+
+# fill comes out and goes back in the final stage
+fill_prefixes = tuple(os.environ["FILL_CELLS"].split())
+fill = [inst for inst in block.getInsts() if inst.getMaster().getName() in fill_prefixes]
+for inst in fill:
+    odb.dbInst_destroy(inst)
+say(f"{len(fill)} fill cells removed")
+
+# incremental global routing follows every change from here
+design.evalTclString("global_route -start_incremental")
+
+# new inputs for the changed registers
+old_inputs = []
+for _, register in changed:
+    cell = patched_registers.get(register)
+    if cell is None or register not in registers:
+        sys.exit(f"eco: register {register} is missing from the patched netlist or the layout")
+    kind, pins = patched.cells[cell]
+    inst = registers[register]
+    iterm = inst.findITerm("D")
+    old = iterm.getNet()
+    new = realize(pins["D"])
+    if old is not None and old.getId() == new.getId():
+        continue
+    iterm.disconnect()
+    iterm.connect(new)
+    if old is not None:
+        old_inputs.append(old)
+say(f"{len(created_cells)} cells and {len(created_nets)} nets built")
+
+# gates that now drive nothing, back through their inputs
+removed_cells = []
+work = list(old_inputs)
+while work:
+    net = work.pop()
+    if any(not i.isOutputSignal() for i in net.getITerms()) or any(b.getIoType() != "INPUT" for b in net.getBTerms()):
+        continue
+    drivers = [i for i in net.getITerms() if i.isOutputSignal()]
+    for iterm in drivers:
+        inst = iterm.getInst()
+        name = inst.getMaster().getName()
+        if name.startswith(("DFF", "SDF", "ICG", "fake", "TAP")):
+            continue
+        outputs = [i for i in inst.getITerms() if i.isOutputSignal() and i.getNet() is not None]
+        if any(len([load for load in i.getNet().getITerms() if not load.isOutputSignal()]) or i.getNet().getBTerms()
+               for i in outputs):
+            continue
+        inputs = [i.getNet() for i in inst.getITerms() if i.isInputSignal() and i.getNet() is not None]
+        removed_cells.append((inst.getName(), name))
+        odb.dbInst_destroy(inst)
+        work.extend(inputs)
+    if not net.getITerms() and not net.getBTerms():
+        pins_before.pop(net.getName(), None)
+        odb.dbNet_destroy(net)
+say(f"{len(removed_cells)} cells removed")
+
+# places beside the cells they connect to
+def centre(inst):
+    box = inst.getBBox()
+    return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+
+
+placed = set()
+for _ in range(len(created_cells) + 1):
+    progress = False
+    for inst in created_cells:
+        if inst.getId() in placed:
+            continue
+        points = []
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is None or net.isSpecial():
+                continue
+            for other in net.getITerms():
+                neighbour = other.getInst()
+                if neighbour.getId() == inst.getId():
+                    continue
+                if neighbour.getId() in placed or neighbour.getName() in start_status:
+                    points.append(centre(neighbour))
+        if not points:
+            continue
+        x = sum(p[0] for p in points) // len(points)
+        y = sum(p[1] for p in points) // len(points)
+        inst.setLocation(x, y)
+        inst.setPlacementStatus("PLACED")
+        placed.add(inst.getId())
+        progress = True
+    if not progress:
+        break
+if len(placed) != len(created_cells):
+    sys.exit("eco: some new cells connect to no placed cell")
+
+for inst in block.getInsts():
+    if inst.getName() in start_status:
+        inst.setPlacementStatus("LOCKED")
+design.evalTclString("detailed_placement")
+for inst in block.getInsts():
+    if inst.getName() in start_status:
+        inst.setPlacementStatus(start_status[inst.getName()])
+design.evalTclString("check_placement -verbose")
+
+# wires of the nets whose pins changed, and of the new nets
+touched = []
+for net in block.getNets():
+    if net.isSpecial():
+        continue
+    if pins_before.get(net.getName()) != net_pins(net):
+        touched.append(net)
+for net in touched:
+    wire = net.getWire()
+    if wire is not None:
+        odb.dbWire_destroy(wire)
+say(f"{len(touched)} nets touched")
+design.evalTclString(f"global_route -end_incremental -congestion_report_file {out}/congestion.rpt")
+design.evalTclString(f"write_db {out}/eco_placed.odb")
+
+with open(os.path.join(out, "patch.json"), "w") as handle:
+    json.dump({
+        "changed_registers": [point[1] for point in changed],
+        "cells_added": [(inst.getName(), inst.getMaster().getName()) for inst in created_cells],
+        "cells_removed": removed_cells,
+        "fill_removed": len(fill),
+        "nets_touched": sorted(net.getName() for net in touched),
+    }, handle, indent=1)
+with open(os.path.join(out, "touched.txt"), "w") as handle:
+    handle.write(f"{len(touched)}\n")
