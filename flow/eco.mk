@@ -70,13 +70,18 @@ $(ECO_PATCH)/eco.odb: $(ECO_PATCH)/inputs.sha
 	STAGE_DIR=$(@D) INPUT_DB=$(@D)/eco_placed.odb ECO_TOUCHED=$$(cat $(@D)/touched.txt) \
 	  $(OPENROAD) -log $(@D)/route.log flow/eco_route.tcl
 
-# the release's repair rounds on the patched layout
+# The release's repair rounds on the patched layout, with small margins: release 1.1 closed at +1.3 ps setup and
+# +4.9 ps hold, and its own margins (5 ps, 15 ps in later rounds, 10% on slew and load) would have every round
+# repair endpoints all over the block that the patch never touched.
+ECO_PATCH_MARGINS = ECO_SETUP_MARGIN=2 ECO_LATER_SETUP_MARGIN=2 ECO_HOLD_MARGIN=2 ECO_SLEW_MARGIN=0 ECO_CAP_MARGIN=0
+
 $(ECO_ROUNDS_DIR)/inputs.sha: $(ECO_PATCH)/eco.odb FORCE
 	@$(STAMP) $@ $(ECO_PATCH)/eco.odb $(FUNC_SDC) flow/load_corners.tcl flow/eco_rounds.sh flow/eco_extract.tcl flow/eco.tcl \
-	  flow/eco_route.tcl $(call settings,$(ECO_SETTINGS))
+	  flow/eco_route.tcl $(call settings,$(ECO_SETTINGS)) $(ECO_PATCH_MARGINS)
 
 $(ECO_ROUNDS_DIR)/eco.odb: $(ECO_ROUNDS_DIR)/inputs.sha
-	STAGE_DIR=$(@D) INPUT_DB=$(ECO_PATCH)/eco.odb OPENROAD='$(OPENROAD)' bash flow/eco_rounds.sh 2>&1 | tee $(@D)/eco_rounds.log
+	STAGE_DIR=$(@D) INPUT_DB=$(ECO_PATCH)/eco.odb OPENROAD='$(OPENROAD)' $(ECO_PATCH_MARGINS) bash flow/eco_rounds.sh 2>&1 \
+	  | tee $(@D)/eco_rounds.log
 	$(PYTHON) scripts/drc_summary.py $(@D)/eco_drc.rpt | tee $(@D)/drc_summary.txt
 
 # fill, final database, parasitics and the GDS, as the release's final stage
