@@ -449,6 +449,12 @@ rules". In short:
   independent streams, but the first slice of a frame must carry
   FRAME_FIRST, and its COMMIT must have completed at least 10 ns before that
   header is accepted.
+- From release 1.2, the next frame's FRAME_FIRST header can wait at the
+  port when software commits ahead: while a one-slice frame's header has
+  taken its set and waits behind a frame in work, and a newer COMMIT is
+  pending, the port takes no FRAME_FIRST header until that frame starts, and
+  other words at half rate. Release 1.1 accepts the header and lets PENDING
+  stay set until the frame starts, up to about 8.3 us.
 - The host must be able to send a whole slice while ``dst_`` is stalled,
   because the output of a slice starts only after its first restored row is
   complete.

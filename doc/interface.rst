@@ -348,6 +348,12 @@ Ordering rules
 - Pixels and parameters are independent streams. The block accepts pixels of
   a slice before its header has arrived, up to its input buffer, and the
   header and unit words of the next slice while the current one is in work.
+- From release 1.2, while the core holds a taken set for a FRAME_FIRST header
+  whose frame has not started and a newer COMMIT is pending, the block
+  accepts no further FRAME_FIRST header until that frame starts, and other
+  parameter words at most every second cycle. ``lrp_ready`` then rises only
+  for a word that has been offered for a cycle already. The held header takes
+  its own set when it is accepted (see Commit).
 - A slice is processed only when its header, its unit words, and the pixels
   for the row being upscaled are present. The restored output of a slice
   starts only after its first restored row is complete, so the host must be
@@ -379,7 +385,10 @@ After an error the block drops the rest of the stripe: it takes pixel beats up
 to and including each ``cdef_eos`` and parameter words up to each header, and
 outputs nothing more of that stripe. Beats already returned stand. It resumes
 with the next header that has STRIPE_FIRST set, whose pixels follow the
-dropped ones.
+dropped ones. After an error and until the next frame starts, FRAME_FIRST
+headers are not held for a pending COMMIT. One accepted then, while an
+earlier frame's set still waits, gets its set when that frame starts, so
+PENDING can stay set longer than 25 ns after the header was accepted.
 
 Registers
 ---------
@@ -527,9 +536,10 @@ Resets
        output beats in flight are lost, and the error state is cleared.
        ``cdef_ready``, ``lrp_ready`` and ``dst_valid`` are low while
        ``rst_n`` is low and for the first two ``clk`` cycles after it rises.
-       The configuration in use is kept. The register file is untouched; a
-       pending COMMIT stays pending and is taken at the next FRAME_FIRST
-       header. STATUS.CORE_RESET is set until the core's next status
+       The configuration in use is kept, except that a set already taken
+       for a FRAME_FIRST header that had not yet started goes into use. The
+       register file is untouched; a pending COMMIT stays pending and is
+       taken at the next FRAME_FIRST header. STATUS.CORE_RESET is set until the core's next status
        transfer. After ``rst_n`` the host restarts with a slice that has
        STRIPE_FIRST set.
    * - ``hresetn`` alone
