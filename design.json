@@ -42,7 +42,7 @@
     "plusargs": [
       "+test=workload +take_check",
       "+test=sustained_1to1 +take_check",
-      "+test=yuv_9to8 +take_check",
+      "+test=yuv_9to8 +then=tile_edges +take_check",
       "+test=sgr_edges +then=clock_stop +take_check",
       "+test=frame_edges +then=narrow +take_check",
       "+test=commit +take_check",

@@ -136,6 +136,11 @@ def case_list():
 
     # one slice a stripe, and the last stripes two and one rows high
     cases["narrow"] = [frame(16, 58, 8, 8, 6, 114, chroma=True, chroma_unit_log2=5)]
+
+    # all seven tile-column edges, one inside each slice from the second on
+    cases["tile_edges"] = [frame(576, 24, 9, 10, 6, 131, {0: [
+        ["s3", "w", "s12", "n", "s7", "wx", "s14", "s0", "w"],
+    ]}, tile_starts=(64, 128, 192, 256, 320, 384, 448))]
     return cases
 
 
