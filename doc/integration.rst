@@ -455,7 +455,13 @@ rules". In short:
 
 A header for another plane or stripe before STRIPE_LAST, or a malformed
 stream, sets a bit of ``IRQ_STATUS`` and the block drops the rest of the
-stripe. It resumes at the next header with STRIPE_FIRST.
+stripe. It resumes at the next header with STRIPE_FIRST. The RTL of release
+1.1 has four known faults in this recovery, listed in the specification's
+section "Malformed streams in mid-frame": after an error that comes while
+slices follow each other back to back, the block can stop for good, drop the
+last beats of the stripe before, or drop all but the first slice of the stripe
+after. Software that sees an error bit and then no progress on ``dst_`` must
+reset the core with ``rst_n`` and restart with a STRIPE_FIRST slice.
 
 Registers
 ---------

@@ -129,6 +129,9 @@ module srlr_tb;
   string  reset_mode = "none";
   int     stall_mode = 0;
   int     error_mode = 0;
+  int     bad_header = -1;
+  int     short_row = -1;
+  int     bad_row = -1;
   int     seed       = 1;
   real    period_ns  = 0.943;
 
@@ -156,6 +159,7 @@ module srlr_tb;
   // cycle count and progress
   longint cycle = 0;
   longint last_progress = 0;
+  longint last_dst_cycle = 0;
   bit     watchdog_on = 1'b0;
 
   // stream control, written by the host between clk edges
@@ -521,6 +525,7 @@ module srlr_tb;
         sink_index++;
       end
       last_progress = cycle;
+      last_dst_cycle = cycle;
     end
 
     // backpressure
@@ -1541,6 +1546,131 @@ module srlr_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Malformed streams in mid-frame
+
+  // Output pass of header h: every stripe before it adds its tail pass.
+  function automatic int header_pass(input int header);
+    int headers = 0;
+    int stripes = 0;
+    for (int i = 1; i <= lrp_count; i++)
+      if (lrp_mem[i][63]) begin
+        if (lrp_mem[i][59]) stripes++;
+        if (headers == header) return header + stripes - 1;
+        headers++;
+      end
+    return -1;
+  endfunction
+
+  function automatic int pass_first_beat(input int pass);
+    return pass == 0 ? 1 : eos_beat[pass - 1] + 1;
+  endfunction
+
+  task automatic wait_dst_quiet(input int cycles);
+    while (cycle - last_dst_cycle < cycles) @(negedge clk);
+  endtask
+
+  // One fault in slice K of a plain single-frame case, while both streams run on without a pause:
+  // header K with PLANE 3 (+bad_header), the last row of slice K cut after four beats, the fourth
+  // with cdef_eos (+short_row), or cdef_eol on the 16th beat of slice K's first stripe row
+  // (+bad_row). The stripes before slice K must come out whole, its own stripe as a prefix of the
+  // model's beats, and every stripe after it exactly. The sink moves to the next stripe's first
+  // beat once irq has risen and dst_ has been quiet for 500 cycles, long before that stripe's
+  // first restored row.
+  task automatic run_stream_fault();
+    int slice;
+    int expected_bit;
+    int word;
+    int headers;
+    int broken_first;
+    int next_first;
+    int first_beat;
+    int next_beat;
+    int row_start;
+    int row;
+    string what;
+
+    if (frame_count != 1) abort_run("the malformed-stream runs need a single-frame case");
+    slice = bad_header >= 0 ? bad_header : short_row >= 0 ? short_row : bad_row;
+    word = -1;
+    headers = 0;
+    broken_first = -1;
+    next_first = -1;
+    for (int i = 1; i <= lrp_count; i++)
+      if (lrp_mem[i][63]) begin
+        if (headers <= slice && lrp_mem[i][59]) broken_first = headers;
+        if (headers > slice && lrp_mem[i][59] && next_first < 0) next_first = headers;
+        if (headers == slice) word = i;
+        headers++;
+      end
+    if (word < 0) abort_run($sformatf("the case has no slice %0d", slice));
+    first_beat = pass_first_beat(header_pass(broken_first));
+    next_beat = next_first < 0 ? dst_count + 1 : pass_first_beat(header_pass(next_first));
+
+    if (bad_header >= 0) begin
+      if (lrp_mem[word][60]) abort_run("the malformed header must not be the frame's first");
+      lrp_queue[word - 1][62:61] = 2'd3;
+      expected_bit = PARAM_BIT;
+      what = "header of PLANE 3";
+    end else begin
+      // the pixel slice's rows: two above, two below, then the stripe
+      row_start = 1;
+      row = 0;
+      headers = 0;
+      for (int i = 1; i <= cdef_count && headers <= slice; i++) begin
+        if (headers == slice && bad_row >= 0 && row == 4 && i == row_start + 15)
+          cdef_queue[i - 1][20] = 1'b1;
+        if (headers == slice && short_row >= 0 && cdef_mem[i][21]) begin
+          cdef_queue[row_start + 2][21:20] = 2'b11;
+          for (int j = i; j > row_start + 3; j--) cdef_queue.delete(j - 1);
+        end
+        if (cdef_mem[i][20]) begin
+          row++;
+          row_start = i + 1;
+        end
+        if (cdef_mem[i][21]) begin
+          headers++;
+          row = 0;
+        end
+      end
+      expected_bit = STREAM_BIT;
+      what = short_row >= 0 ? "last row cut short by cdef_eos" : "cdef_eol in the middle of a row";
+    end
+    $display("slice %0d: %s; its stripe's beats are %0d to %0d", slice, what, first_beat, next_beat - 1);
+
+    ahb_write(IRQ_ENABLE_ADDR, 32'hF);
+    write_frame_staging(0);
+    commit_frame(0);
+    sink_phase = "stripe with the malformed stream";
+
+    // until the error is seen, or the case runs out without one
+    while (!irq && (sink_index <= dst_count || cdef_queue.size() > 0 || lrp_queue.size() > 0)) @(negedge clk);
+    if (!irq) abort_run({"irq never rose for the ", what});
+    wait_dst_quiet(500);
+    if (sink_index < first_beat)
+      fail($sformatf("the stripes before the malformed one stopped at beat %0d of %0d", sink_index - 1,
+                     first_beat - 1));
+    else
+      $display("%0d of the malformed stripe's %0d beats came out", sink_index - first_beat,
+               next_beat - first_beat);
+    if (sink_index > next_beat)
+      fail($sformatf("%0d beats of the malformed stripe came out, more than the model's %0d",
+                     sink_index - first_beat, next_beat - first_beat));
+    ahb_expect(IRQ_STATUS_ADDR, 32'hF, 32'h1 << expected_bit, {"IRQ_STATUS after the ", what});
+    ahb_write(IRQ_STATUS_ADDR, 32'hF);
+    repeat (2) @(hclk_sampled);
+    if (irq) fail("irq high after IRQ_STATUS was cleared");
+    ahb_write(IRQ_ENABLE_ADDR, 32'h0);
+
+    sink_index = next_beat;
+    sink_slice = next_first < 0 ? marks_count : header_pass(next_first);
+    sink_row = 0;
+    sink_column = 0;
+    sink_phase = "stripes after the malformed one";
+    wait_case_done("malformed stream");
+    final_checks(1, 1'b0);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main sequence
 
   initial begin
@@ -1553,6 +1683,9 @@ module srlr_tb;
     if ($test$plusargs("take_check")) take_check_on = 1'b1;
     void'($value$plusargs("stall=%d", stall_mode));
     void'($value$plusargs("error=%d", error_mode));
+    void'($value$plusargs("bad_header=%d", bad_header));
+    void'($value$plusargs("short_row=%d", short_row));
+    void'($value$plusargs("bad_row=%d", bad_row));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     foreach (release_after[i]) release_after[i] = 0.0;
@@ -1586,7 +1719,8 @@ module srlr_tb;
 
     @(negedge clk);
     restart_streams();
-    stall_gating = stall_mode != 0 && reset_mode == "none" && error_mode == 0;
+    stall_gating = stall_mode != 0 && reset_mode == "none" && error_mode == 0
+                   && bad_header < 0 && short_row < 0 && bad_row < 0;
     watchdog_on = 1'b1;
     if (error_mode != 0) begin
       cdef_queue.delete();
@@ -1594,7 +1728,9 @@ module srlr_tb;
       run_errors();
     end else begin
       input_hold = 1'b0;
-      if (reset_mode == "core") begin
+      if (bad_header >= 0 || short_row >= 0 || bad_row >= 0) begin
+        run_stream_fault();
+      end else if (reset_mode == "core") begin
         run_core_reset();
       end else if (reset_mode == "ahb") begin
         run_ahb_reset();
