@@ -2,8 +2,13 @@ Function checks
 ===============
 
 The latest run of the bench, coverage and mutants checks is ``signoff run
-signoff/srlr.toml --only lock,design,bench,coverage,mutants -j 4`` at commit
-aafaa3e, on the RTL of commit 01f0fa5, which fixes the bench's two listed
+signoff/srlr.toml --only design,bench,coverage,mutants -j 6`` with the bench,
+cases and ``design.json`` of commit 7b1ab3c, on the unchanged RTL of release
+1.1 (commit 01f0fa5). It adds the tile_edges case and three options that put a
+malformed stream into a running frame, and is described in section
+"Tile-column edges and faults in mid-frame" at the end. The run before it is
+``signoff run signoff/srlr.toml --only lock,design,bench,coverage,mutants -j
+4`` at commit aafaa3e, on the RTL of commit 01f0fa5, which fixes the bench's two listed
 misses (section "The take at the port and the abort before launch" at the
 end). All twelve bench runs pass, each now with ``+take_check``, and the
 malformed-stream run with ``+error=2``. The workload prints 4,659 cycles per
@@ -453,3 +458,134 @@ latency test (``LATENCY measured 12 cycles (largest over 252 pairs), bound
 12``). Not run: gate-level simulation, the crossing check, synthesis and the
 layout flow, so the flip-flop count above is from elaboration only and the
 take path has no timing figure yet.
+
+Tile-column edges and faults in mid-frame
+-----------------------------------------
+
+Release 1.1's sign-off left eight mutants (1, 5, 90, 95, 98, 99, 103 and
+104) and control logic exactly at its bar of 14 of 20. Two of them,
+``edge_index`` bits in the header engine, showed that no run used the upper
+tile-column edges. The tile_edges case (576 x 24 at 9:8, 10-bit, all seven
+luma tile-column edges, one inside each slice from the second on) now follows
+yuv_9to8 in the same sign-off run. Mutant 95 (bit 2 of ``edge_index + 1``
+inverted after a multiply) jumps from edge 3 back to edge 0, so the header
+engine of slice 4 loops forever. The run hangs, and the watchdog reports
+"dst 3384 of 6936 beats". The other survivors were tried against probe builds
+and new cases, and the specification's section "Surviving mutants" gives for
+each why no legal stream reaches it, as reasoning and not as proof.
+
+Mutant 103 (``queue_head[2]``) needs the self-guided pass queue, which we had
+taken to be unreachable. A probe build showed one push in the new run
+``workload +short_row=3`` below: an abort after a pass's first launch clears
+``unseen``, and the next stripe's first slice, already set up, loads its pass
+0 before the aborted pass's first event reaches the unit. That run then hangs
+on a fault of its own. We also made 10-bit copies of the frame_edges geometry
+(16-column last slices) for mutant 90. They pass with and without the mutant,
+and a probe over them and ten of the twelve sign-off runs (not the two
+``hresetn`` runs) found the third context read always issued by the cycle in
+which ``ctx_received`` reaches 2. They were not
+added.
+
+The three new options put one fault into slice K of a running single-frame
+case: header K with PLANE 3 (``+bad_header=K``), the last row of slice K cut
+to four beats ending in ``cdef_eos`` (``+short_row=K``), or an early
+``cdef_eol`` in slice K's first stripe row (``+bad_row=K``). On the RTL of
+01f0fa5 they find four faults, all in the recovery from an error that comes
+while slices follow each other back to back. The specification's section
+"Malformed streams in mid-frame" gives their causes, and ``signoff/pending``
+has a row for each. The first, the lost unit-table release, hangs the block:
+
+.. code-block:: text
+
+   ERROR at 67425.914 ns (clk cycle 71501): watchdog: no beat moved for 60000
+   cycles in the stripes after the malformed one; dst 14336 of 30720 beats,
+   cdef 7712 taken with 8672 queued, lrp 20 taken with 10 queued
+   BENCH FAIL
+
+A probe build of ``workload +bad_header=2`` showed slice 0's last launch at
+cycle 5,660 counted from the core reset, slice 1 taken at 5,661 and the abort at 5,664 with
+``release_count`` = 17 and ``release_table`` = 0 reloaded for table 1; table
+1 was released at 5,690 and table 0 never, so stripe 1's first slice waits
+for table 0 in ``H_COMMIT``. ``eco/table_release.patch`` gives the waiting
+release in the abort cycle. It was applied with ``patch -p1`` to a copy of
+the tree at commit 7b1ab3c under the build folder and built with the bench
+under Verilator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL of 01f0fa5
+     - copy with ``eco/table_release.patch``
+   * - ``workload +bad_header=2`` and ``+bad_header=3``
+     - both hang (watchdog)
+     - both pass
+   * - ``+bad_header=K`` forevery K from 1 on, over workload,
+       sustained_1to1, frame_edges and yuv_9to8 (41 runs)
+     - 21 fail: 12 hang, 9 lose the end of the tail pass before
+     - 9 fail, the same 9, all by the lost tail beats (``abort_kill``)
+   * - ``workload +bad_header=5``
+     - 11 of stripe 0's 14,336 beats lost
+     - the same
+   * - ``workload +short_row=3``
+     - hangs in stripe 1 (``abort_context``)
+     - the same
+   * - ``workload +bad_row=3``
+     - stripe 1 cut after its first slice (``abort_kept_slice``)
+     - the same
+   * - the twelve sign-off runs
+     - pass
+     - pass, ``FIGURE slice_cycles`` 4,659 as before
+   * - four-state reset check, latency test
+     - pass
+     - pass (``RESET X PASS``; 12 cycles over 252 pairs)
+
+None of the fault runs is in the sign-off list, since a failing listed run
+stops the mutants check. The sign-off's function checks gave:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 7 s
+   PASS  bench        16 of 16 items passed, 83 s
+   PASS  coverage     3 of 3 items passed, 133 s
+   PASS  mutants      2 of 2 items passed, 560 s
+   SIGNOFF PARTIAL srlr (not signed off): 4 passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (R17)
+     - 7b1ab3c
+     - bar
+   * - mutants caught, all modules
+     - 28 of 30 (3 proved equivalent)
+     - 27 of 30 (2 proved equivalent)
+     - 26 of 30
+   * - mutants caught, control logic
+     - 14 of 20
+     - 15 of 20
+     - 14 of 20
+   * - line coverage
+     - 98.97%
+     - 98.97% (2,310 of 2,334)
+     - 90%
+   * - branch coverage
+     - 98.08%
+     - 98.08% (970 of 989)
+     - 90%
+   * - simulation time of the twelve runs (``rtl_simulation_s``)
+     - 13.1 s
+     - 19.2 s
+     - 40 s
+
+Mutant 95 is caught by ``yuv_9to8 +then=tile_edges``. Mutant 28 again stayed
+undecided and counts as a survivor, which is the one mutant fewer caught over
+all modules; it was proved equivalent in R17's sign-off and at 9439a65. The run
+was limited to six cores beside a layout run. The tile_edges case reaches no
+new branch point, because no slice holds more than one edge.
+
+Not run on the patched copy: the unit tests, gate-level simulation,
+synthesis and the layout flow. No ECO stage or ECO sign-off configuration
+exists for the patch, and the RTL is unchanged. ``make model-check`` passes
+on all ten cases, tile_edges included.

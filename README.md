@@ -53,7 +53,7 @@ signoff` from an empty build folder"), and R17's recorded figures are in
 | equivalence | final netlist equal to the synthesized one | proved (6 items) | R17 sign-off (equiv) | met |
 | final netlist against the RTL | proved, or simulated where the proof is incomplete | passes (7 items); 76 of 69,044 compare points rest on 20,000 random cycles with no difference | R17 sign-off (rtl) | met |
 | coverage | 90% lines and branches | 98.97% of lines, 98.08% of branches | R17 sign-off (coverage) | met |
-| mutants | 85% of all, 70% in control logic | 28 of 30 (93.3%, 3 others proved equivalent), 14 of 20 (70%); the survivors are listed in the run's report | R17 sign-off (mutants) | met, control at its bar |
+| mutants | 85% of all, 70% in control logic | 27 of 30 (90%, 2 others proved equivalent), 15 of 20 (75%) with the tile_edges case; R17 had 28 of 30 and 14 of 20. The survivors and why no run catches them are in the specification's section "Surviving mutants" | function checks with the bench of 7b1ab3c, RTL 01f0fa5 (run record "Function checks"); R17 sign-off (mutants) | met |
 | scan | 17 chains, one clock each, none ending on a synchronizer | all 17 flush on R17's final database (1,328 to 1,331 flops on `clk`, 775 on `hclk`); the broken-chain case fails as it must | R17 scan flush test, 81f7fe8 | met |
 | size | about 50,000 cells (Croaker-SRLR requirements' estimate); about 155,000 cells (plan corrected in the specification's sizing section) | 157,181 synthesized (148,412 without buffers and ties, against the limit of 150,000), 165,202 placed cells at the end | R17 sign-off (size, placement), RTL 01f0fa5 | three times the estimate, at the corrected plan |
 | outline | L, about 1.5:1, northeast quarter notched; die area at most 56,060 um2 | 289.98 x 193.32 um box, 56,058.9 um2, L of 42,044.2 um2, aspect 1.50 | R17 sign-off (goals), floorplan check | met |
@@ -177,6 +177,7 @@ from it counts as signed off.
 | `flow/` | synthesis, floorplan, pin, power-grid, scan, placement, clock-tree, routing, final and view stages |
 | `scripts/` | the project's own checks, `make signoff` and the table of cells by unit |
 | `signoff/` | sign-off configuration, locked limits and pending items |
+| `eco/` | RTL patches for ECOs (`patch -p1` from the root, on a copy); none is applied to `rtl/` |
 | `doc/` | specification, interface, integration notes, release notes, design review record |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 
@@ -208,6 +209,15 @@ Open, or met without margin:
   (a COMMIT lost at a core reset, and a hold that a malformed stream can
   make permanent), in the design review record; no patch, ECO stage or ECO
   sign-off exists yet.
+- Four faults in the recovery from malformed streams, found by the bench
+  options `+bad_header`, `+short_row` and `+bad_row` and kept out of the
+  sign-off list (rows `table_release`, `abort_kill`, `abort_context` and
+  `abort_kept_slice` in `signoff/pending`): an error that comes while slices
+  run back to back can stop the block until `rst_n`, drop the last beats of
+  the stripe before, or cut the next stripe after its first slice. The RTL
+  of release 1.1 has all four. `eco/table_release.patch` fixes the first (a
+  lost unit-table release) on a copy of the RTL; it is not applied, and no
+  ECO stage or ECO sign-off exists for it. The other three have no fix yet.
 - Setup at SS is met by +1.3 ps and hold at FF by +4.9 ps, with no margin
   beyond the specification's uncertainties. The worst setup path launches
   41.7 ps after it captures inside the self-guided clock tree, whose branches
