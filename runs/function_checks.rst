@@ -579,7 +579,9 @@ stops the mutants check. The sign-off's function checks gave:
      - 19.2 s
      - 40 s
 
-Mutant 95 is caught by ``yuv_9to8 +then=tile_edges``. Mutant 28 again stayed
+The same command at commit ff56f02, whose later changes are documents only,
+gave the same verdicts, survivors and figures, with 24.5 s of simulation. Mutant
+95 is caught by ``yuv_9to8 +then=tile_edges``. Mutant 28 again stayed
 undecided and counts as a survivor, which is the one mutant fewer caught over
 all modules; it was proved equivalent in R17's sign-off and at 9439a65. The run
 was limited to six cores beside a layout run. The tile_edges case reaches no
