@@ -11,6 +11,7 @@ STAGE_DIR, FLOW_DIR and what flow/load_corners.tcl reads.
 """
 import json
 import os
+import re
 import sys
 
 import odb
@@ -18,6 +19,8 @@ from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from eco_netlist import Netlist, Signatures, endpoints, plain, register_name  # noqa: E402
+
+FIRST_STAGE = re.compile(r"(.*_sync)\.stage1(\[\d+\])?(\$.*)?$")
 
 out = os.environ["STAGE_DIR"]
 tech = Tech()
@@ -72,9 +75,13 @@ patched_points = grouped(generic["PATCHED"])
 for point in sorted(set(release_points) ^ set(patched_points)):
     side = "patched" if point in patched_points else "released"
     say(f"only in the {side} synthesis: {point}")
-if set(patched_points) - set(release_points):
-    sys.exit("eco: the patch adds registers, cells or ports, which this stage does not place")
-changed = sorted(point for point in patched_points if patched_points[point] != release_points[point])
+if set(release_points) - set(patched_points):
+    sys.exit("eco: the patch removes registers, cells or ports, which this stage does not take out")
+new_registers = sorted(point for point in set(patched_points) - set(release_points))
+if any(point[0] != "register" for point in new_registers):
+    sys.exit("eco: the patch adds cells or ports other than registers, which this stage does not place")
+changed = sorted(point for point in patched_points
+                 if point in new_registers or patched_points[point] != release_points[point])
 say(f"{len(changed)} registers changed")
 for point in changed:
     say(f"  {point[1]}")
@@ -204,6 +211,21 @@ design.evalTclString("global_route -start_incremental")
 
 # new inputs for the changed registers
 old_inputs = []
+# new registers as scan flip-flops under the patched netlist's names, so that their loads find them
+scan_enable = block.findBTerm("scan_en").getNet()
+added_registers = []
+for _, register in new_registers:
+    cell = patched_registers[register]
+    kind = patched.cells[cell][0]
+    master = db.findMaster(kind.replace("DFFHQN", "SDFH"))
+    if not kind.startswith("DFFHQN") or master is None:
+        sys.exit(f"eco: new register {register} is a {kind}, which has no scan twin")
+    inst = odb.dbInst_create(block, master, cell)
+    inst.findITerm("SE").connect(scan_enable)
+    registers[register] = inst
+    created_cells.append(inst)
+    added_registers.append((register, cell, inst))
+
 for _, register in changed:
     cell = patched_registers.get(register)
     if cell is None or register not in registers:
@@ -283,6 +305,48 @@ for _ in range(len(created_cells) + 1):
 if len(placed) != len(created_cells):
     sys.exit("eco: some new cells connect to no placed cell")
 
+# A new register takes the clock net of the nearest register on the same clock in the patched netlist, and goes
+# into that register's scan chain right after it. A synchronizer's first stage is never chosen, since its chain
+# link must stay its own second stage.
+def distance(a, b):
+    (ax, ay), (bx, by) = centre(a), centre(b)
+    return abs(ax - bx) + abs(ay - by)
+
+
+stitched = []
+for register, cell, inst in added_registers:
+    clock = patched.cells[cell][1]["CLK"]
+    candidates = []
+    for other, other_cell in patched_registers.items():
+        if other == register or patched.cells[other_cell][1].get("CLK") != clock or other not in registers:
+            continue
+        neighbour = registers[other]
+        if neighbour.getName() not in start_status or FIRST_STAGE.match(plain(neighbour.getName())):
+            continue
+        candidates.append((distance(inst, neighbour), other, neighbour))
+    for _, other, neighbour in sorted(candidates, key=lambda item: (item[0], item[1])):
+        link = neighbour.findITerm("QN").getNet()
+        if link is None:
+            continue
+        next_inputs = [i for i in link.getITerms() if i.getMTerm().getName() == "SI"]
+        if len(next_inputs) != 1:
+            continue
+        inst.findITerm("CLK").connect(neighbour.findITerm("CLK").getNet())
+        output = inst.findITerm("QN").getNet()
+        if output is None:
+            output = new_net()
+            inst.findITerm("QN").connect(output)
+        following = next_inputs[0]
+        following.disconnect()
+        following.connect(output)
+        inst.findITerm("SI").connect(link)
+        stitched.append((register, other, plain(following.getInst().getName())))
+        say(f"new register {register}: clock and scan chain after {other}, before "
+            f"{plain(following.getInst().getName())}")
+        break
+    else:
+        sys.exit(f"eco: no register on the clock of {register} to take its clock and scan link from")
+
 for inst in block.getInsts():
     if inst.getName() in start_status:
         inst.setPlacementStatus("LOCKED")
@@ -310,6 +374,7 @@ design.evalTclString(f"write_db {out}/eco_placed.odb")
 with open(os.path.join(out, "patch.json"), "w") as handle:
     json.dump({
         "changed_registers": [point[1] for point in changed],
+        "registers_added": [{"register": r, "after": a, "before": b} for r, a, b in stitched],
         "cells_added": [(inst.getName(), inst.getMaster().getName()) for inst in created_cells],
         "cells_removed": removed_cells,
         "fill_removed": len(fill),

@@ -506,7 +506,7 @@ A probe build of ``workload +bad_header=2`` showed slice 0's last launch at
 cycle 5,660 counted from the core reset, slice 1 taken at 5,661 and the abort at 5,664 with
 ``release_count`` = 17 and ``release_table`` = 0 reloaded for table 1; table
 1 was released at 5,690 and table 0 never, so stripe 1's first slice waits
-for table 0 in ``H_COMMIT``. ``eco/table_release.patch`` gives the waiting
+for table 0 in ``H_COMMIT``. ``eco/proposed/table_release.patch`` gives the waiting
 release in the abort cycle. It was applied with ``patch -p1`` to a copy of
 the tree at commit 7b1ab3c under the build folder and built with the bench
 under Verilator:
@@ -516,7 +516,7 @@ under Verilator:
 
    * - run
      - RTL of 01f0fa5
-     - copy with ``eco/table_release.patch``
+     - copy with ``eco/proposed/table_release.patch``
    * - ``workload +bad_header=2`` and ``+bad_header=3``
      - both hang (watchdog)
      - both pass

@@ -215,7 +215,7 @@ Open, or met without margin:
   `abort_kept_slice` in `signoff/pending`): an error that comes while slices
   run back to back can stop the block until `rst_n`, drop the last beats of
   the stripe before, or cut the next stripe after its first slice. The RTL
-  of release 1.1 has all four. `eco/table_release.patch` fixes the first (a
+  of release 1.1 has all four. `eco/proposed/table_release.patch` fixes the first (a
   lost unit-table release) on a copy of the RTL; it is not applied, and no
   ECO stage or ECO sign-off exists for it. The other three have no fix yet.
 - Setup at SS is met by +1.3 ps and hold at FF by +4.9 ps, with no margin
