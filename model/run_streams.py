@@ -26,7 +26,8 @@ class StreamError(Exception):
 
 def read_hex(path):
     with open(path) as handle:
-        values = [int(word, 16) for word in handle.read().split()]
+        text = "".join(line.split("//")[0] + "\n" for line in handle)
+    values = [int(word, 16) for word in text.split()]
     if not values or values[0] != len(values) - 1:
         raise StreamError(f"{path}: the first entry must count the entries that follow")
     return values[1:]

@@ -415,7 +415,8 @@ def test_unit_words_follow_column_units():
 
 def read_hex(case, name):
     with open(os.path.join(gen_cases.CASES_DIR, case, name)) as handle:
-        values = [int(line, 16) for line in handle.read().split()]
+        lines = [line.split("//")[0] for line in handle]
+    values = [int(word, 16) for word in " ".join(lines).split()]
     assert values[0] == len(values) - 1
     return values[1:]
 
