@@ -136,6 +136,13 @@ def case_list():
 
     # one slice a stripe, and the last stripes two and one rows high
     cases["narrow"] = [frame(16, 58, 8, 8, 6, 114, chroma=True, chroma_unit_log2=5)]
+
+    # two one-slice frames whose FRAME_FIRST headers both wait behind frame 0
+    cases["commit_deferred"] = [
+        frame(256, 56, 16, 10, 6, 160),
+        frame(64, 56, 8, 10, 6, 161),
+        frame(128, 40, 16, 8, 6, 162),
+    ]
     return cases
 
 
