@@ -34,6 +34,11 @@ module srlr_tb;
   localparam longint WATCHDOG_CYCLES  = 60000;
   localparam int     REPORT_LIMIT     = 12;
 
+  // PENDING after a take: the interface's bound, one hclk cycle of read lag, and how long we poll
+  localparam realtime TAKE_LIMIT_NS  = 25.0;
+  localparam realtime HCLK_PERIOD_NS = 2.5;
+  localparam realtime TAKE_POLL_NS   = 50000.0;
+
   // clocks and resets
   logic clk = 1'b0;
   logic hclk = 1'b0;
@@ -178,6 +183,9 @@ module srlr_tb;
   bit      take_check_armed = 1'b0;
   int      edge_commit_frame = -1;
   realtime take_check_time = 0.0;
+  int      take_check_frame = -1;
+  bit      take_poll_waiting = 1'b0;
+  bit      core_reset_read = 1'b0;
 
   // stream progress since the last restart
   int     cdef_taken = 0;
@@ -416,6 +424,7 @@ module srlr_tb;
               commit_outstanding = 1'b0;
               take_check_armed = take_check_on;
               take_check_time = $realtime;
+              take_check_frame = lrp_frames_taken - 1;
               check_commit_window(lrp_frames_taken - 1, $realtime - commit_write_time);
             end
           end
@@ -582,7 +591,7 @@ module srlr_tb;
   // first, because a drive from a delay that ends on an edge would race the slave.
   task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                               input logic [2:0] size, input bit aligned, output logic [31:0] read_data);
-    while (ahb_owned) begin
+    while (ahb_owned || take_poll_waiting) begin
       @(hclk_sampled);
       aligned = 1'b1;
     end
@@ -605,6 +614,7 @@ module srlr_tb;
     wait_hready();
     read_data = sampled_hrdata;
     if (sampled_hresp) fail($sformatf("ERROR response to the %s of 0x%03x", write ? "write" : "read", address));
+    if (!write && address == STATUS_ADDR && size == 3'd2 && read_data[2]) core_reset_read = 1'b1;
     if (write && address == COMMIT_ADDR && size == 3'd2 && data[0]) begin
       commit_outstanding = 1'b1;
       commit_write_time = $realtime;
@@ -635,22 +645,70 @@ module srlr_tb;
     if (sampled_hresp) fail($sformatf("ERROR response to the read of 0x%03x", address));
   endtask
 
+  // STATUS read back to back, one data phase every hclk cycle, ahead of every other transfer,
+  // until PENDING reads 0 or the poll times out. Returns the time of the first read of 0.
+  task automatic poll_pending_clear(input realtime header_time, output bit cleared, output realtime cleared_after);
+    bit aligned;
+    aligned = 1'b0;
+    take_poll_waiting = 1'b1;
+    while (ahb_owned) begin
+      @(hclk_sampled);
+      aligned = 1'b1;
+    end
+    ahb_owned = 1'b1;
+    take_poll_waiting = 1'b0;
+    if (!aligned) @(hclk_sampled);
+    cleared = 1'b0;
+    cleared_after = 0.0;
+    hsel <= 1'b1;
+    haddr <= STATUS_ADDR;
+    htrans <= 2'b10;
+    hwrite <= 1'b0;
+    hsize <= 3'd2;
+    wait_hready();
+    while (!cleared && $realtime - header_time < TAKE_POLL_NS) begin
+      wait_hready();
+      if (sampled_hresp) fail("ERROR response to a read of STATUS");
+      if (sampled_hrdata[2]) core_reset_read = 1'b1;
+      if (!sampled_hrdata[0]) begin
+        cleared = 1'b1;
+        cleared_after = $realtime - header_time;
+      end
+    end
+
+    // data phase of the last address phase
+    hsel <= 1'b0;
+    htrans <= 2'b00;
+    wait_hready();
+    ahb_owned = 1'b0;
+  endtask
+
   // The core takes a pending set when it accepts a FRAME_FIRST header, and PENDING clears within
-  // 25 ns of the take. STATUS is read at the first hclk edge past those 25 ns that the bus allows,
-  // unless another COMMIT has been written since the header.
+  // 25 ns of the take. A read returns STATUS as it stood during its data phase, so PENDING must
+  // read 0 by the first hclk edge more than 25 ns after the header. A late clear is timed up to
+  // 50 us, so that the failure says how late it was.
   initial begin
     realtime header_time;
-    logic [31:0] status;
+    realtime cleared_after;
+    int frame;
+    bit cleared;
     forever begin
       wait (take_check_armed);
       take_check_armed = 1'b0;
       header_time = take_check_time;
-      if (header_time + 22.5 > $realtime) #(header_time + 22.5 - $realtime);
-      ahb_read(STATUS_ADDR, status);
-      if (commit_write_time <= header_time) begin
-        if (status[0])
-          fail($sformatf("STATUS.PENDING still set %0.1f ns after a FRAME_FIRST header was accepted with a COMMIT pending",
-                         $realtime - header_time));
+      frame = take_check_frame;
+      poll_pending_clear(header_time, cleared, cleared_after);
+      if (commit_write_time > header_time) begin
+        fail($sformatf("a COMMIT was written while the take of %s frame %0d was timed", test_name, frame));
+      end else if (!cleared) begin
+        fail($sformatf("STATUS.PENDING still set %0.0f ns after the FRAME_FIRST header of %s frame %0d took a set",
+                       TAKE_POLL_NS, test_name, frame));
+      end else begin
+        $display("take check: %s frame %0d, STATUS.PENDING read 0 %0.1f ns after its FRAME_FIRST header",
+                 test_name, frame, cleared_after);
+        if (cleared_after > TAKE_LIMIT_NS + HCLK_PERIOD_NS)
+          fail($sformatf("STATUS.PENDING read 0 only %0.1f ns after the FRAME_FIRST header of %s frame %0d took a set, against %0.0f ns",
+                         cleared_after, test_name, frame, TAKE_LIMIT_NS));
       end
     end
   end
@@ -806,10 +864,33 @@ module srlr_tb;
     last_progress = cycle;
   endtask
 
+  // Cycles from the first word or beat taken to the last output beat, and the longest
+  // intervals between the ends of consecutive output passes
+  task automatic report_case_cycles(input string phase);
+    longint start;
+    longint interval;
+    longint slice_longest = 0;
+    longint tail_longest = 0;
+    start = first_input_cycle;
+    if (first_header_cycle >= 0 && (start < 0 || first_header_cycle < start)) start = first_header_cycle;
+    if (start < 0 || marks_count == 0) return;
+    for (int m = 1; m < marks_count && m < MARKS_DEPTH; m++) begin
+      interval = eos_cycle[m] - eos_cycle[m - 1];
+      if (marks_mem[m + 1][1]) begin
+        if (interval > tail_longest) tail_longest = interval;
+      end else if (interval > slice_longest) begin
+        slice_longest = interval;
+      end
+    end
+    $display("%s: %0d output passes in %0d clk cycles, slice ends at most %0d cycles apart, tail pass ends at most %0d",
+             phase, marks_count, eos_cycle[marks_count - 1] - start, slice_longest, tail_longest);
+  endtask
+
   task automatic wait_case_done(input string phase);
     while (sink_index <= dst_count || cdef_queue.size() > 0 || lrp_queue.size() > 0)
       @(negedge clk);
     repeat (400) @(negedge clk);
+    report_case_cycles(phase);
     if (mismatches > 0)
       $display("%s: %0d beat mismatch(es) so far", phase, mismatches);
   endtask
@@ -1001,16 +1082,15 @@ module srlr_tb;
   endtask
 
   // STATUS polled from just before rst_n until 500 ns after it: CORE_RESET must read 1 at
-  // least once, because the status transfers go on through the core reset.
+  // least once, in these reads or the take check's, because the status transfers go on through
+  // the core reset.
   task automatic watch_core_reset(output bit seen);
     logic [31:0] status;
     realtime stop_time;
-    seen = 1'b0;
+    core_reset_read = 1'b0;
     stop_time = $realtime + 500.0;
-    while ($realtime < stop_time) begin
-      ahb_read(STATUS_ADDR, status);
-      if (status[2]) seen = 1'b1;
-    end
+    while ($realtime < stop_time) ahb_read(STATUS_ADDR, status);
+    seen = core_reset_read;
   endtask
 
   task automatic core_reset_checked();
@@ -1181,7 +1261,7 @@ module srlr_tb;
     $display("frame 2 committed at clk cycle %0d, at output beat %0d", cycle, sink_index);
     ahb_expect(IRQ_STATUS_ADDR, 32'hF, 32'h0, "IRQ_STATUS after the COMMIT of frame 2");
 
-    wait_case_done("three frames");
+    wait_case_done("commit");
     final_checks(1, 1'b1);
   endtask
 
@@ -1627,6 +1707,8 @@ module srlr_tb;
       foreach (release_after[i]) release_after[i] = 0.0;
       frames_released = 0;
       stall_gating = 1'b0;
+      edge_commit_frame = -1;
+      hold_lrp_at = -1;
       @(negedge clk);
       restart_streams();
       sink_phase = "first pass";
