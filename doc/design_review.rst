@@ -293,5 +293,6 @@ them.
        the second with a new COMMIT written after the first header).
      - A directed case with three one-slice frames, each COMMIT written just
        after the previous header, checked by the take check.
-     - none yet
+     - bench run ``commit_deferred`` (a two-slice frame, then two one-slice
+       frames), outside the bench list; it fails on release 1.1
      - open

@@ -186,6 +186,7 @@ module srlr_tb;
   int      take_check_frame = -1;
   bit      take_poll_waiting = 1'b0;
   bit      core_reset_read = 1'b0;
+  realtime frame_header_time [0:255];
 
   // stream progress since the last restart
   int     cdef_taken = 0;
@@ -419,6 +420,7 @@ module srlr_tb;
           if (first_header_cycle < 0) first_header_cycle = cycle;
           lrp_headers_taken++;
           if (lrp_queue[0][60]) begin
+            if (lrp_frames_taken <= 255) frame_header_time[lrp_frames_taken] = $realtime;
             lrp_frames_taken++;
             if (commit_outstanding) begin
               commit_outstanding = 1'b0;
@@ -1266,6 +1268,67 @@ module srlr_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // COMMIT for a frame whose header comes behind another frame's waiting header
+
+  // Frames 1 and 2 are one slice each. Frame 1's header takes its set while frame 0 is in work,
+  // and frame 2 is committed as soon as that take has cleared PENDING, so frame 2's header is
+  // released while frame 1's still waits for frame 0 to finish. The block may take frame 2's
+  // header at once or hold the parameter port until frame 1 starts. Either way its take is timed
+  // like every other, and each frame's output shows whether it ran with its own set.
+  task automatic run_commit_deferred();
+    int frame0_last;
+    int frame0_beats;
+    int before_last_pass;
+    int words_ahead;
+    realtime released;
+
+    if (frame_count != 3) abort_run("the commit_deferred case needs three frames");
+    frame0_last = frame_last_pass(0);
+    if (frame0_last < 1 || frame_last_pass(1) != frame0_last + 2 || frame_last_pass(2) != frame0_last + 4)
+      abort_run("frames 1 and 2 of the commit_deferred case must be one slice each");
+    frame0_beats = eos_beat[frame0_last];
+    before_last_pass = eos_beat[frame0_last - 1];
+    take_check_on = 1'b1;
+    edge_commit_frame = -1;
+
+    write_frame_staging(0);
+    commit_frame(0);
+    write_frame_staging(1);
+    commit_frame(1);
+    write_frame_staging(2);
+
+    // frame 2 committed once frame 1's header has taken its set
+    while (lrp_frames_taken < 2) @(negedge clk);
+    $display("frame 1: FRAME_FIRST header accepted at clk cycle %0d, with %0d of frame 0's %0d output beats out",
+             cycle, sink_index - 1, frame0_beats);
+    commit_frame(2);
+    $display("frame 2 committed at clk cycle %0d, %0.1f ns after frame 1's FRAME_FIRST header", cycle,
+             commit_write_time - frame_header_time[1]);
+
+    // frame 2's header released while frame 1's waits behind frame 0 in work
+    while ($realtime < release_after[2] && lrp_frames_taken < 3) @(negedge clk);
+    released = $realtime;
+    words_ahead = 0;
+    while (words_ahead < lrp_queue.size() && !(lrp_queue[words_ahead][63] && lrp_queue[words_ahead][60])) words_ahead++;
+    if (lrp_frames_taken != 2 || sink_index > before_last_pass)
+      fail($sformatf("frame 2's FRAME_FIRST header was released with %0d frame header(s) taken and %0d of frame 0's %0d output beats out, so frame 1's header was not left waiting behind frame 0",
+                     lrp_frames_taken, sink_index - 1, frame0_beats));
+    $display("frame 2: FRAME_FIRST header released at clk cycle %0d with its COMMIT pending, %0d word(s) of frame 1 ahead of it, frame 1's header waiting and %0d of frame 0's %0d output beats out",
+             cycle, words_ahead, sink_index - 1, frame0_beats);
+
+    while (lrp_frames_taken < 3) @(negedge clk);
+    if (sink_index <= before_last_pass)
+      $display("frame 2: FRAME_FIRST header accepted %0.1f ns after its release, while frame 1's still waits: two FRAME_FIRST headers wait, and the second, accepted with a COMMIT pending, takes that set",
+               frame_header_time[2] - released);
+    else
+      $display("frame 2: parameter port held, FRAME_FIRST header accepted %0.1f ns after its release, with %0d of frame 0's %0d output beats out",
+               frame_header_time[2] - released, sink_index - 1, frame0_beats);
+
+    wait_case_done("commit_deferred");
+    final_checks(1, 1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Pauses that let the self-guided unit's clock stop
 
   // Parameter words taken before the header of slice k, counted over the whole case
@@ -1680,6 +1743,8 @@ module srlr_tb;
         run_ahb_reset();
       end else if (test_name == "commit") begin
         run_commit();
+      end else if (test_name == "commit_deferred") begin
+        run_commit_deferred();
       end else if (test_name == "clock_stop") begin
         run_clock_stop();
       end else begin
@@ -1714,6 +1779,8 @@ module srlr_tb;
       sink_phase = "first pass";
       if (test_name == "clock_stop") begin
         run_clock_stop();
+      end else if (test_name == "commit_deferred") begin
+        run_commit_deferred();
       end else begin
         play_frames(0);
         wait_case_done(test_name);
