@@ -197,17 +197,20 @@ checks that passed.
 
 Open, or met without margin:
 
-- One COMMIT case found by reasoning and the crossing's unit test and
-  reached by no bench run (`commit_deferred` in `signoff/pending`, a row of
-  the project's own): when two FRAME_FIRST headers wait in the parameter FIFO
-  and the second claims a new COMMIT, PENDING stays set until the first one's
-  frame starts, up to about 8 us, against the interface's 25 ns. Each frame
-  still gets its own set. The change for release 1.2 (the parameter port
-  holding back while a taken set waits and a new request is pending) has a
-  reviewed plan with seven open findings, two of them faults of the plan
+- One COMMIT case found by reasoning and the crossing's unit test
+  (`commit_deferred` in `signoff/pending`, a row of the project's own): when
+  two FRAME_FIRST headers wait in the parameter FIFO and the second claims a
+  new COMMIT, PENDING stays set until the first one's frame starts, up to
+  about 8 us, against the interface's 25 ns. Each frame still gets its own
+  set. The bench run `+test=commit_deferred +take_check` reaches it and fails
+  on release 1.1 with PENDING read 0 only 8,307.4 ns after the header, so it
+  is kept out of the bench list. The change for release 1.2 (the parameter
+  port holding back while a taken set waits and a new request is pending) has
+  a reviewed plan with seven open findings, two of them faults of the plan
   (a COMMIT lost at a core reset, and a hold that a malformed stream can
-  make permanent), in the design review record; no patch, ECO stage or ECO
-  sign-off exists yet.
+  make permanent), in the design review record. Its test patch,
+  `eco/tests.patch`, adds the run to the bench list behind the `commit` run;
+  no RTL patch, ECO stage or ECO sign-off is in the repository yet.
 - Setup at SS is met by +1.3 ps and hold at FF by +4.9 ps, with no margin
   beyond the specification's uncertainties. The worst setup path launches
   41.7 ps after it captures inside the self-guided clock tree, whose branches
