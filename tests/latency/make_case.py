@@ -35,11 +35,12 @@ def main(folder):
     dst = [(eos << 23) | (eol << 22) | (keep << 20) for eos, eol, keep, _ in streams.dst]
 
     os.makedirs(folder, exist_ok=True)
+    generator = "tests/latency/make_case.py"
     gen_cases.write_hex(os.path.join(folder, "regs.hex"),
-                        [(f << 44) | (addr << 32) | data for f, addr, data in streams.regs], 13)
-    gen_cases.write_hex(os.path.join(folder, "lrp.hex"), streams.lrp, 16)
-    gen_cases.write_hex(os.path.join(folder, "cdef.hex"), cdef, 6)
-    gen_cases.write_hex(os.path.join(folder, "dst.hex"), dst, 6)
+                        [(f << 44) | (addr << 32) | data for f, addr, data in streams.regs], 13, generator)
+    gen_cases.write_hex(os.path.join(folder, "lrp.hex"), streams.lrp, 16, generator)
+    gen_cases.write_hex(os.path.join(folder, "cdef.hex"), cdef, 6, generator)
+    gen_cases.write_hex(os.path.join(folder, "dst.hex"), dst, 6, generator)
     print(f"latency case: {len(streams.regs)} register writes, {len(streams.lrp)} lrp words, "
           f"{beats} cdef beats, {len(dst)} dst beats")
 
