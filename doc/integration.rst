@@ -453,8 +453,11 @@ rules". In short:
   port when software commits ahead: while a one-slice frame's header has
   taken its set and waits behind a frame in work, and a newer COMMIT is
   pending, the port takes no FRAME_FIRST header until that frame starts, and
-  other words at half rate. Release 1.1 accepts the header and lets PENDING
-  stay set until the frame starts, up to about 8.3 us.
+  other words at half rate. ``lrp_ready`` then rises only for a word that is
+  already offered, so the parameter source must raise ``lrp_valid`` without
+  waiting for ``lrp_ready``, as "Croaker-SRLR interface", section "Streams",
+  requires. Release 1.1 accepts the header and lets PENDING stay set until
+  the frame starts, up to about 8.3 us.
 - The host must be able to send a whole slice while ``dst_`` is stalled,
   because the output of a slice starts only after its first restored row is
   complete.
@@ -478,12 +481,17 @@ registers (``FORMAT`` and one bank for luma at 0x100 and one for chroma at
 0x180), then writes 1 to ``COMMIT`` at 0x004. The core takes the committed set
 when the parameter port accepts the next header marked FRAME_FIRST, and
 PENDING clears within 25 ns of that. The set goes into use when that header's
-slice starts, so a frame never mixes two configurations. One case is slower:
-when a one-slice frame's FRAME_FIRST header and the next frame's both wait in
-the parameter FIFO behind a frame still in work and the second one meets a new
-COMMIT, PENDING stays 1 until the first one's frame starts, up to about 8 us
-(``commit_deferred`` in ``signoff/pending``). Each frame still gets its own
-set. A second COMMIT while one is pending is rejected at once and
+slice starts, so a frame never mixes two configurations, except after
+``rst_n``: a set already taken for a FRAME_FIRST header whose frame had not
+started goes into use at the reset. In release 1.1 one case is slower: when a
+one-slice frame's FRAME_FIRST header and the next frame's both wait in the
+parameter FIFO behind a frame still in work and the second one meets a new
+COMMIT, PENDING stays 1 until the first one's frame starts, up to about 8.3 us
+(``commit_deferred`` in ``signoff/pending``). Release 1.2 holds the second
+header at the port until then, so PENDING clears within 25 ns of its
+acceptance. After a stream, parameter or order error and until the next
+``rst_n``, release 1.2 behaves as release 1.1 here. Each frame gets its own
+set in both. A second COMMIT while one is pending is rejected at once and
 sets ``IRQ_STATUS.REJECTED``, so software polls ``STATUS.PENDING`` before it
 commits. The register file has zero wait states and always answers OKAY, and
 only word transfers have an effect. ``ID`` reads 0x534C5231.

@@ -172,8 +172,9 @@ Streams
 
 All three streams use valid/ready. A beat moves on a rising ``clk`` edge where
 valid and ready are both high. The sender may not drop valid or change the
-data of a beat that has not moved. Ready may change at any time and does not
-depend on valid in the same cycle.
+data of a beat that has not moved, and may not wait for ready before raising
+valid. Ready may change at any time and does not depend on valid in the same
+cycle.
 
 Geometry of a slice
 ~~~~~~~~~~~~~~~~~~~
@@ -385,7 +386,7 @@ After an error the block drops the rest of the stripe: it takes pixel beats up
 to and including each ``cdef_eos`` and parameter words up to each header, and
 outputs nothing more of that stripe. Beats already returned stand. It resumes
 with the next header that has STRIPE_FIRST set, whose pixels follow the
-dropped ones. After an error and until the next frame starts, FRAME_FIRST
+dropped ones. After an error and until the next ``rst_n``, FRAME_FIRST
 headers are not held for a pending COMMIT. One accepted then, while an
 earlier frame's set still waits, gets its set when that frame starts, so
 PENDING can stay set longer than 25 ns after the header was accepted.

@@ -30,12 +30,12 @@
 -  // set goes into use at once and a deferred claim is dropped, leaving its request pending.
 +  // A new request that arrives while an earlier taken set still waits for its frame (a one-slice
 +  // frame whose header sits in the parameter FIFO) holds FRAME_FIRST headers at the port until that
-+  // frame starts, so the next one claims and copies at once. A header that the port took in the
++  // frame starts, so the next one claims and copies at once. A header that the port took up to the
 +  // cycle the hold rose does not claim, and the request goes to the next FRAME_FIRST header.
-+  // After an error since the last frame start the waiting frame may need pixels that a source sends
-+  // only for later headers, so there is no hold. A header taken then claims with its copy deferred
-+  // to the waiting frame's start, which keeps the earlier set intact, and the request stays
-+  // unacknowledged until then.
++  // After an error the pixel slices may no longer match their headers until the core is reset, and
++  // a waiting frame may need pixels that a source sends only for later headers, so there is no hold
++  // until rst_n. A header taken then claims with its copy deferred to the waiting frame's start,
++  // which keeps the earlier set intact, and the request stays unacknowledged until then.
 +  // A core reset loses the claiming headers, so a waiting set goes into use at once and a deferred
 +  // claim is dropped, leaving its request pending. A copy on the reset edge is not acknowledged,
 +  // because its header is lost with the FIFO.
@@ -65,7 +65,7 @@
    end
  
 +  always_ff @(posedge clk) begin
-+    if (!rst_n || frame_start) begin
++    if (!rst_n) begin
 +      stream_fault <= 1'b0;
 +    end else if (status.stream_error || status.param_error || status.order_error) begin
 +      stream_fault <= 1'b1;

@@ -27,7 +27,7 @@ $(FINAL)/content_check.txt: $(FINAL)/final.odb flow/release_content.py $(RELEASE
 
 # patched copy of the RTL and the bench
 $(ECO_SOURCE)/inputs.sha: FORCE
-	@$(STAMP) $@ $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv tests/unit/* tests/unit/*/*) design.json \
+	@$(STAMP) $@ $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py tests/unit/* tests/unit/*/*) design.json \
 	  flow/eco_source.sh
 
 $(ECO_SOURCE)/design.json: $(ECO_SOURCE)/inputs.sha

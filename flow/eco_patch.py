@@ -245,22 +245,23 @@ say(f"{len(created_cells)} cells and {len(created_nets)} nets built")
 
 # gates that now drive nothing, back through their inputs
 removed_cells = []
-work = list(old_inputs)
+work = [net.getName() for net in old_inputs]
 while work:
-    net = work.pop()
+    net = block.findNet(work.pop())
+    if net is None:
+        continue
     if any(not i.isOutputSignal() for i in net.getITerms()) or any(b.getIoType() != "INPUT" for b in net.getBTerms()):
         continue
-    drivers = [i for i in net.getITerms() if i.isOutputSignal()]
-    for iterm in drivers:
+    for iterm in [i for i in net.getITerms() if i.isOutputSignal()]:
         inst = iterm.getInst()
         name = inst.getMaster().getName()
         if name.startswith(("DFF", "SDF", "ICG", "fake", "TAP")):
             continue
-        outputs = [i for i in inst.getITerms() if i.isOutputSignal() and i.getNet() is not None]
-        if any(len([load for load in i.getNet().getITerms() if not load.isOutputSignal()]) or i.getNet().getBTerms()
-               for i in outputs):
+        outputs = [i.getNet() for i in inst.getITerms() if i.isOutputSignal() and i.getNet() is not None]
+        if any(any(not load.isOutputSignal() for load in output.getITerms()) or output.getBTerms()
+               for output in outputs):
             continue
-        inputs = [i.getNet() for i in inst.getITerms() if i.isInputSignal() and i.getNet() is not None]
+        inputs = [i.getNet().getName() for i in inst.getITerms() if i.isInputSignal() and i.getNet() is not None]
         removed_cells.append((inst.getName(), name))
         odb.dbInst_destroy(inst)
         work.extend(inputs)

@@ -5,9 +5,9 @@
 set -euo pipefail
 dir=$1
 shift
-rm -rf "$dir/rtl" "$dir/tb" "$dir/tests" "$dir/design.json" "$dir/applied.txt"
+rm -rf "$dir/rtl" "$dir/tb" "$dir/model" "$dir/tests" "$dir/design.json" "$dir/applied.txt"
 mkdir -p "$dir/tests"
-cp -a rtl tb "$dir/"
+cp -a rtl tb model "$dir/"
 cp -a tests/unit "$dir/tests/"
 cp design.json "$dir/design.json"
 for patch in "$@"; do

@@ -34,6 +34,11 @@ module srlr_tb;
   localparam longint WATCHDOG_CYCLES  = 60000;
   localparam int     REPORT_LIMIT     = 12;
 
+  // PENDING after a take: the interface's bound, one hclk cycle of read lag, and how long we poll
+  localparam realtime TAKE_LIMIT_NS  = 25.0;
+  localparam realtime HCLK_PERIOD_NS = 2.5;
+  localparam realtime TAKE_POLL_NS   = 50000.0;
+
   // clocks and resets
   logic clk = 1'b0;
   logic hclk = 1'b0;
@@ -182,6 +187,10 @@ module srlr_tb;
   bit      take_check_armed = 1'b0;
   int      edge_commit_frame = -1;
   realtime take_check_time = 0.0;
+  int      take_check_frame = -1;
+  bit      take_poll_waiting = 1'b0;
+  bit      core_reset_read = 1'b0;
+  realtime frame_header_time [0:255];
 
   // stream progress since the last restart
   int     cdef_taken = 0;
@@ -415,11 +424,13 @@ module srlr_tb;
           if (first_header_cycle < 0) first_header_cycle = cycle;
           lrp_headers_taken++;
           if (lrp_queue[0][60]) begin
+            if (lrp_frames_taken <= 255) frame_header_time[lrp_frames_taken] = $realtime;
             lrp_frames_taken++;
             if (commit_outstanding) begin
               commit_outstanding = 1'b0;
               take_check_armed = take_check_on;
               take_check_time = $realtime;
+              take_check_frame = lrp_frames_taken - 1;
               check_commit_window(lrp_frames_taken - 1, $realtime - commit_write_time);
             end
           end
@@ -587,7 +598,7 @@ module srlr_tb;
   // first, because a drive from a delay that ends on an edge would race the slave.
   task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                               input logic [2:0] size, input bit aligned, output logic [31:0] read_data);
-    while (ahb_owned) begin
+    while (ahb_owned || take_poll_waiting) begin
       @(hclk_sampled);
       aligned = 1'b1;
     end
@@ -610,6 +621,7 @@ module srlr_tb;
     wait_hready();
     read_data = sampled_hrdata;
     if (sampled_hresp) fail($sformatf("ERROR response to the %s of 0x%03x", write ? "write" : "read", address));
+    if (!write && address == STATUS_ADDR && size == 3'd2 && read_data[2]) core_reset_read = 1'b1;
     if (write && address == COMMIT_ADDR && size == 3'd2 && data[0]) begin
       commit_outstanding = 1'b1;
       commit_write_time = $realtime;
@@ -640,22 +652,70 @@ module srlr_tb;
     if (sampled_hresp) fail($sformatf("ERROR response to the read of 0x%03x", address));
   endtask
 
+  // STATUS read back to back, one data phase every hclk cycle, ahead of every other transfer,
+  // until PENDING reads 0 or the poll times out. Returns the time of the first read of 0.
+  task automatic poll_pending_clear(input realtime header_time, output bit cleared, output realtime cleared_after);
+    bit aligned;
+    aligned = 1'b0;
+    take_poll_waiting = 1'b1;
+    while (ahb_owned) begin
+      @(hclk_sampled);
+      aligned = 1'b1;
+    end
+    ahb_owned = 1'b1;
+    take_poll_waiting = 1'b0;
+    if (!aligned) @(hclk_sampled);
+    cleared = 1'b0;
+    cleared_after = 0.0;
+    hsel <= 1'b1;
+    haddr <= STATUS_ADDR;
+    htrans <= 2'b10;
+    hwrite <= 1'b0;
+    hsize <= 3'd2;
+    wait_hready();
+    while (!cleared && $realtime - header_time < TAKE_POLL_NS) begin
+      wait_hready();
+      if (sampled_hresp) fail("ERROR response to a read of STATUS");
+      if (sampled_hrdata[2]) core_reset_read = 1'b1;
+      if (!sampled_hrdata[0]) begin
+        cleared = 1'b1;
+        cleared_after = $realtime - header_time;
+      end
+    end
+
+    // data phase of the last address phase
+    hsel <= 1'b0;
+    htrans <= 2'b00;
+    wait_hready();
+    ahb_owned = 1'b0;
+  endtask
+
   // The core takes a pending set when it accepts a FRAME_FIRST header, and PENDING clears within
-  // 25 ns of the take. STATUS is read at the first hclk edge past those 25 ns that the bus allows,
-  // unless another COMMIT has been written since the header.
+  // 25 ns of the take. A read returns STATUS as it stood during its data phase, so PENDING must
+  // read 0 by the first hclk edge more than 25 ns after the header. A late clear is timed up to
+  // 50 us, so that the failure says how late it was.
   initial begin
     realtime header_time;
-    logic [31:0] status;
+    realtime cleared_after;
+    int frame;
+    bit cleared;
     forever begin
       wait (take_check_armed);
       take_check_armed = 1'b0;
       header_time = take_check_time;
-      if (header_time + 22.5 > $realtime) #(header_time + 22.5 - $realtime);
-      ahb_read(STATUS_ADDR, status);
-      if (commit_write_time <= header_time) begin
-        if (status[0])
-          fail($sformatf("STATUS.PENDING still set %0.1f ns after a FRAME_FIRST header was accepted with a COMMIT pending",
-                         $realtime - header_time));
+      frame = take_check_frame;
+      poll_pending_clear(header_time, cleared, cleared_after);
+      if (commit_write_time > header_time) begin
+        fail($sformatf("a COMMIT was written while the take of %s frame %0d was timed", test_name, frame));
+      end else if (!cleared) begin
+        fail($sformatf("STATUS.PENDING still set %0.0f ns after the FRAME_FIRST header of %s frame %0d took a set",
+                       TAKE_POLL_NS, test_name, frame));
+      end else begin
+        $display("take check: %s frame %0d, STATUS.PENDING read 0 %0.1f ns after its FRAME_FIRST header",
+                 test_name, frame, cleared_after);
+        if (cleared_after > TAKE_LIMIT_NS + HCLK_PERIOD_NS)
+          fail($sformatf("STATUS.PENDING read 0 only %0.1f ns after the FRAME_FIRST header of %s frame %0d took a set, against %0.0f ns",
+                         cleared_after, test_name, frame, TAKE_LIMIT_NS));
       end
     end
   end
@@ -811,10 +871,33 @@ module srlr_tb;
     last_progress = cycle;
   endtask
 
+  // Cycles from the first word or beat taken to the last output beat, and the longest
+  // intervals between the ends of consecutive output passes
+  task automatic report_case_cycles(input string phase);
+    longint start;
+    longint interval;
+    longint slice_longest = 0;
+    longint tail_longest = 0;
+    start = first_input_cycle;
+    if (first_header_cycle >= 0 && (start < 0 || first_header_cycle < start)) start = first_header_cycle;
+    if (start < 0 || marks_count == 0) return;
+    for (int m = 1; m < marks_count && m < MARKS_DEPTH; m++) begin
+      interval = eos_cycle[m] - eos_cycle[m - 1];
+      if (marks_mem[m + 1][1]) begin
+        if (interval > tail_longest) tail_longest = interval;
+      end else if (interval > slice_longest) begin
+        slice_longest = interval;
+      end
+    end
+    $display("%s: %0d output passes in %0d clk cycles, slice ends at most %0d cycles apart, tail pass ends at most %0d",
+             phase, marks_count, eos_cycle[marks_count - 1] - start, slice_longest, tail_longest);
+  endtask
+
   task automatic wait_case_done(input string phase);
     while (sink_index <= dst_count || cdef_queue.size() > 0 || lrp_queue.size() > 0)
       @(negedge clk);
     repeat (400) @(negedge clk);
+    report_case_cycles(phase);
     if (mismatches > 0)
       $display("%s: %0d beat mismatch(es) so far", phase, mismatches);
   endtask
@@ -1006,16 +1089,15 @@ module srlr_tb;
   endtask
 
   // STATUS polled from just before rst_n until 500 ns after it: CORE_RESET must read 1 at
-  // least once, because the status transfers go on through the core reset.
+  // least once, in these reads or the take check's, because the status transfers go on through
+  // the core reset.
   task automatic watch_core_reset(output bit seen);
     logic [31:0] status;
     realtime stop_time;
-    seen = 1'b0;
+    core_reset_read = 1'b0;
     stop_time = $realtime + 500.0;
-    while ($realtime < stop_time) begin
-      ahb_read(STATUS_ADDR, status);
-      if (status[2]) seen = 1'b1;
-    end
+    while ($realtime < stop_time) ahb_read(STATUS_ADDR, status);
+    seen = core_reset_read;
   endtask
 
   task automatic core_reset_checked();
@@ -1186,7 +1268,68 @@ module srlr_tb;
     $display("frame 2 committed at clk cycle %0d, at output beat %0d", cycle, sink_index);
     ahb_expect(IRQ_STATUS_ADDR, 32'hF, 32'h0, "IRQ_STATUS after the COMMIT of frame 2");
 
-    wait_case_done("three frames");
+    wait_case_done("commit");
+    final_checks(1, 1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // COMMIT for a frame whose header comes behind another frame's waiting header
+
+  // Frames 1 and 2 are one slice each. Frame 1's header takes its set while frame 0 is in work,
+  // and frame 2 is committed as soon as that take has cleared PENDING, so frame 2's header is
+  // released while frame 1's still waits for frame 0 to finish. The block may take frame 2's
+  // header at once or hold the parameter port until frame 1 starts. Either way its take is timed
+  // like every other, and each frame's output shows whether it ran with its own set.
+  task automatic run_commit_deferred();
+    int frame0_last;
+    int frame0_beats;
+    int before_last_pass;
+    int words_ahead;
+    realtime released;
+
+    if (frame_count != 3) abort_run("the commit_deferred case needs three frames");
+    frame0_last = frame_last_pass(0);
+    if (frame0_last < 1 || frame_last_pass(1) != frame0_last + 2 || frame_last_pass(2) != frame0_last + 4)
+      abort_run("frames 1 and 2 of the commit_deferred case must be one slice each");
+    frame0_beats = eos_beat[frame0_last];
+    before_last_pass = eos_beat[frame0_last - 1];
+    take_check_on = 1'b1;
+    edge_commit_frame = -1;
+
+    write_frame_staging(0);
+    commit_frame(0);
+    write_frame_staging(1);
+    commit_frame(1);
+    write_frame_staging(2);
+
+    // frame 2 committed once frame 1's header has taken its set
+    while (lrp_frames_taken < 2) @(negedge clk);
+    $display("frame 1: FRAME_FIRST header accepted at clk cycle %0d, with %0d of frame 0's %0d output beats out",
+             cycle, sink_index - 1, frame0_beats);
+    commit_frame(2);
+    $display("frame 2 committed at clk cycle %0d, %0.1f ns after frame 1's FRAME_FIRST header", cycle,
+             commit_write_time - frame_header_time[1]);
+
+    // frame 2's header released while frame 1's waits behind frame 0 in work
+    while ($realtime < release_after[2] && lrp_frames_taken < 3) @(negedge clk);
+    released = $realtime;
+    words_ahead = 0;
+    while (words_ahead < lrp_queue.size() && !(lrp_queue[words_ahead][63] && lrp_queue[words_ahead][60])) words_ahead++;
+    if (lrp_frames_taken != 2 || sink_index > before_last_pass)
+      fail($sformatf("frame 2's FRAME_FIRST header was released with %0d frame header(s) taken and %0d of frame 0's %0d output beats out, so frame 1's header was not left waiting behind frame 0",
+                     lrp_frames_taken, sink_index - 1, frame0_beats));
+    $display("frame 2: FRAME_FIRST header released at clk cycle %0d with its COMMIT pending, %0d word(s) of frame 1 ahead of it, frame 1's header waiting and %0d of frame 0's %0d output beats out",
+             cycle, words_ahead, sink_index - 1, frame0_beats);
+
+    while (lrp_frames_taken < 3) @(negedge clk);
+    if (sink_index <= before_last_pass)
+      $display("frame 2: FRAME_FIRST header accepted %0.1f ns after its release, while frame 1's still waits: two FRAME_FIRST headers wait, and the second, accepted with a COMMIT pending, takes that set",
+               frame_header_time[2] - released);
+    else
+      $display("frame 2: parameter port held, FRAME_FIRST header accepted %0.1f ns after its release, with %0d of frame 0's %0d output beats out",
+               frame_header_time[2] - released, sink_index - 1, frame0_beats);
+
+    wait_case_done("commit_deferred");
     final_checks(1, 1'b1);
   endtask
 
@@ -1736,6 +1879,8 @@ module srlr_tb;
         run_ahb_reset();
       end else if (test_name == "commit") begin
         run_commit();
+      end else if (test_name == "commit_deferred") begin
+        run_commit_deferred();
       end else if (test_name == "clock_stop") begin
         run_clock_stop();
       end else begin
@@ -1763,11 +1908,15 @@ module srlr_tb;
       foreach (release_after[i]) release_after[i] = 0.0;
       frames_released = 0;
       stall_gating = 1'b0;
+      edge_commit_frame = -1;
+      hold_lrp_at = -1;
       @(negedge clk);
       restart_streams();
       sink_phase = "first pass";
       if (test_name == "clock_stop") begin
         run_clock_stop();
+      end else if (test_name == "commit_deferred") begin
+        run_commit_deferred();
       end else begin
         play_frames(0);
         wait_case_done(test_name);
