@@ -403,7 +403,7 @@ zero. ``hburst`` and ``hprot`` are ignored.
 The frame registers are staging registers. A write of 1 to ``COMMIT`` copies
 all of them into a shadow set and hands that set to the core, which starts
 using it at the next slice header with FRAME_FIRST. A frame therefore never
-mixes two configurations.
+mixes two configurations, except across a core reset (see Resets).
 
 Global registers:
 
