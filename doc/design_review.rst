@@ -296,3 +296,121 @@ them.
      - bench run ``commit_deferred`` (a two-slice frame, then two one-slice
        frames), outside the bench list; it fails on release 1.1
      - open
+
+After the first review the plan held every parameter word while a set
+waited, released the hold while the parser dropped words, and gated the
+acknowledge of a copy on the reset edge. That plan and its patch got a second
+review, and the revised plan (the release 1.2 patch ``eco/01-commit-hold.patch``)
+a third, each by working the cases above through the patched RTL in
+simulation with the bench, extra cases of the reviewer's own and the
+crossing's unit test. The reviewers' extra cases and bench changes stay
+outside the repository; the findings that they cover are marked "review run".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 30 14 8
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - state
+   * - D1
+     - high
+     - The second plan's patch passed ``param_hold`` to the port but left
+       ``lrp_ready`` as it was, so headers taken while a set waited never
+       claimed and frame 2 of a case with four one-slice frames ran on frame
+       1's set (3,201 wrong beats, PENDING never clear).
+     - The hold acts on ``lrp_ready``.
+     - ``commit_deferred`` behind ``commit`` in release 1.2's bench list
+       (fails on a copy without the hold: watchdog at 9,016 of 11,576 beats);
+       review run ``commit_one_slice``
+     - fixed
+   * - D2
+     - medium
+     - The crossing's unit test did not drive the new ports and failed on the
+       patched RTL.
+     - ``eco/02-bench-commit-deferred.patch`` drives them and checks a held
+       header, ``rst_n`` with a waiting set, a header in the cycle the hold
+       rises and a deferred claim after an error.
+     - unit test ``cfg_cdc``, seeds 1 to 8, on the patched copy
+     - fixed
+   * - D3
+     - high
+     - Stray unit words ahead of a waiting one-slice frame and a source that
+       sends a slice's pixels only after its header is accepted: once the
+       parser left its drop state the hold came back and held the header
+       whose pixels the waiting frame needed.
+     - No hold after an error (``stream_fault``), see E1.
+     - review run ``review_stray``
+     - fixed
+   * - D4
+     - high
+     - Holding every parameter word broke the ordering rule that the block
+       takes the next slice's words while a slice is in work: a source that
+       sends slice k's last pixels only after slice k+1's words are accepted
+       hung.
+     - Only FRAME_FIRST headers are held: while holding, ``lrp_ready`` rises
+       only for a word offered and refused in the cycle before that is not
+       such a header.
+     - review run with that source and ``lrp_valid`` gaps
+     - fixed
+   * - D5
+     - medium
+     - The hold's release and the claim read the parser's drop state two
+       cycles apart, so a header could pass with neither.
+     - One flag, ``stream_fault``, drives both.
+     - review run ``review_type3``
+     - fixed
+   * - D6
+     - low
+     - The late PENDING after a malformed stream and the new ordering
+       behaviour were not in the interface.
+     - "Ordering rules" and "Malformed streams" in the interface, the
+       integration notes, the specification's crossing section.
+     - documents
+     - fixed
+   * - E1
+     - high
+     - ``stream_fault`` cleared at the next frame start, but the slices and
+       their pixels stay out of step after a stray word until the core is
+       reset; 12 of 15 variants of a stray word ahead of four one-slice
+       frames hung at the held header.
+     - ``stream_fault`` is cleared by ``rst_n`` only; after an error the
+       block defers as release 1.1 does until the next core reset.
+     - review run ``review_stray5`` (all 15 variants end as on release 1.1)
+     - fixed
+   * - E2
+     - medium
+     - The hold's lookahead needs the source to offer a word before it sees
+       ready; a source whose ``lrp_valid`` waits for ``lrp_ready`` never
+       offers the next word during a hold and hangs.
+     - The interface's "Streams" states that a sender may not wait for ready
+       before raising valid, and the integration notes repeat it.
+     - documents; review run with a valid that waits for ready (hangs, as
+       that source breaks the rule)
+     - fixed by the rule
+   * - E3
+     - low
+     - A header accepted one cycle before the hold rises does not claim
+       either; the text named only the cycle of the rise.
+     - The text says "up to the cycle the hold rises", at most 3.8 ns after
+       the COMMIT, inside the interface's 10 ns.
+     - review race runs (2.80 ns at most measured)
+     - fixed
+
+The first review's findings stand as follows in release 1.2. C1: the
+acknowledge of a copy on a reset edge is gated, and a review run with
+``rst_n`` at the acceptance edge takes the pending set after the reset,
+where release 1.1 loses it. C2: answered by D3 and E1. C3: the bench's
+``commit`` run never meets the hold; the review's ``commit_one_slice`` held
+the header for 8,900, 4,849 and 4,671 cycles at its three frame boundaries
+and ended on the same cycle as release 1.1, and the workload's slice cycles
+stay 4,659; the second taken set was weighed again and not chosen (363
+flip-flops against one). C4 and C5: the specification gives 3.8 ns and
+22.2 ns. C6: the interface's "Resets" and "Registers" and the integration
+notes say that a set taken for a waiting header goes into use at
+``rst_n``. C7: the bench run ``commit_deferred`` reaches the case; it fails on
+release 1.1 (PENDING read 0 8,307.4 ns after the header) and passes on
+release 1.2's copy (15.5 ns).
