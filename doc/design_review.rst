@@ -209,8 +209,8 @@ patch was written, against the requirements, the specification's
 "Configuration and status crossings" and the interface's "Parameters",
 "Ordering rules", "Malformed streams", "Commit" and "Resets", by working the
 COMMIT cases through it cycle by cycle. Nothing was simulated in the review.
-Every finding is open: the plan is revised and the patch written only after
-them.
+The plan was revised after them, and where each finding stands in release 1.2
+is given after the later reviews below.
 
 .. list-table::
    :header-rows: 1
@@ -235,7 +235,7 @@ them.
        pending for the first FRAME_FIRST header after ``rst_n``, as the
        interface's "Resets" says.
      - none yet: needs a bench run with ``rst_n`` at that edge
-     - open
+     - fixed
    * - C2
      - high
      - Malformed stream: two stray unit words ahead of a waiting one-slice
@@ -249,7 +249,7 @@ them.
        for that case; or state in the interface that a source must not hold
        pixels back until the parameters are accepted.
      - none yet
-     - open
+     - fixed
    * - C3
      - medium
      - The bench's ``commit`` run (three two-slice frames, each COMMIT
@@ -261,14 +261,14 @@ them.
        multi-frame run that commits ahead, and weigh the second taken set
        (363 flip-flops and about 1,100 cells) again.
      - none yet
-     - open
+     - measured
    * - C4
      - low
      - A header accepted without a claim while the hold rises can come up to
        four ``clk`` cycles (3.8 ns) after the COMMIT, not 2.8 ns.
      - Correct the figure; it is still inside the interface's 10 ns.
      - specification text
-     - open
+     - fixed
    * - C5
      - low
      - With each synchronizer missing its first edge, PENDING clears
@@ -276,7 +276,7 @@ them.
        18.1 ns as "Configuration and status crossings" says.
      - Give 22.2 ns, which leaves 2.8 ns against the interface's 25 ns.
      - the crossing's unit test (15.2 ns measured over eight seeds)
-     - open
+     - fixed
    * - C6
      - medium
      - A frame runs on set S0 while a one-slice frame's header has claimed S1
@@ -286,7 +286,7 @@ them.
      - Say in the interface that after ``rst_n`` the last acknowledged set
        is in use.
      - none yet
-     - open
+     - documented
    * - C7
      - medium
      - No bench run reaches the failing case (two one-slice frames waiting,
@@ -295,7 +295,7 @@ them.
        after the previous header, checked by the take check.
      - bench run ``commit_deferred`` (a two-slice frame, then two one-slice
        frames), outside the bench list; it fails on release 1.1
-     - open
+     - fixed
 
 After the first review the plan held every parameter word while a set
 waited, released the hold while the parser dropped words, and gated the
