@@ -5,6 +5,7 @@ name and pin, a constant by its value, and a gate's output by its cell type and 
 signatures are the same logic, so an endpoint (a register input) whose signature differs between the two netlists
 has changed, and a net of the new netlist whose signature also exists in the old one is logic the layout already has.
 """
+import random
 import re
 from collections import defaultdict
 
@@ -240,3 +241,117 @@ def endpoints(netlist, leaf_kinds):
     for port in netlist.outputs:
         points[("port", port)] = port
     return points
+
+
+GATES = {
+    "$_BUF_": lambda p, m: p["A"],
+    "$_NOT_": lambda p, m: ~p["A"] & m,
+    "$_AND_": lambda p, m: p["A"] & p["B"],
+    "$_OR_": lambda p, m: p["A"] | p["B"],
+    "$_XOR_": lambda p, m: p["A"] ^ p["B"],
+    "$_XNOR_": lambda p, m: ~(p["A"] ^ p["B"]) & m,
+    "$_NAND_": lambda p, m: ~(p["A"] & p["B"]) & m,
+    "$_NOR_": lambda p, m: ~(p["A"] | p["B"]) & m,
+    "$_ANDNOT_": lambda p, m: p["A"] & ~p["B"] & m,
+    "$_ORNOT_": lambda p, m: (p["A"] | ~p["B"]) & m,
+    "$_MUX_": lambda p, m: (p["A"] & ~p["S"] | p["B"] & p["S"]) & m,
+    "$_NMUX_": lambda p, m: ~(p["A"] & ~p["S"] | p["B"] & p["S"]) & m,
+    "$_AOI3_": lambda p, m: ~(p["A"] & p["B"] | p["C"]) & m,
+    "$_OAI3_": lambda p, m: ~((p["A"] | p["B"]) & p["C"]) & m,
+    "$_AOI4_": lambda p, m: ~(p["A"] & p["B"] | p["C"] & p["D"]) & m,
+    "$_OAI4_": lambda p, m: ~((p["A"] | p["B"]) & (p["C"] | p["D"])) & m,
+}
+FLOP = re.compile(r"^\$_(S?DFF(C?E)?)_([NP])([NP])?([01])?([NP])?_$")
+
+
+class Simulator:
+    """Bit-parallel evaluation of a generic netlist's register next states on shared random leaves."""
+
+    def __init__(self, netlist, leaves, mask):
+        self.netlist = netlist
+        self.leaves = leaves
+        self.mask = mask
+        self.values = {}
+
+    def leaf(self, key):
+        if key not in self.leaves:
+            self.leaves[key] = random.getrandbits(self.mask.bit_length())
+        return self.leaves[key]
+
+    def net(self, start):
+        netlist = self.netlist
+        stack = [start]
+        while stack:
+            net = stack[-1]
+            if net in self.values:
+                stack.pop()
+                continue
+            if net.startswith("1'b"):
+                self.values[net] = self.mask if net[3] == "1" else 0
+                stack.pop()
+                continue
+            if net in netlist.inputs or net not in netlist.driver:
+                self.values[net] = self.leaf(("net", net))
+                stack.pop()
+                continue
+            name, pin = netlist.driver[net]
+            kind, pins = netlist.cells[name]
+            if netlist.is_register(name):
+                self.values[net] = self.leaf(("register", register_name(name)))
+                stack.pop()
+                continue
+            if kind == "$assign":
+                kind = "$_BUF_"
+            if kind not in GATES:
+                self.values[net] = self.leaf(("cell", name, pin))
+                stack.pop()
+                continue
+            waiting = [n for p, n in pins.items() if p != pin and n not in self.values]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            self.values[net] = GATES[kind]({p: self.values[n] for p, n in pins.items() if p != pin}, self.mask)
+            stack.pop()
+        return self.values[start]
+
+    def next_state(self, cell):
+        """The register's next value, or None for a flip-flop kind that is not modelled."""
+        kind, pins = self.netlist.cells[cell]
+        match = FLOP.match(kind)
+        if not match or "Q" not in pins:
+            return None
+        base, enable_kind, clock, reset_polarity, reset_value, enable_polarity = match.groups()
+        if base.startswith("DFF") and reset_value is not None:
+            return None
+        value = self.net(pins["D"])
+        held = self.net(pins["Q"])
+        if base.startswith("SDFF"):
+            reset = self.net(pins["R"]) if reset_polarity == "P" else ~self.net(pins["R"]) & self.mask
+            reset_to = self.mask if reset_value == "1" else 0
+        if enable_kind or base == "DFFE":
+            polarity = enable_polarity if base.startswith("SDFF") else reset_polarity
+            enable = self.net(pins["E"]) if polarity == "P" else ~self.net(pins["E"]) & self.mask
+            if base == "SDFFCE":
+                return (reset_to & reset & enable) | (value & ~reset & enable) | (held & ~enable)
+            value = (value & enable) | (held & ~enable)
+        if base.startswith("SDFF"):
+            value = (reset_to & reset) | (value & ~reset)
+        return value & self.mask
+
+
+def next_state_differs(release, patched, registers, bits=8192, seed=1):
+    """Registers (by name) whose next state differs on random values of every register, port and macro output."""
+    random.seed(seed)
+    mask = (1 << bits) - 1
+    leaves = {}
+    old = Simulator(release, leaves, mask)
+    new = Simulator(patched, leaves, mask)
+    release_cells = release.registers()
+    patched_cells = patched.registers()
+    differs = []
+    for register in registers:
+        before = old.next_state(release_cells[register]) if register in release_cells else None
+        after = new.next_state(patched_cells[register]) if register in patched_cells else None
+        if before is None or after is None or before != after:
+            differs.append(register)
+    return differs

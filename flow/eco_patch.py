@@ -18,7 +18,7 @@ import odb
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from eco_netlist import Netlist, Signatures, endpoints, plain, register_name  # noqa: E402
+from eco_netlist import Netlist, Signatures, endpoints, next_state_differs, plain, register_name  # noqa: E402
 
 FIRST_STAGE = re.compile(r"(.*_sync)\.stage1(\[\d+\])?(\$.*)?$")
 
@@ -56,10 +56,12 @@ def signature(memo, net):
 # spreads a small change over unrelated logic. A register's inputs (data, enable, reset) are compared together.
 signatures = Signatures(leaf_kinds)
 generic = {}
+generic_netlists = {}
 for side in ("RELEASE", "PATCHED"):
     netlist = Netlist(os.environ[f"GENERIC_{side}"], directions)
     memo = signatures.of_netlist(netlist)
     generic[side] = {point: signature(memo, net) for point, net in endpoints(netlist, leaf_kinds).items()}
+    generic_netlists[side] = netlist
 
 
 def grouped(points):
@@ -82,6 +84,16 @@ if any(point[0] != "register" for point in new_registers):
     sys.exit("eco: the patch adds cells or ports other than registers, which this stage does not place")
 changed = sorted(point for point in patched_points
                  if point in new_registers or patched_points[point] != release_points[point])
+# Synthesis can build unchanged logic from other gates when the design around it changes. A register whose gates
+# differ but whose next state is the same on 8,192 random values of every register, port and macro output is left
+# alone; the sign-off's equivalence of the final netlist with the patched synthesis is the proof.
+different = set(next_state_differs(generic_netlists["RELEASE"], generic_netlists["PATCHED"],
+                                   [point[1] for point in changed if point not in new_registers]))
+same = [point for point in changed if point not in new_registers and point[1] not in different]
+changed = [point for point in changed if point not in same]
+say(f"{len(same)} registers with other gates but the same next state on random values, left alone")
+for point in same:
+    say(f"  {point[1]}")
 say(f"{len(changed)} registers changed")
 for point in changed:
     say(f"  {point[1]}")

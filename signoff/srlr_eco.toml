@@ -93,9 +93,9 @@ scheme = "qualified"
 from = ["u_cfg_cdc.status_word"]
 reason = "the status word is held from the request's rise to the acknowledge's fall, and the register file captures it only in the first cycle that it sees the synchronised request"
 
-# The patch's size, from the plan of the fix: seven registers change, and their cones as synthesis maps them took
-# 77 new cells and 149 touched nets when the patch ran on release 1.1's placed database; the bounds leave room for
-# the repair rounds after routing.
+# The patch's size, from the plan of the fix: seven registers change and one is added (stream_fault), and their
+# cones as synthesis maps them took 70 new cells, 10 removed and 148 touched nets when the patch ran on release
+# 1.1's placed database; the bounds leave room for the repair rounds after routing.
 [[goal]]
 figure = "cells_added"
 max = 120
