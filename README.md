@@ -159,6 +159,32 @@ release with the recorded figures, so it needs a run of its own after the
 recording one. The recording run's folder is kept in
 `build/srlr/signoff_record/`. It takes hours and runs outside CI.
 
+Release 1.2 is a functional ECO on release 1.1's layout. `rtl/` and the flow
+stay as release 1.1 built them; the change is the patch
+`eco/01-commit-hold.patch`, with its bench and unit-test changes in
+`eco/02-bench-commit-deferred.patch`. `make eco-final` rebuilds release 1.1's
+final database if needed and compares it with release 1.1 by content
+(`make release-content`: the SHA-256 of its DEF and netlist against
+`eco/release-1.1.content`), applies the patches to a copy of the RTL, the
+bench and the unit tests in `build/srlr_eco/source/` (`make eco-source`),
+synthesizes the copy with the release's `flow/synth.tcl` (`make eco-synth`),
+and patches the released database with `flow/eco_patch.py`. That script finds
+the registers whose next state changed by comparing both RTLs at their generic
+gates (`flow/eco_generic.tcl`) and, where the gates differ, on random values;
+builds their new input cones from the patched netlist, reusing every net that
+the layout already has; removes the gates that fed only their old inputs;
+places the new cells beside their neighbours with every other cell locked
+and stitches a new register into the nearest scan chain on its clock; and
+removes the wires of the touched nets only, which `flow/eco_route.tcl` routes
+again. The release's ECO rounds and final stage then run on the patched
+layout in `build/srlr_eco/`, and `flow/eco_compare.py` lists the cells added,
+removed, resized and moved and the nets rerouted against release 1.1
+(`build/srlr_eco/final/changes.txt`). `signoff/srlr_eco.toml` is the ECO's
+sign-off configuration, with the same limits, a `[frozen]` table whose start
+is the rebuilt release database, and the patch's size as its goals.
+`make signoff` runs the ECO, its own checks and both of its sign-off runs
+after release 1.1's.
+
 Required tools, all installed on the build machine: Yosys with `read_slang`,
 OpenROAD, KLayout, Verilator, Icarus Verilog, Python 3 with pytest, the ASAP7
 platform of OpenROAD-flow-scripts (read where it lies, never copied), and the
