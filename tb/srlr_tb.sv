@@ -176,6 +176,7 @@ module srlr_tb;
   int     cdef_hold_at = -1;
   bit     dst_hold = 1'b0;
   bit     stall_gating = 1'b0;
+  bit     late_units = 1'b0;
 
   logic [21:0] cdef_queue [$];
   logic [63:0] lrp_queue [$];
@@ -1280,21 +1281,52 @@ module srlr_tb;
   // released while frame 1's still waits for frame 0 to finish. The block may take frame 2's
   // header at once or hold the parameter port until frame 1 starts. Either way its take is timed
   // like every other, and each frame's output shows whether it ran with its own set.
+  // With +late_units the case is then played a second time with frame 1's unit words held back
+  // until 10 ns after frame 2's COMMIT, so they reach the port while FRAME_FIRST headers are held,
+  // and frame 0's last slice's pixels held back until those words are accepted. A block that takes
+  // no word at all during the hold never finishes frame 0.
   task automatic run_commit_deferred();
     int frame0_last;
-    int frame0_beats;
-    int before_last_pass;
-    int words_ahead;
-    realtime released;
 
     if (frame_count != 3) abort_run("the commit_deferred case needs three frames");
     frame0_last = frame_last_pass(0);
     if (frame0_last < 1 || frame_last_pass(1) != frame0_last + 2 || frame_last_pass(2) != frame0_last + 4)
       abort_run("frames 1 and 2 of the commit_deferred case must be one slice each");
+
+    commit_deferred_pass(1'b0);
+    if (late_units) begin
+      wait_quiet(500);
+      @(negedge clk);
+      restart_streams();
+      frames_released = 0;
+      foreach (release_after[i]) release_after[i] = 0.0;
+      sink_phase = "second pass, frame 1's unit words late";
+      commit_deferred_pass(1'b1);
+    end
+    final_checks(late_units ? 2 : 1, 1'b1);
+  endtask
+
+  task automatic commit_deferred_pass(input bit late);
+    int frame0_last;
+    int frame0_beats;
+    int before_last_pass;
+    int words_ahead;
+    int units_end;
+    longint offered;
+    realtime released;
+
+    frame0_last = frame_last_pass(0);
     frame0_beats = eos_beat[frame0_last];
     before_last_pass = eos_beat[frame0_last - 1];
     take_check_on = 1'b1;
     edge_commit_frame = -1;
+
+    // frame 1's unit words and frame 0's last pixel slice held back
+    units_end = header_word(frame_header(2));
+    if (late) begin
+      hold_lrp_at = header_word(frame_header(1)) + 1;
+      cdef_hold_at = row_beat(frame_header(1) - 1, 0);
+    end
 
     write_frame_staging(0);
     commit_frame(0);
@@ -1309,6 +1341,22 @@ module srlr_tb;
     commit_frame(2);
     $display("frame 2 committed at clk cycle %0d, %0.1f ns after frame 1's FRAME_FIRST header", cycle,
              commit_write_time - frame_header_time[1]);
+
+    // Frame 1's unit words go out 10 ns after the COMMIT, well after the hold has risen. They must
+    // be accepted before frame 0's last slice can get its pixels.
+    if (late) begin
+      while ($realtime < commit_write_time + 10.0) @(negedge clk);
+      hold_lrp_at = -1;
+      offered = cycle;
+      while (lrp_taken < units_end && cycle - offered < 5000) @(negedge clk);
+      if (lrp_taken < units_end)
+        abort_run($sformatf("frame 1's unit words, offered from clk cycle %0d with frame 2's COMMIT pending, not accepted in 5,000 cycles, and frame 0's last slice waits for them",
+                            offered));
+      $display("frame 1: %0d unit word(s) offered from clk cycle %0d, %0.1f ns after frame 2's COMMIT, all accepted by cycle %0d, with %0d of frame 0's %0d output beats out",
+               units_end - header_word(frame_header(1)) - 1, offered, $realtime - commit_write_time, cycle,
+               sink_index - 1, frame0_beats);
+      cdef_hold_at = -1;
+    end
 
     // frame 2's header released while frame 1's waits behind frame 0 in work
     while ($realtime < release_after[2] && lrp_frames_taken < 3) @(negedge clk);
@@ -1329,8 +1377,7 @@ module srlr_tb;
       $display("frame 2: parameter port held, FRAME_FIRST header accepted %0.1f ns after its release, with %0d of frame 0's %0d output beats out",
                frame_header_time[2] - released, sink_index - 1, frame0_beats);
 
-    wait_case_done("commit_deferred");
-    final_checks(1, 1'b1);
+    wait_case_done(late ? "commit_deferred, unit words late" : "commit_deferred");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1342,6 +1389,21 @@ module srlr_tb;
     for (int i = 1; i <= lrp_count; i++)
       if (lrp_mem[i][63]) begin
         if (headers == slice) return i - 1;
+        headers++;
+      end
+    return -1;
+  endfunction
+
+  // Slice index of frame f's FRAME_FIRST header
+  function automatic int frame_header(input int frame);
+    int headers = 0;
+    int frames = 0;
+    for (int i = 1; i <= lrp_count; i++)
+      if (lrp_mem[i][63]) begin
+        if (lrp_mem[i][60]) begin
+          if (frames == frame) return headers;
+          frames++;
+        end
         headers++;
       end
     return -1;
@@ -1824,6 +1886,7 @@ module srlr_tb;
     if ($value$plusargs("reset=%s", value)) reset_mode = value;
     if ($value$plusargs("then=%s", value)) then_name = value;
     if ($test$plusargs("take_check")) take_check_on = 1'b1;
+    if ($test$plusargs("late_units")) late_units = 1'b1;
     void'($value$plusargs("stall=%d", stall_mode));
     void'($value$plusargs("error=%d", error_mode));
     void'($value$plusargs("bad_header=%d", bad_header));
