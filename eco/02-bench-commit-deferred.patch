@@ -1,4 +1,5 @@
-Test changes of the release 1.2 COMMIT ECO: the bench list runs commit_deferred behind commit, and the
+Test changes of the release 1.2 COMMIT ECO: the bench list runs commit_deferred behind commit, with +late_units
+for a second pass in which frame 1's unit words reach the port during the parameter port's hold, and the
 crossing's unit test follows param_hold and checks the held header, rst_n with a waiting set, a header in the
 cycle the hold rises, and the deferred claim after an error (built without C++ function splitting, which
 Verilator 5.046 gets wrong for it). Applied with patch -p1 from the project root.
@@ -10,11 +11,10 @@ Verilator 5.046 gets wrong for it). Applied with patch -p1 from the project root
        "+test=sgr_edges +then=clock_stop +take_check",
        "+test=frame_edges +then=narrow +take_check",
 -      "+test=commit +take_check",
-+      "+test=commit +then=commit_deferred +take_check",
++      "+test=commit +then=commit_deferred +late_units +take_check",
        "+test=small +stall=1 +take_check",
        "+test=small +reset=core +take_check",
        "+test=small +reset=ahb +take_check",
-Only in b: design.json.orig
 --- a/tests/unit/cfg_cdc_tb.sv
 +++ b/tests/unit/cfg_cdc_tb.sv
 @@ -1,5 +1,6 @@
