@@ -224,19 +224,19 @@ checks that passed.
 
 Open, or met without margin:
 
-- One COMMIT case found by reasoning and the crossing's unit test
-  (`commit_deferred` in `signoff/pending`, a row of the project's own): when
-  two FRAME_FIRST headers wait in the parameter FIFO and the second claims a
-  new COMMIT, PENDING stays set until the first one's frame starts, up to
-  about 8 us, against the interface's 25 ns. Each frame still gets its own
-  set. The bench run `+test=commit_deferred +take_check` reaches it and fails
-  on release 1.1 with PENDING read 0 only 8,307.4 ns after the header, so it
-  is kept out of the bench list. The change for release 1.2 (the parameter
-  port holding back while a taken set waits and a new request is pending) has
-  a reviewed plan with seven open findings, two of them faults of the plan
-  (a COMMIT lost at a core reset, and a hold that a malformed stream can
-  make permanent), in the design review record; no patch, ECO stage or ECO
-  sign-off exists yet.
+- Release 1.1's one COMMIT miss (`commit_deferred` in `signoff/pending`, a
+  row of the project's own): when two FRAME_FIRST headers wait in the
+  parameter FIFO and the second claims a new COMMIT, PENDING stays set until
+  the first one's frame starts, up to about 8.3 us, against the interface's
+  25 ns. The bench run `+test=commit_deferred +take_check` reaches it and
+  fails on release 1.1 (PENDING read 0 8,307.4 ns after the header), so it is
+  kept out of release 1.1's bench list. Release 1.2 fixes it as an ECO: the
+  port holds the next FRAME_FIRST header until the waiting frame starts
+  (`eco/01-commit-hold.patch`, after three design reviews with 16 findings,
+  all fixed, in the design review record). On the patched copy the run
+  passes (15.5 ns), and `signoff run signoff/srlr_eco.toml --only
+  design,bench,coverage,mutants` passes. The ECO on the layout is not
+  finished: see "Release 1.2" below.
 - Four faults in the recovery from malformed streams, found by the bench
   options `+bad_header`, `+short_row` and `+bad_row` and kept out of the
   sign-off list (rows `table_release`, `abort_kill`, `abort_context` and
