@@ -207,6 +207,20 @@ from it counts as signed off.
 | `doc/` | specification, interface, integration notes, release notes, design review record |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 
+## Release 1.2
+
+Release 1.2 is not finished and not signed off. What stands, from run R19
+("R19: release 1.2, the COMMIT fix as an ECO on release 1.1's layout"):
+
+| item | state |
+|---|---|
+| failing run first | `+test=commit_deferred +take_check` fails on release 1.1 (PENDING read 0 8,307.4 ns after the header) and passes on the patched copy (15.5 ns) |
+| fix | `eco/01-commit-hold.patch`: FRAME_FIRST headers held at the port while a taken set waits and a newer COMMIT is pending, one flip-flop more (`stream_fault`); three design reviews, 16 findings, all fixed |
+| function sign-off of the patched copy | `signoff run signoff/srlr_eco.toml --only design,bench,coverage,mutants` passed (design 14/14, bench 16/16, coverage, mutants); its new survivor on the port's lookahead is killed by `+late_units`, shown on a copy with that mutant (the mutant check itself was not run again) |
+| release 1.1 rebuilt | R19's `make final` in a clean clone with an empty build folder; database SHA-256 9c2842d9 (release 1.1's is e67edd8b), every ECO figure equal to R17's; its DEF and netlist hashes are recorded in `eco/release-1.1.content` |
+| patch on the layout | 7 registers changed and 1 added, 70 cells built, 10 removed, 172,779 fill cells taken out, 148 nets touched, placed with every other cell locked |
+| open | incremental routing of the touched nets, the ECO rounds, the final stage, `make views`, both sign-off runs of `signoff/srlr_eco.toml` and the own checks on the ECO database were not finished in R19 |
+
 ## State
 
 Closed: `signoff run signoff/srlr.toml` gives SIGNOFF PASS at `srlr` on
