@@ -223,3 +223,14 @@ wrote the present file), and later runs compare against it.
      - 0 on the first global routes, as R17
      - 0 router violations, the same pass counts as R17
      - final database SHA-256 e67edd8b, equal to release 1.1's
+   * - R19 (release 1.1 rebuilt by make final in a clean checkout with an
+       empty build folder; release 1.2's ECO patch on it)
+     - release 1.1's GDS; the ECO patch placed, its routing not finished
+     - every stage figure of release 1.1 equal to R17's; +1.32 after ECO
+       round 2
+     - equal to R17's
+     - +4.87 at FF after ECO round 2
+     - 0 on the first global routes, as R17
+     - 0 router violations after the ECO rounds
+     - database SHA-256 9c2842d9; ECO patch: 70 cells built, 10 removed,
+       148 nets touched
