@@ -58,13 +58,13 @@ $(ECO_BUILD)/generic_patched/generic.v: $(ECO_BUILD)/generic_patched/inputs.sha
 # the patch on the released database, then incremental routing of the touched nets
 $(ECO_PATCH)/inputs.sha: $(FINAL)/content_check.txt $(SYNTH)/synth.v $(ECO_SYNTH)/synth.v \
   $(ECO_BUILD)/generic_release/generic.v $(ECO_BUILD)/generic_patched/generic.v FORCE
-	@$(STAMP) $@ $(FINAL)/final.odb $(SYNTH)/synth.v $(ECO_SYNTH)/synth.v $(ECO_BUILD)/generic_release/generic.v \
+	@$(STAMP) $@ $(FINAL)/final.odb $(FINAL)/final.spef $(SYNTH)/synth.v $(ECO_SYNTH)/synth.v $(ECO_BUILD)/generic_release/generic.v \
 	  $(ECO_BUILD)/generic_patched/generic.v $(FUNC_SDC) flow/load_corners.tcl flow/eco_patch.py flow/eco_netlist.py \
 	  flow/eco_route.tcl $(call settings,$(ECO_SETTINGS) FILL_CELLS)
 
 $(ECO_PATCH)/eco.odb: $(ECO_PATCH)/inputs.sha
 	rm -f $(@D)/eco_placed.odb $@
-	STAGE_DIR=$(@D) INPUT_DB=$(FINAL)/final.odb RELEASE_NETLIST=$(SYNTH)/synth.v ECO_NETLIST=$(ECO_SYNTH)/synth.v \
+	STAGE_DIR=$(@D) INPUT_DB=$(FINAL)/final.odb RELEASE_SPEF=$(FINAL)/final.spef RELEASE_NETLIST=$(SYNTH)/synth.v ECO_NETLIST=$(ECO_SYNTH)/synth.v \
 	  GENERIC_RELEASE=$(ECO_BUILD)/generic_release/generic.v GENERIC_PATCHED=$(ECO_BUILD)/generic_patched/generic.v \
 	  $(ODB_PYTHON) flow/eco_patch.py 2>&1 | tee $(@D)/patch.log
 	STAGE_DIR=$(@D) INPUT_DB=$(@D)/eco_placed.odb ECO_TOUCHED=$$(cat $(@D)/touched.txt) \

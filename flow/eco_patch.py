@@ -209,7 +209,10 @@ def net_pins(net):
 
 
 pins_before = {net.getName(): net_pins(net) for net in block.getNets() if not net.isSpecial()}
+start_nets = set(pins_before)
 start_status = {inst.getName(): inst.getPlacementStatus() for inst in block.getInsts()}
+start_place = {inst.getName(): (inst.getMaster().getName(), inst.getLocation(), inst.getOrient())
+               for inst in block.getInsts()}
 
 # fill comes out and goes back in the final stage
 fill_prefixes = tuple(os.environ["FILL_CELLS"].split())
@@ -318,6 +321,49 @@ for _ in range(len(created_cells) + 1):
 if len(placed) != len(created_cells):
     sys.exit("eco: some new cells connect to no placed cell")
 
+# The first places are the mean of each cell's placed neighbours. In R19 that left the claim cone's last gate
+# 180 um from its register, with 1.2 ns of gates and wire on the path and 381 ps of slew at the register. The new
+# cells then move together, each to the weighted mean of the pins that it shares a net with (the clique model,
+# 1/(pins - 1) on each pin; the clock, the scan enable and every net of more than HIGH_FANOUT pins are left out),
+# so that a chain of new gates spreads along the line between its fixed ends.
+HIGH_FANOUT = 16
+RELAXATION_PASSES = 60
+position = {inst.getId(): centre(inst) for inst in created_cells}
+movable = set(position)
+
+
+def pin_point(iterm):
+    inst = iterm.getInst()
+    if inst.getId() in movable:
+        return position[inst.getId()]
+    return centre(inst)
+
+
+for _ in range(RELAXATION_PASSES):
+    for inst in created_cells:
+        sx = sy = weight = 0.0
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is None or net.isSpecial() or net.getSigType() in ("CLOCK", "POWER", "GROUND"):
+                continue
+            if net.getId() == scan_enable.getId():
+                continue
+            others = [other for other in net.getITerms() if other.getInst().getId() != inst.getId()]
+            if not others or len(others) + 1 > HIGH_FANOUT:
+                continue
+            share = 1.0 / len(others)
+            for other in others:
+                px, py = pin_point(other)
+                sx += share * px
+                sy += share * py
+                weight += share
+        if weight:
+            position[inst.getId()] = (int(sx / weight), int(sy / weight))
+for inst in created_cells:
+    x, y = position[inst.getId()]
+    box = inst.getBBox()
+    inst.setLocation(x - (box.xMax() - box.xMin()) // 2, y - (box.yMax() - box.yMin()) // 2)
+
 # A new register takes the clock net of the nearest register on the same clock in the patched netlist, and goes
 # into that register's scan chain right after it. A synchronizer's first stage is never chosen, since its chain
 # link must stay its own second stage.
@@ -369,13 +415,98 @@ for inst in block.getInsts():
         inst.setPlacementStatus(start_status[inst.getName()])
 design.evalTclString("check_placement -verbose")
 
-# wires of the nets whose pins changed, and of the new nets
+# Setup repair of the new cones before routing. The new cells come from synthesis at their smallest sizes and
+# nearly all in RVT, and the repair rounds after routing only swap Vt, size up and swap pins, with no new buffers:
+# in R19 the routed patch read -433.7 ps at SS on claim_waiting, -80.9 ps on the parameter FIFO's claim bits, and
+# 381 ps of slew at claim_waiting's D pin. Here the released cells keep the release's extraction
+# (RELEASE_SPEF, read over the placement estimate), the new and changed nets have the placement estimate, and the
+# repair works with no margin, so that it reaches only endpoints that the patch made late, with every move that
+# it has (sizes, Vt, buffers). Hold is left to the rounds, which judge it on the routed wires.
+# The release's extraction without the nets whose pins the patch changed, which keep the placement estimate
+def filtered_spef(source, target, dropped):
+    dropped = {name.replace("\\", "") for name in dropped}
+    names = {}
+    kept = removed = 0
+    with open(source) as src, open(target, "w") as dst:
+        section = None
+        skipping = False
+        for line in src:
+            if line.startswith("*NAME_MAP"):
+                section = "map"
+            elif line.startswith("*PORTS"):
+                section = "ports"
+            elif line.startswith("*D_NET"):
+                section = "nets"
+                key = line.split()[1]
+                skipping = names.get(key, key.replace("\\", "")) in dropped
+                if skipping:
+                    removed += 1
+                else:
+                    kept += 1
+            elif section == "map" and line.startswith("*") and len(line.split()) == 2:
+                key, name = line.split()
+                names[key] = name.replace("\\", "")
+            elif section == "map" and line.strip() and not line.startswith("*"):
+                sys.exit(f"eco: unparsed line in the name map of {source}: {line.strip()}")
+            if not skipping:
+                dst.write(line)
+            if skipping and line.startswith("*END"):
+                skipping = False
+    if section != "nets" or not names:
+        sys.exit(f"eco: {source} has no name map or no nets")
+    return kept, removed
+
+
+changed_nets = [net.getName() for net in block.getNets()
+                if not net.isSpecial() and pins_before.get(net.getName()) != net_pins(net)]
+changed_nets += sorted(start_nets - {net.getName() for net in block.getNets()})
+kept, removed = filtered_spef(os.environ["RELEASE_SPEF"], os.path.join(out, "release_unchanged.spef"), changed_nets)
+say(f"release extraction: {kept} nets kept, {removed} nets whose pins changed left to the placement estimate")
+design.evalTclString("set ::clock_tree_built 1")
+design.evalTclString("read_mode $::env(FUNC_SDC)")
+design.evalTclString("estimate_parasitics -placement")
+design.evalTclString(f"read_spef -corner slow {out}/release_unchanged.spef")
+design.evalTclString(f"read_spef -corner fast {out}/release_unchanged.spef")
+design.evalTclString("set_case_analysis 0 [get_ports {scan_en scan_mode}]")
+design.evalTclString(f"tee -file {out}/timing_placed.rpt -quiet "
+                     "{report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 1 "
+                     "-group_path_count 3}")
+design.evalTclString("repair_design -slew_margin 0 -cap_margin 0 -verbose")
+design.evalTclString("repair_timing -setup -setup_margin 0 -verbose")
+design.evalTclString(f"tee -file {out}/timing_repaired.rpt -quiet "
+                     "{report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 1 "
+                     "-group_path_count 3}")
+design.evalTclString(f"tee -file {out}/timing_repaired.rpt -append -quiet "
+                     "{report_check_types -max_slew -max_capacitance -max_fanout}")
+repaired = [inst for inst in block.getInsts() if inst.getName() not in start_place]
+changed_cells = [inst for inst in block.getInsts() if inst.getName() in start_place
+                 and start_place[inst.getName()][0] != inst.getMaster().getName()]
+say(f"setup repair: {len(repaired) - len(created_cells)} cells added, {len(changed_cells)} released cells "
+    f"resized or swapped in Vt")
+for inst in block.getInsts():
+    name = inst.getName()
+    if name in start_place and start_place[name][0] == inst.getMaster().getName():
+        inst.setPlacementStatus("LOCKED")
+    elif inst.getPlacementStatus() == "LOCKED":
+        inst.setPlacementStatus("PLACED")
+design.evalTclString("detailed_placement")
+for inst in block.getInsts():
+    if inst.getName() in start_status:
+        inst.setPlacementStatus(start_status[inst.getName()])
+design.evalTclString("check_placement -verbose")
+
+# wires of the nets whose pins changed, of the new nets, and of every cell that was resized or moved
 touched = []
+touched_names = set()
+moved = {inst.getName() for inst in block.getInsts() if inst.getName() in start_place
+         and start_place[inst.getName()] != (inst.getMaster().getName(), inst.getLocation(), inst.getOrient())}
 for net in block.getNets():
     if net.isSpecial():
         continue
-    if pins_before.get(net.getName()) != net_pins(net):
+    if pins_before.get(net.getName()) != net_pins(net) or any(i.getInst().getName() in moved
+                                                                 for i in net.getITerms()):
         touched.append(net)
+        touched_names.add(net.getName())
 for net in touched:
     wire = net.getWire()
     if wire is not None:
@@ -388,7 +519,10 @@ with open(os.path.join(out, "patch.json"), "w") as handle:
     json.dump({
         "changed_registers": [point[1] for point in changed],
         "registers_added": [{"register": r, "after": a, "before": b} for r, a, b in stitched],
-        "cells_added": [(inst.getName(), inst.getMaster().getName()) for inst in created_cells],
+        "cells_added": [(inst.getName(), inst.getMaster().getName()) for inst in block.getInsts()
+                        if inst.getName() not in start_place],
+        "cells_changed": sorted([name, start_place[name][0], block.findInst(name).getMaster().getName()]
+                                for name in moved),
         "cells_removed": removed_cells,
         "fill_removed": len(fill),
         "nets_touched": sorted(net.getName() for net in touched),
