@@ -76,12 +76,13 @@ $(ECO_PATCH)/eco.odb: $(ECO_PATCH)/inputs.sha
 ECO_PATCH_MARGINS = ECO_SETUP_MARGIN=2 ECO_LATER_SETUP_MARGIN=2 ECO_HOLD_MARGIN=2 ECO_SLEW_MARGIN=0 ECO_CAP_MARGIN=0
 
 $(ECO_ROUNDS_DIR)/inputs.sha: $(ECO_PATCH)/eco.odb FORCE
-	@$(STAMP) $@ $(ECO_PATCH)/eco.odb $(FUNC_SDC) flow/load_corners.tcl flow/eco_rounds.sh flow/eco_extract.tcl flow/eco.tcl \
-	  flow/eco_route.tcl $(call settings,$(ECO_SETTINGS)) $(ECO_PATCH_MARGINS)
+	@$(STAMP) $@ $(ECO_PATCH)/eco.odb $(ECO_PATCH)/verdict.txt $(FUNC_SDC) flow/load_corners.tcl flow/eco_rounds.sh \
+	  flow/eco_patch_rounds.sh flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl $(call settings,$(ECO_SETTINGS)) \
+	  $(ECO_PATCH_MARGINS)
 
 $(ECO_ROUNDS_DIR)/eco.odb: $(ECO_ROUNDS_DIR)/inputs.sha
-	STAGE_DIR=$(@D) INPUT_DB=$(ECO_PATCH)/eco.odb OPENROAD='$(OPENROAD)' $(ECO_PATCH_MARGINS) bash flow/eco_rounds.sh 2>&1 \
-	  | tee $(@D)/eco_rounds.log
+	STAGE_DIR=$(@D) PATCH_DIR=$(ECO_PATCH) OPENROAD='$(OPENROAD)' $(ECO_PATCH_MARGINS) \
+	  bash flow/eco_patch_rounds.sh 2>&1 | tee $(@D)/eco_rounds.log
 	$(PYTHON) scripts/drc_summary.py $(@D)/eco_drc.rpt | tee $(@D)/drc_summary.txt
 
 # fill, final database, parasitics and the GDS, as the release's final stage
