@@ -14,8 +14,12 @@ gds = "build/srlr_eco/final/final.gds"
 [frozen]
 start = "build/srlr/final/final.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "fill is taken out under the patch and placed again by the final stage"
+# The patch removes ten gates that fed only the old next-state inputs of claim_waiting, cfg_ack and lrp_ready
+# (flow/eco_patch.py, build/srlr_eco/patch/patch.json), and adds one register, stream_fault, as a scan flip-flop on
+# the clock net of its nearest neighbour on clk; nothing else of the start's placement or clock tree changes.
+except = ["_278381_", "_278383_", "_278765_", "_278767_", "_283730_", "_283731_", "_285493_", "_285494_", "_285495_",
+  "_285663_", "u_cfg_cdc.stream_fault$_SDFFE_PN0P_"]
+reason = "the ECO of release 1.2 removes the ten gates of the old claim, acknowledge and port-ready cones and adds the register stream_fault (eco/01-commit-hold.patch); fill is taken out under the patch and placed again by the final stage"
 
 [[mode]]
 name = "func"
