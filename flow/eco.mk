@@ -17,7 +17,7 @@ eco-source: $(ECO_SOURCE)/design.json
 eco-synth: $(ECO_SYNTH)/synth.v
 eco-patch: $(ECO_PATCH)/eco.odb
 eco-rounds: $(ECO_ROUNDS_DIR)/eco.odb
-eco-final: $(ECO_FINAL)/final.odb $(ECO_FINAL)/final.gds $(ECO_FINAL)/changes.txt
+eco-final: $(ECO_FINAL)/final.odb $(ECO_FINAL)/final.gds $(ECO_FINAL)/changes.txt $(ECO_FINAL)/eco_cells.png
 release-content: $(FINAL)/content_check.txt
 
 # the rebuilt release, compared with release 1.1 by content
@@ -109,3 +109,7 @@ $(ECO_FINAL)/final.gds: $(ECO_FINAL)/final.odb $(ECO_FINAL)/klayout.lyt
 $(ECO_FINAL)/changes.txt: $(ECO_FINAL)/final.odb flow/eco_compare.py
 	$(PYTHON) flow/eco_compare.py $(FINAL)/final.def $(ECO_FINAL)/final.def $(ECO_PATCH)/patch.json | tee $@.tmp
 	mv $@.tmp $@
+
+# where the patch sits on the layout
+$(ECO_FINAL)/eco_cells.png: $(ECO_FINAL)/final.odb $(ECO_PATCH)/patch.json flow/eco_picture.py
+	$(ODB_PYTHON) flow/eco_picture.py $(ECO_FINAL)/final.odb $(ECO_PATCH)/patch.json $@

@@ -145,12 +145,28 @@ def new_net(stem=None):
     return net
 
 
+def behind_port_buffer(net):
+    """An input port's net reaches the logic through the buffer that the flow put at the port (buffer_ports):
+    new loads go on that buffer's output, not on the port's own net. In R20 the patch put cfg_ack's and
+    stream_fault's gates on rst_n's port net, and sign-off's electrical check failed on port_buffers."""
+    if net is None or not any(bterm.getIoType() == "INPUT" for bterm in net.getBTerms()):
+        return net
+    loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+    if len(loads) != 1 or not loads[0].getInst().getMaster().getName().startswith("BUF"):
+        sys.exit(f"eco: input port net {net.getName()} reaches {len(loads)} pins, not one port buffer")
+    outputs = [iterm.getNet() for iterm in loads[0].getInst().getITerms()
+               if iterm.isOutputSignal() and iterm.getNet() is not None]
+    if len(outputs) != 1:
+        sys.exit(f"eco: the port buffer of {net.getName()} drives no net")
+    return outputs[0]
+
+
 def realize(net_name):
     """The layout's net for a net of the patched netlist, building its driver and cone where the layout lacks it."""
     number = signature(patched_signature, net_name)
     if number in built:
         return built[number]
-    found = existing(number)
+    found = behind_port_buffer(existing(number))
     if found is not None:
         built[number] = found
         return found
@@ -166,7 +182,7 @@ def realize(net_name):
         inst.findITerm(pin).connect(result)
     elif net_name in patched.inputs:
         bterm = block.findBTerm(net_name)
-        result = bterm.getNet() if bterm is not None else None
+        result = behind_port_buffer(bterm.getNet() if bterm is not None else None)
         if result is None:
             sys.exit(f"eco: input {net_name} has no net in the layout")
     elif net_name not in patched.driver:
@@ -226,7 +242,8 @@ design.evalTclString("global_route -start_incremental")
 
 # new inputs for the changed registers
 old_inputs = []
-# new registers as scan flip-flops under the patched netlist's names, so that their loads find them
+# new registers as scan flip-flops under the patched netlist's names, so that their loads find them; their clock,
+# scan enable and scan link come from their neighbour once they are placed
 scan_enable = block.findBTerm("scan_en").getNet()
 added_registers = []
 for _, register in new_registers:
@@ -236,7 +253,6 @@ for _, register in new_registers:
     if not kind.startswith("DFFHQN") or master is None:
         sys.exit(f"eco: new register {register} is a {kind}, which has no scan twin")
     inst = odb.dbInst_create(block, master, cell)
-    inst.findITerm("SE").connect(scan_enable)
     registers[register] = inst
     created_cells.append(inst)
     added_registers.append((register, cell, inst))
@@ -391,6 +407,8 @@ for register, cell, inst in added_registers:
         if len(next_inputs) != 1:
             continue
         inst.findITerm("CLK").connect(neighbour.findITerm("CLK").getNet())
+        # the scan enable as the neighbour has it, behind whatever the flow built between it and the port
+        inst.findITerm("SE").connect(neighbour.findITerm("SE").getNet())
         output = inst.findITerm("QN").getNet()
         if output is None:
             output = new_net()
