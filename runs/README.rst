@@ -234,3 +234,15 @@ wrote the present file), and later runs compare against it.
      - 0 router violations after the ECO rounds
      - database SHA-256 9c2842d9; ECO patch: 70 cells built, 10 removed,
        148 nets touched
+   * - R20 (release 1.2's ECO on R19's rebuild of release 1.1; commits
+       02b54ef to 084a06d)
+     - ECO routed, final stage and GDS of the first ECO database, its
+       sign-off at record and own checks; the port-buffer fix routed, its
+       rounds not finished
+     - first ECO database +1.32 (flow), +1.3 at sign-off (SIGNOFF FAIL on
+       port_buffers only); fixed patch -18.44 before its rounds
+     - 0
+     - +4.94 at FF (flow), +4.9 at sign-off
+     - incremental
+     - 0 router violations after the patch's incremental routing
+     - 70 cells added, 10 removed, 4 resized, 210 nets rerouted

@@ -122,3 +122,29 @@ scan link it takes, instead of the port's net. The patch, its routing and the
 final stage ran again on that version; the first attempt at that routing was
 killed for memory at 24.3 GB beside the sign-off run, and the second ran
 alone.
+
+Not finished: the patch with the port buffer
+--------------------------------------------
+
+With the new loads behind ``rst_n``'s port buffer, the routed patch read
+**-18.44 ps setup at SS** (hold +4.94 ps, no pin over a limit; 151 nets
+touched). The worst path runs from ``core_rst_n`` through the reset
+distribution that the new gates now share (``_150826_``, ``_150827_``,
+``_150828_``, ``_150829_``, ``_205888_`` and the wire buffers after them) to
+``u_slice_ctrl.pass[4]``, 1,250 ps at its D pin; the second is -6.1 ps. The
+pre-route repair had judged that path met on the placement estimate. The
+patch thus missed the rounds' goals, and the release's repair rounds started
+on it; they, the final stage, the views, the own checks and both sign-off
+runs of this version had not finished when the session ended. The own checks
+of ``make signoff`` passed, 8 of 8, on the first ECO database (the one with
+the port fault): scan flush and the broken-chain case, latency on the patched
+RTL, floorplan targets, SLVT share, the window-advance loop, the views and
+the clock reports. ``runs/signoff.csv`` keeps release 1.1's figures: the
+first ECO sign-off wrote its own there, and they were taken out again since
+that database is superseded.
+
+The release run, ``make signoff RELEASE=1`` in a clean clone of f103441 with
+an empty build folder, was started beside these runs. Its route stage was
+killed for memory (24.9 GB) after 11,197 s; two detailed-routing sessions
+of this block (each about 25 GB) do not fit side by side in the machine's
+47 GB, and a sign-off run beside one is at the edge.

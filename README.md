@@ -209,17 +209,19 @@ from it counts as signed off.
 
 ## Release 1.2
 
-Release 1.2 is not finished and not signed off. What stands, from run R19
-("R19: release 1.2, the COMMIT fix as an ECO on release 1.1's layout"):
+Release 1.2 is not finished and not signed off. What stands, from runs R19
+("R19: release 1.2, the COMMIT fix as an ECO on release 1.1's layout") and
+R20 ("R20: release 1.2's ECO routed, and its sign-off"):
 
 | item | state |
 |---|---|
-| failing run first | `+test=commit_deferred +take_check` fails on release 1.1 (PENDING read 0 8,307.4 ns after the header) and passes on the patched copy (15.5 ns) |
+| failing run first | `+test=commit_deferred +take_check` fails on release 1.1 (PENDING read 0 8,307.4 ns after the header) and passes on the patched copy (15.5 ns) (R19) |
 | fix | `eco/01-commit-hold.patch`: FRAME_FIRST headers held at the port while a taken set waits and a newer COMMIT is pending, one flip-flop more (`stream_fault`); three design reviews, 16 findings, all fixed |
-| function sign-off of the patched copy | `signoff run signoff/srlr_eco.toml --only design,bench,coverage,mutants` passed (design 14/14, bench 16/16, coverage, mutants); its new survivor on the port's lookahead is killed by `+late_units`, shown on a copy with that mutant (the mutant check itself was not run again) |
-| release 1.1 rebuilt | R19's `make final` in a clean clone with an empty build folder; database SHA-256 9c2842d9 (release 1.1's is e67edd8b), every ECO figure equal to R17's; its DEF and netlist hashes are recorded in `eco/release-1.1.content` |
-| patch on the layout | 7 registers changed and 1 added, 70 cells built, 10 removed, 172,779 fill cells taken out, 148 nets touched, placed with every other cell locked |
-| open | incremental routing of the touched nets, the ECO rounds, the final stage, `make views`, both sign-off runs of `signoff/srlr_eco.toml` and the own checks on the ECO database were not finished in R19 |
+| release 1.1 rebuilt | R19's `make final` in a clean clone with an empty build folder; DEF and netlist recorded in `eco/release-1.1.content`, database SHA-256 9c2842d9 (release 1.1's is e67edd8b) |
+| patch on the layout | 8 registers (7 changed, `stream_fault` added), 70 cells added, 10 removed, placed along their nets with every other cell locked and setup-repaired before routing (R20, commit 02b54ef) |
+| first ECO database | routed patch +1.32 ps setup, +4.94 ps hold, no repair round needed; `signoff run signoff/srlr_eco.toml --record`: SIGNOFF FAIL, 28 checks passed (frozen, equiv, rtl, gatesim, bench, lvs, drc, slack at +1.3 / +4.9 ps among them), electrical failed on port_buffers (new gates on `rst_n`'s port net); frozen figures 70 added, 10 removed, 4 resized, 0 moved, 210 nets rerouted; own checks 8 of 8 passed (R20, commit d24dfe0) |
+| fixed patch | new loads behind the port buffer (commit 084a06d); routed, -18.44 ps setup at SS on `core_rst_n` to `u_slice_ctrl.pass[4]` through the shared reset distribution; the repair rounds, final stage and sign-off of this version were not finished in R20 |
+| open | ECO sign-off at record and release, `make views` and own checks on the fixed database, `make signoff RELEASE=1` from a clean checkout (R20's attempt was killed for memory beside other routing runs) |
 
 ## State
 
@@ -249,8 +251,8 @@ Open, or met without margin:
   (`eco/01-commit-hold.patch`, after three design reviews with 16 findings,
   all fixed, in the design review record). On the patched copy the run
   passes (15.5 ns), and `signoff run signoff/srlr_eco.toml --only
-  design,bench,coverage,mutants` passes. The ECO on the layout is not
-  finished: see "Release 1.2" below.
+  design,bench,coverage,mutants` passes. The ECO on the layout is routed but
+  not signed off: see "Release 1.2" below.
 - Four faults in the recovery from malformed streams, found by the bench
   options `+bad_header`, `+short_row` and `+bad_row` and kept out of the
   sign-off list (rows `table_release`, `abort_kill`, `abort_context` and
