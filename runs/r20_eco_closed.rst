@@ -134,8 +134,11 @@ distribution that the new gates now share (``_150826_``, ``_150827_``,
 ``u_slice_ctrl.pass[4]``, 1,250 ps at its D pin; the second is -6.1 ps. The
 pre-route repair had judged that path met on the placement estimate. The
 patch thus missed the rounds' goals, and the release's repair rounds started
-on it; they, the final stage, the views, the own checks and both sign-off
-runs of this version had not finished when the session ended. The own checks
+on it. Round 1 swapped Vt only, touched no net, and its new extraction read
++4.23 ps setup, +4.94 ps hold and no pin over a limit, so the rounds met
+their goals after one round (``build/srlr_eco/eco/eco_rounds.log``). The
+final stage, the views, the own checks and both sign-off runs of this
+version had not finished when the session ended. The own checks
 of ``make signoff`` passed, 8 of 8, on the first ECO database (the one with
 the port fault): scan flush and the broken-chain case, latency on the patched
 RTL, floorplan targets, SLVT share, the window-advance loop, the views and

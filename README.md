@@ -220,7 +220,7 @@ R20 ("R20: release 1.2's ECO routed, and its sign-off"):
 | release 1.1 rebuilt | R19's `make final` in a clean clone with an empty build folder; DEF and netlist recorded in `eco/release-1.1.content`, database SHA-256 9c2842d9 (release 1.1's is e67edd8b) |
 | patch on the layout | 8 registers (7 changed, `stream_fault` added), 70 cells added, 10 removed, placed along their nets with every other cell locked and setup-repaired before routing (R20, commit 02b54ef) |
 | first ECO database | routed patch +1.32 ps setup, +4.94 ps hold, no repair round needed; `signoff run signoff/srlr_eco.toml --record`: SIGNOFF FAIL, 28 checks passed (frozen, equiv, rtl, gatesim, bench, lvs, drc, slack at +1.3 / +4.9 ps among them), electrical failed on port_buffers (new gates on `rst_n`'s port net); frozen figures 70 added, 10 removed, 4 resized, 0 moved, 210 nets rerouted; own checks 8 of 8 passed (R20, commit d24dfe0) |
-| fixed patch | new loads behind the port buffer (commit 084a06d); routed, -18.44 ps setup at SS on `core_rst_n` to `u_slice_ctrl.pass[4]` through the shared reset distribution; the repair rounds, final stage and sign-off of this version were not finished in R20 |
+| fixed patch | new loads behind the port buffer (commit 084a06d); routed, -18.44 ps setup at SS on `core_rst_n` to `u_slice_ctrl.pass[4]` through the shared reset distribution; one repair round (Vt swaps, no net touched) met the goals at +4.23 ps setup, +4.94 ps hold; final stage and sign-off of this version not finished in R20 |
 | open | ECO sign-off at record and release, `make views` and own checks on the fixed database, `make signoff RELEASE=1` from a clean checkout (R20's attempt was killed for memory beside other routing runs) |
 
 ## State
