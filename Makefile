@@ -237,5 +237,3 @@ include flow/views.mk
 # power at the workload and at idle
 include flow/power.mk
 
-# release 1.2, the functional ECO on release 1.1's layout
-include flow/eco.mk

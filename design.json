@@ -45,7 +45,7 @@
       "+test=yuv_9to8 +then=tile_edges +take_check",
       "+test=sgr_edges +then=clock_stop +take_check",
       "+test=frame_edges +then=narrow +take_check",
-      "+test=commit +take_check",
+      "+test=commit +then=commit_deferred +late_units +take_check",
       "+test=small +stall=1 +take_check",
       "+test=small +reset=core +take_check",
       "+test=small +reset=ahb +take_check",

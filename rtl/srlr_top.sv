@@ -78,6 +78,7 @@ module srlr_top
   logic         status_order_error;
   logic         frame_word;
   logic         claim;
+  logic         param_hold;
   logic         header_claim;
   logic         frame_take;
   logic         frame_start;
@@ -128,6 +129,7 @@ module srlr_top
     .rst_n            (core_rst_n),
     .frame_word       (frame_word),
     .claim            (claim),
+    .param_hold       (param_hold),
     .frame_start      (frame_start),
     .cfg              (cfg),
     .status           (status)
@@ -468,6 +470,7 @@ module srlr_top
     .lrp_data      (lrp_data),
     .frame_word    (frame_word),
     .claim         (claim),
+    .param_hold    (param_hold),
     .header_valid  (header_valid),
     .header        (header),
     .header_claim  (header_claim),

@@ -17,6 +17,7 @@ module srlr_unit_seq #(
 
   output logic         frame_word,
   input  logic         claim,
+  input  logic         param_hold,
 
   output logic         header_valid,
   output logic [63:0]  header,
@@ -75,6 +76,13 @@ module srlr_unit_seq #(
   // FRAME_FIRST headers one cycle after the port, where the configuration crossing sees them
   assign frame_word = in_valid && in_word[63] && in_word[60];
 
+  // While the crossing holds FRAME_FIRST headers back, the port takes a word only when it was
+  // already offered and refused in the cycle before, and is not such a header. The source keeps an
+  // offered word until it is taken, so its type is known a cycle ahead.
+  logic next_word_known;
+
+  assign next_word_known = lrp_valid && !accept && !(lrp_data[63] && lrp_data[60]);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_valid   <= 1'b0;
@@ -91,7 +99,8 @@ module srlr_unit_seq #(
       if (pop) begin
         rd_ptr <= rd_ptr + 1'b1;
       end
-      lrp_ready <= port_en && port_rst_n && (fifo_count_next + {{PTR_BITS{1'b0}}, accept} <= DEPTH - 1);
+      lrp_ready <= port_en && port_rst_n && (fifo_count_next + {{PTR_BITS{1'b0}}, accept} <= DEPTH - 1)
+                   && (!param_hold || next_word_known);
     end
   end
 

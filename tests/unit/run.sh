@@ -67,7 +67,10 @@ build in_port_interlock_tb rtl/srlr_pkg.sv rtl/srlr_in_port.sv tests/unit/in_por
   && run in_port_interlock_tb in_port_interlock
 
 # register file and crossings, several clock phases
-if build cfg_cdc_tb rtl/srlr_pkg.sv rtl/srlr_sync.sv rtl/srlr_ahb_regs.sv rtl/srlr_cfg_cdc.sv tests/unit/cfg_cdc_tb.sv; then
+# Verilator 5.046 splits this test's long initial process over several C++ functions and loses a
+# fork's sync variable on the way, so the C++ does not compile. Its functions are left whole.
+if build cfg_cdc_tb --output-split-cfuncs 0 rtl/srlr_pkg.sv rtl/srlr_sync.sv rtl/srlr_ahb_regs.sv rtl/srlr_cfg_cdc.sv \
+    tests/unit/cfg_cdc_tb.sv; then
   for seed in 1 2 3 4 5 6 7 8; do
     run cfg_cdc_tb "cfg_cdc_seed$seed" +seed=$seed
   done
