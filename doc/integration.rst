@@ -31,7 +31,9 @@ The block has two clocks, asynchronous to each other. Every path between them
 belongs to the configuration and status handshake, which goes through two-flop
 synchronizers. The constraints bound each of these paths to one core period
 for setup and check no hold between the two clocks ("Croaker-SRLR
-specification", section "Constraints").
+specification", section "Constraints"). ``hclk`` may stop at any time. The
+core goes on, and both crossings complete within a few ``hclk`` cycles after
+it runs again.
 
 .. list-table::
    :header-rows: 1
@@ -458,9 +460,9 @@ rules". In short:
   waiting for ``lrp_ready``, as "Croaker-SRLR interface", section "Streams",
   requires. Release 1.1 accepts the header and lets PENDING stay set until
   the frame starts, up to about 8.3 us.
-- The host must be able to send a whole slice while ``dst_`` is stalled,
-  because the output of a slice starts only after its first restored row is
-  complete.
+- While ``dst_`` is stalled the block stops taking pixels and parameters
+  once its buffers are full, so the receiver of ``dst_`` must never wait for
+  transfers on ``cdef_`` or ``lrp_``.
 
 A header for another plane or stripe before STRIPE_LAST, or a malformed
 stream, sets a bit of ``IRQ_STATUS`` and the block drops the rest of the

@@ -326,6 +326,7 @@ The self-guided fields share bits 19:0 with the Wiener taps, and TYPE tells
 which are meant. Bits 60:42 are zero. The taps and weights are the decoded
 values of the AV1 specification. The fourth Wiener tap is
 ``128 - 2 * (tap0 + tap1 + tap2)``. A unit of type none ignores bits 41:0.
+A self-guided unit ignores bits 41:20.
 
 Restored output (``dst_``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -349,6 +350,9 @@ Ordering rules
 - Pixels and parameters are independent streams. The block accepts pixels of
   a slice before its header has arrived, up to its input buffer, and the
   header and unit words of the next slice while the current one is in work.
+  The pixels of a slice can wait at ``cdef_`` until its header has been
+  accepted, so the host must not hold a header back until its slice's pixels
+  have moved.
 - From release 1.2, while the core holds a taken set for a FRAME_FIRST header
   whose frame has not started and a newer COMMIT is pending, the block
   accepts no further FRAME_FIRST header until that frame starts, and other
@@ -357,8 +361,10 @@ Ordering rules
   its own set when it is accepted (see Commit).
 - A slice is processed only when its header, its unit words, and the pixels
   for the row being upscaled are present. The restored output of a slice
-  starts only after its first restored row is complete, so the host must be
-  able to send a whole slice while ``dst_`` is stalled.
+  starts only after its first restored row is complete. While ``dst_`` is
+  stalled the block stops taking pixels and parameters once its buffers are
+  full, so the receiver of ``dst_`` must never wait for transfers on
+  ``cdef_`` or ``lrp_``.
 - The restored output of a slice is complete only once the next slice of the
   stripe, or the tail pass, has started. The tail pass starts by itself.
 
@@ -376,7 +382,8 @@ Each of these sets a bit of ``IRQ_STATUS``:
        ``cdef_eos`` anywhere but the slice's last beat
      - STREAM
    * - a header where a unit word is expected, a unit word where a header is
-       expected, TYPE or PLANE of 3
+       expected (a run of them counts as one dropped slice, with one pixel
+       slice), TYPE or PLANE of 3
      - PARAM
    * - a header for another plane or stripe before STRIPE_LAST, or a slice
        without STRIPE_FIRST where a stripe must start
@@ -405,6 +412,8 @@ all of them into a shadow set and hands that set to the core, which starts
 using it at the next slice header with FRAME_FIRST. A frame therefore never
 mixes two configurations, except across a core reset (see Resets).
 
+Bits outside a register's fields read 0, and writes to them are ignored.
+
 Global registers:
 
 .. list-table::
@@ -424,14 +433,16 @@ Global registers:
      - COMMIT
      - WO
      - --
-     - bit 0: write 1 to commit the staging registers
+     - bit 0: write 1 to commit the staging registers; reads 0
    * - 0x008
      - STATUS
      - RO
-     - 0
-     - bit 0 PENDING (a commit waits for its frame); bit 1 BUSY (the core
-       holds a slice or tail pass in work); bit 2 CORE_RESET (the core has
-       been reset since the last status transfer)
+     - PENDING 1, see Resets; other bits 0
+     - bit 0 PENDING (a commit waits for its frame); bit 1 BUSY (set while
+       the core sets up a slice or launches the columns of a slice or tail
+       pass; a pass's last beats can still leave ``dst_`` after it clears);
+       bit 2 CORE_RESET (the core has been reset since the last status
+       transfer)
    * - 0x00C
      - IRQ_STATUS
      - RW1C
@@ -446,7 +457,9 @@ Global registers:
      - SLICE_COUNT
      - RO
      - 0
-     - bits 15:0: slices completed since the core's reset, modulo 65536
+     - bits 15:0: slices whose last pass has run since the core's reset,
+       modulo 65536; tail passes and slices dropped or cut by an error do not
+       count
    * - 0x018
      - FORMAT
      - RW, staged
@@ -467,7 +480,7 @@ Plane registers, all RW, staged and reset to 0, at base 0x100 for luma and
      - SRC_WIDTH
      - 12:0
      - source columns a row: ``MiCols * 4`` of the plane, the upscaler's
-       ``maxX + 1``
+       ``maxX + 1``; at least 8 in every plane that is used
    * - 0x04
      - DST_WIDTH
      - 12:0
@@ -559,8 +572,9 @@ Resets
        is lost.
 
 While ``rst_n`` is low the register file serves AHB transfers as usual: reads
-return the staging values, a COMMIT is accepted and stays pending, and
-STATUS shows the last status that crossed before the reset. Both resets may be
+return the staging values, a COMMIT is accepted and stays pending, and,
+because the status transfers go on, STATUS reads CORE_RESET 1 and BUSY 0 and
+SLICE_COUNT reads 0 a few ``hclk`` cycles after ``rst_n`` falls. Both resets may be
 asserted in any order and for any length of at least two cycles of their own
 clock.
 
