@@ -2,7 +2,11 @@
 // Every accepted beat is counted into its slice: rows 2 and 3 of a slice (the two rows below
 // the stripe) are packed six pixels a word and written to the context store, all other rows
 // enter the FIFO for the source window. The lower-row area is double-buffered by slice parity,
-// and a buffer is only written once the slice that used it before has released it.
+// and a slice takes its buffer with its first beat, once the slice before on that buffer has
+// released it. A slice whose rows break the stream rules as they enter is cut: the port puts
+// one poison beat (eos without eol) in the FIFO in place of the faulty beat and takes the rest
+// of the slice up to its cdef_eos without storing it, so the window raises the error when it
+// reaches the slice and a drain still finds exactly one eos for it.
 module srlr_in_port #(
   parameter int LANES = 2,
   parameter int DEPTH = 32
@@ -29,14 +33,13 @@ module srlr_in_port #(
   output logic [63:0]           low_wr_data,
   input  logic                  low_wr_ack,
   output logic [23:0]           low_beats,
-  input  logic [1:0]            low_release,
-
-  output logic                  stream_error
+  input  logic [1:0]            low_release
 );
 
   localparam int PTR_BITS = $clog2(DEPTH);
   localparam logic [7:0] LOW_BASE = 8'd204;
   localparam logic [7:0] LOW_ROW_WORDS = 8'd11;
+  localparam int LOW_ROW_BEATS = 33;
 
   // acceptance and row counting
   logic                  in_valid;
@@ -46,6 +49,8 @@ module srlr_in_port #(
   logic                  in_lower;
   logic                  in_low_row;
   logic                  in_parity;
+  logic                  in_poison;
+  logic                  in_drop;
   logic [2:0]            row_count;
   logic                  parity;
   logic                  owned;
@@ -55,6 +60,49 @@ module srlr_in_port #(
 
   assign accept = cdef_valid && cdef_ready;
   assign next_lower = (row_count == 3'd2) || (row_count == 3'd3);
+
+  // stream rules checked as beats enter
+  logic [6:0]            row_beats;
+  logic [6:0]            first_row_beats;
+  logic [6:0]            beats_so_far;
+  logic                  discard;
+  logic                  faulty;
+
+  assign beats_so_far = row_beats + 7'd1;
+
+  always_comb begin
+    faulty = cdef_eos && !cdef_eol;
+    if (cdef_eos && row_count < 3'd4) begin
+      faulty = 1'b1;
+    end
+    if (row_count != 3'd0 && (beats_so_far > first_row_beats || (cdef_eol && beats_so_far != first_row_beats))) begin
+      faulty = 1'b1;
+    end
+    if (next_lower && beats_so_far > 7'(LOW_ROW_BEATS)) begin
+      faulty = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_beats <= '0;
+      discard   <= 1'b0;
+    end else if (accept) begin
+      if (cdef_eol || cdef_eos) begin
+        row_beats <= '0;
+      end else if (row_beats != 7'd127) begin
+        row_beats <= beats_so_far;
+      end
+      if (row_count == 3'd0 && cdef_eol && !discard) begin
+        first_row_beats <= beats_so_far;
+      end
+      if (cdef_eos) begin
+        discard <= 1'b0;
+      end else if (faulty) begin
+        discard <= 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -69,11 +117,11 @@ module srlr_in_port #(
           row_count <= '0;
           parity    <= !parity;
           owned     <= 1'b0;
-        end else if (cdef_eol && row_count != 3'd4) begin
-          row_count <= row_count + 3'd1;
-        end
-        if (next_lower) begin
-          owned <= !cdef_eos;
+        end else begin
+          owned <= 1'b1;
+          if (cdef_eol && row_count != 3'd4) begin
+            row_count <= row_count + 3'd1;
+          end
         end
       end
     end
@@ -82,8 +130,10 @@ module srlr_in_port #(
   always_ff @(posedge clk) begin
     if (accept) begin
       in_data    <= cdef_data;
-      in_eol     <= cdef_eol;
-      in_eos     <= cdef_eos;
+      in_eol     <= cdef_eol && !(faulty && !discard);
+      in_eos     <= cdef_eos || (faulty && !discard);
+      in_poison  <= faulty && !discard;
+      in_drop    <= discard;
       in_lower   <= next_lower;
       in_low_row <= row_count[0];
       in_parity  <= parity;
@@ -96,7 +146,7 @@ module srlr_in_port #(
       busy <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        if (accept && next_lower && parity == b[0]) begin
+        if (accept && !owned && parity == b[0]) begin
           busy[b] <= 1'b1;
         end else if (low_release[b]) begin
           busy[b] <= 1'b0;
@@ -116,7 +166,7 @@ module srlr_in_port #(
   logic                  head_from_mem;
   logic                  head_bypass;
 
-  assign fifo_write = in_valid && !in_lower;
+  assign fifo_write = in_valid && !in_drop && (!in_lower || in_poison);
   assign head_take = !head_valid || head_pop;
   assign head_from_mem = head_take && fifo_count != '0;
   assign head_bypass = head_take && fifo_count == '0 && fifo_write;
@@ -172,7 +222,7 @@ module srlr_in_port #(
   logic [59:0]           word_data;
   logic [5:0]            row_offset;
 
-  assign pack_beat = in_valid && in_lower;
+  assign pack_beat = in_valid && in_lower && !in_drop && !in_poison;
   assign word_done = pack_beat && (pack_count == 2'd2 || in_eol);
   assign row_offset = (in_parity ? 6'd22 : 6'd0) + (in_low_row ? 6'(LOW_ROW_WORDS) : 6'd0);
 
@@ -189,6 +239,10 @@ module srlr_in_port #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      pack_count <= '0;
+      word_index <= '0;
+      beat_count <= '0;
+    end else if (in_valid && in_poison) begin
       pack_count <= '0;
       word_index <= '0;
       beat_count <= '0;
@@ -284,20 +338,20 @@ module srlr_in_port #(
         if (cdef_eol && row_count != 3'd4) begin
           row_after = row_count + 3'd1;
         end
-        if (next_lower) begin
-          owned_after = 1'b1;
-        end
+        owned_after = 1'b1;
       end
     end
     lower_after = (row_after == 3'd2) || (row_after == 3'd3);
     if (lower_after) begin
-      ready_next = (queue_count_next + {1'b0, accept && next_lower} <= 2'd1)
-                   && (owned_after || !busy[parity_after]);
+      ready_next = queue_count_next + {1'b0, accept && next_lower} <= 2'd1;
     end else begin
       // The window's pop is left out here to keep it off the advance loop; ready is
       // then one entry conservative.
       ready_next = fifo_count + {{PTR_BITS{1'b0}}, fifo_write} + {{PTR_BITS{1'b0}}, accept && !next_lower}
                    <= DEPTH - 2;
+    end
+    if (!owned_after && busy[parity_after]) begin
+      ready_next = 1'b0;
     end
   end
 
@@ -307,15 +361,6 @@ module srlr_in_port #(
       cdef_ready <= 1'b0;
     end else begin
       cdef_ready <= port_en && ready_next;
-    end
-  end
-
-  // eos must come with eol, a lower row must fit its area
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stream_error <= 1'b0;
-    end else begin
-      stream_error <= (in_valid && in_eos && !in_eol) || (word_done && word_index == 4'd11);
     end
   end
 

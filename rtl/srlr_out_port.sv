@@ -13,6 +13,7 @@ module srlr_out_port
   input  logic         port_rst_n,
   input  logic         port_en,
   input  logic         kill,
+  input  logic [1:0]   kill_stripe,
 
   input  logic         advance,
   input  logic [1:0]   reserve,
@@ -24,6 +25,7 @@ module srlr_out_port
   input  logic         event_eos,
   input  logic [1:0]   event_reserved,
   input  logic [1:0]   event_keep,
+  input  logic [1:0]   event_stripe,
   input  logic [19:0]  event_centre,
   input  logic [29:0]  centre_ctx,
   input  logic [1:0]   unit_type0,
@@ -74,6 +76,7 @@ module srlr_out_port
 
   // latency alignment
   typedef struct packed {
+    logic [1:0]  stripe;
     logic        last;
     logic        eos;
     logic [1:0]  reserved;
@@ -88,7 +91,7 @@ module srlr_out_port
   logic [$bits(slot_t)-1:0] slot [TOKEN_DELAY];
   logic [19:0]            wiener_delay [WIENER_DELAY];
 
-  assign slot_in = {event_last, event_eos, event_reserved, event_keep, unit_type0, unit_type1,
+  assign slot_in = {event_stripe, event_last, event_eos, event_reserved, event_keep, unit_type0, unit_type1,
                     none_pixels};
 
   always_ff @(posedge clk) begin
@@ -148,8 +151,13 @@ module srlr_out_port
   logic [23:0] beat1;
   logic [1:0]  emitted;
   logic        take;
+  logic        killed;
+  logic [1:0]  held_stripe;
 
-  assign take = done_valid && !kill;
+  // An abort discards the results of its own stripe only. The stripe before can still have
+  // its tail pass's results on the way.
+  assign killed = kill && done.stripe == kill_stripe;
+  assign take = done_valid && !killed;
 
   always_comb begin
     list[0] = '0;
@@ -193,7 +201,7 @@ module srlr_out_port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_valid <= 1'b0;
-    end else if (kill) begin
+    end else if (kill && held_stripe == kill_stripe) begin
       held_valid <= 1'b0;
     end else if (take) begin
       held_valid <= !done.last && total[0];
@@ -202,7 +210,8 @@ module srlr_out_port
 
   always_ff @(posedge clk) begin
     if (take) begin
-      held <= list[2 * {1'b0, total[1]}];
+      held        <= list[2 * {1'b0, total[1]}];
+      held_stripe <= done.stripe;
     end
   end
 

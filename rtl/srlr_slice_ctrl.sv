@@ -78,7 +78,6 @@ module srlr_slice_ctrl
   input  logic                  low_pop,
   input  logic [23:0]           low_beats,
   output logic [1:0]            low_release,
-  input  logic                  input_error,
 
   output logic                  ctx_req,
   output logic                  ctx_we,
@@ -121,6 +120,7 @@ module srlr_slice_ctrl
   output logic [1:0]            ev_keep,
   output logic [1:0]            ev_lanes,
   output logic [5:0]            ev_index,
+  output logic [1:0]            ev_stripe,
 
   output logic                  sgr_pass_start,
   output logic                  sgr_pass_abort,
@@ -133,6 +133,7 @@ module srlr_slice_ctrl
   output logic [59:0]           pass_ctx,
   output logic [29:0]           centre_ctx,
   output logic                  kill,
+  output logic [1:0]            kill_stripe,
 
   output core_status_t          status,
   output logic                  sgr_enable,
@@ -150,6 +151,7 @@ module srlr_slice_ctrl
   localparam int KILL_CYCLES = 10 + SGR_LATENCY + 4;
 
   typedef struct packed {
+    logic [1:0]  stripe;
     logic        stripe_first;
     logic        stripe_last;
     logic        table_sel;
@@ -196,6 +198,8 @@ module srlr_slice_ctrl
     logic        eos;
     logic [1:0]  keep;
     logic [1:0]  reserved;
+    logic [1:0]  stripe;
+    logic        capture;
   } token_t;
 
   // pass engine handshakes used by the header engine
@@ -206,6 +210,11 @@ module srlr_slice_ctrl
   logic       edge_armed;
 
   // error collection
+  // Each error belongs to one stripe, and only the parts of the block that hold that stripe
+  // drop it. Stripes carry a two-bit number from the header engine, which can be at most two
+  // stripes ahead of the pass engine. A stream error belongs to the pass engine's stripe, a
+  // header error to the header engine's, a unit-word error to the slice whose table is filling,
+  // and a unit word where a header is expected to the header engine's stripe if one is open.
   logic        abort;
   logic        stream_error;
   logic        param_error;
@@ -214,8 +223,25 @@ module srlr_slice_ctrl
   logic        header_param_error;
   logic        header_order_error;
   logic        header_abort;
+  logic [1:0]  header_abort_stripe;
+  logic        param_abort;
+  logic [1:0]  param_stripe;
+  logic [1:0]  head_stripe;
+  logic [1:0]  head_stripe_now;
+  logic [1:0]  decode_stripe;
+  logic        abort_pass;
+  logic        abort_next;
+  logic        abort_head;
+  logic        abort_build;
 
-  assign stream_error = window_error || input_error || length_error;
+  function automatic logic hits(input logic [1:0] stripe, input logic stream, input logic [1:0] pass_stripe,
+                                input logic header, input logic [1:0] header_stripe,
+                                input logic param, input logic [1:0] param_target);
+    return (stream && stripe == pass_stripe) || (header && stripe == header_stripe)
+           || (param && stripe == param_target);
+  endfunction
+
+  assign stream_error = window_error || length_error;
   assign param_error = param_error_in || header_param_error;
   assign order_error = header_order_error;
   assign abort = stream_error || param_error_in || header_abort;
@@ -253,6 +279,7 @@ module srlr_slice_ctrl
 
   logic          in_stripe;
   logic          drop_mode;
+  logic          new_stripe;
   logic [1:0]    stripe_plane;
   logic [7:0]    stripe_index;
   logic [63:0]   hdr;
@@ -319,9 +346,16 @@ module srlr_slice_ctrl
   assign edge_back = {1'b0, multiply_sum} - build.step;
   assign edge_back_ahead = {1'b0, edge_back[13:0]} + build.step;
 
-  assign header_take = state_h == H_IDLE && header_valid && !next_valid && !stray_pending
+  // A unit word where a header is expected flags stray_word a cycle before stray_pending rises,
+  // and its dropped slice must be queued before the header behind it.
+  assign header_take = state_h == H_IDLE && header_valid && !next_valid && !stray_pending && !stray_word
                        && (!header[60] || (pe_idle && quiet));
   assign frame_take = header_take && header[60];
+
+  // a header with STRIPE_FIRST opens the next stripe number, unless it is dropped for PLANE 3
+  assign new_stripe = state_h == H_DECODE && hdr[59] && hdr[62:61] != 2'd3;
+  assign decode_stripe = hdr[59] ? head_stripe + 2'd1 : head_stripe;
+  assign head_stripe_now = new_stripe ? head_stripe + 2'd1 : head_stripe;
 
   assign start_sum = {1'b0, start_frac} + build.step;
   assign tail_sum = {1'b0, walk_end_frac} + build.step;
@@ -332,6 +366,7 @@ module srlr_slice_ctrl
       next_valid         <= 1'b0;
       in_stripe          <= 1'b0;
       drop_mode          <= 1'b0;
+      head_stripe        <= '0;
       table_next         <= 1'b0;
       stray_pending      <= 1'b0;
       walk_start         <= 1'b0;
@@ -367,6 +402,10 @@ module srlr_slice_ctrl
         H_DECODE: begin
           state_h <= H_GEOMETRY1;
           build_drop <= 1'b0;
+          header_abort_stripe <= head_stripe;
+          if (new_stripe) begin
+            head_stripe <= head_stripe + 2'd1;
+          end
           if (hdr[62:61] == 2'd3) begin
             header_param_error <= 1'b1;
             header_abort       <= in_stripe && !drop_mode;
@@ -461,10 +500,10 @@ module srlr_slice_ctrl
       endcase
 
       // an abort while a slice of the broken stripe is being set up drops that slice too
-      if (abort && state_h != H_IDLE && state_h != H_DECODE && !build.stripe_first) begin
+      if (abort_build) begin
         build_drop <= 1'b1;
       end
-      if (abort && !header_abort) begin
+      if (abort_head) begin
         drop_mode <= 1'b1;
         in_stripe <= 1'b0;
       end
@@ -484,6 +523,7 @@ module srlr_slice_ctrl
 
       H_DECODE: begin
         pc                 <= (hdr[62:61] == 2'd0) ? cfg.luma : cfg.chroma;
+        build.stripe       <= decode_stripe;
         build.stripe_first <= hdr[59];
         build.stripe_last  <= hdr[58];
         build.table_sel    <= table_next;
@@ -632,7 +672,7 @@ module srlr_slice_ctrl
       next_desc       <= build;
       next_drop       <= build_drop;
       next_owns_table <= !build_drop;
-    end else if (abort && next_valid && (!next_desc.stripe_first || !table_ready[next_desc.table_sel])) begin
+    end else if (abort_next) begin
       next_drop <= 1'b1;
     end
   end
@@ -676,6 +716,7 @@ module srlr_slice_ctrl
   logic        release_table;
   logic        release_pending;
   logic [29:0] ctx_history [3];
+  logic [1:0]  kill_target;
 
   // ctx preload buffer, filled ahead of the pass that needs it
   logic [191:0] ctx_buffer;
@@ -689,13 +730,17 @@ module srlr_slice_ctrl
   // context writeback buffer
   logic [69:0]  wb_source;
   logic [59:0]  wb_up;
+  logic [59:0]  wb_up_next;
   logic [7:0]   wb_addr;
   logic         wb_source_ok;
   logic         wb_up_ok;
-  logic         wb_up_wanted;
+  logic         wb_up_next_ok;
+  logic         wb_up_take;
+  logic         wb_done;
   logic [1:0]   wb_index;
   logic         wb_active;
   logic [191:0] wb_words;
+  logic         ctx_read;
 
   logic         start_ok;
   logic         need_ctx;
@@ -705,6 +750,18 @@ module srlr_slice_ctrl
   assign first_event = ev_valid && ev_first;
   assign next_take = state_p == P_IDLE && next_valid && drain_count == '0 && !abort
                      && (next_drop || table_ready[next_desc.table_sel]);
+  // where each error lands
+  assign param_abort = param_error_in && (!stray_word || (in_stripe && !drop_mode));
+  assign param_stripe = stray_word ? head_stripe : next_desc.stripe;
+  assign abort_head = hits(head_stripe_now, stream_error, cur.stripe, header_abort, header_abort_stripe,
+                           param_abort, param_stripe);
+  assign abort_build = state_h != H_IDLE
+                       && hits(state_h == H_DECODE ? decode_stripe : build.stripe, stream_error, cur.stripe,
+                               header_abort, header_abort_stripe, param_abort, param_stripe);
+  assign abort_pass = state_p != P_IDLE && hits(cur.stripe, stream_error, cur.stripe, header_abort,
+                                                header_abort_stripe, param_abort, param_stripe);
+  assign abort_next = next_valid && hits(next_desc.stripe, stream_error, cur.stripe, header_abort,
+                                         header_abort_stripe, param_abort, param_stripe);
   assign last_pair = pairs_left == '0;
   assign lower_row = pass - cur.rows - 7'd2;
 
@@ -725,7 +782,8 @@ module srlr_slice_ctrl
     need_ctx = source_of_pass != SOURCE_NONE && (tail || !cur.stripe_first);
     lower_mismatch = source_of_pass == SOURCE_LOWER
                      && lower_beats != cur.beats;
-    start_ok = (!need_ctx || ctx_loaded) && ctx_issued == ctx_received && !capture_pending
+    // The load clears the read counts, so no read may be issued in the start cycle either.
+    start_ok = (!need_ctx || ctx_loaded) && ctx_issued == ctx_received && !ctx_read && !capture_pending
                && (!unseen || first_event) && !lower_mismatch;
   end
 
@@ -881,20 +939,28 @@ module srlr_slice_ctrl
         capture_pending <= 1'b0;
       end
 
-      // abandon the stripe: drain what is left of its pixels and let the tokens in flight die
-      if (abort && state_p != P_IDLE) begin
+      // Abandon the stripe: drain what is left of its pixels and let its tokens in flight die.
+      // The table of the slice before may still wait for its release, and is freed now so that
+      // the aborted slice's release does not overwrite it. A slice whose eos is still to come
+      // gives its lower-row buffer back when the drain pops that eos.
+      if (abort_pass) begin
         state_p         <= P_IDLE;
         run             <= 1'b0;
         first           <= 1'b0;
         unseen          <= 1'b0;
         capture_pending <= 1'b0;
         kill_count      <= 6'(KILL_CYCLES);
+        kill_target     <= cur.stripe;
+        if (release_pending) begin
+          table_release[release_table] <= 1'b1;
+        end
         release_pending <= 1'b1;
         release_count   <= 5'd24;
         release_table   <= cur.table_sel;
         if (!tail) begin
-          low_release[lower_parity] <= 1'b1;
-          if (!eos_done && !eos_popped) begin
+          if (eos_done || eos_popped) begin
+            low_release[lower_parity] <= 1'b1;
+          end else begin
             drain_count <= drain_count + 3'd1;
           end
         end
@@ -926,6 +992,7 @@ module srlr_slice_ctrl
   assign edge_offset1 = edge_pointer[0] ? cur.edge_offset1[1] : cur.edge_offset1[0];
   assign go = run && (credit_ok || !pass_output);
   assign kill = kill_count != '0;
+  assign kill_stripe = kill_target;
 
   // pass set-up, latched on the way into the load cycle
   always_ff @(posedge clk) begin
@@ -982,6 +1049,8 @@ module srlr_slice_ctrl
     launch.keep[0]   = pass_output && !column[13];
     launch.keep[1]   = pass_output && launch.lane1 && (!column[13] || column == 14'h3fff);
     launch.reserved  = pass_output ? (last_pair ? 2'd2 : 2'd1) : 2'd0;
+    launch.stripe    = cur.stripe;
+    launch.capture   = pass_capture && last_pair;
   end
 
   assign reserve = launch.reserved;
@@ -1034,6 +1103,7 @@ module srlr_slice_ctrl
   assign ev_keep     = token[10].keep;
   assign ev_lanes    = {token[10].lane1, 1'b1};
   assign ev_index    = token[10].index;
+  assign ev_stripe   = token[10].stripe;
 
   // The self-guided unit sees the passes and events of slices with a self-guided unit only, so
   // that its pass bookkeeping never takes part of a pass while its clock starts or stops.
@@ -1043,8 +1113,8 @@ module srlr_slice_ctrl
   // An abort between a pass's load and its first launch leaves a pass start with no events, so
   // the window and the self-guided unit drop it. A pair launched in the abort cycle still has its
   // events on the way, and the unit keeps that pass.
-  assign pass_abort     = abort && state_p != P_IDLE;
-  assign sgr_pass_abort = abort && table_sgr[cur.table_sel]
+  assign pass_abort     = abort_pass;
+  assign sgr_pass_abort = abort_pass && table_sgr[cur.table_sel]
                           && (state_p == P_LOAD || (state_p == P_RUN && first && !advance));
 
   // context store traffic
@@ -1080,7 +1150,7 @@ module srlr_slice_ctrl
           ctx_target <= '0;
         end
       end
-      if (abort) begin
+      if (abort_pass) begin
         ctx_restart <= 1'b1;
       end
       if (ctx_restart && ctx_issued == ctx_received && !(ctx_req && ctx_ack && !ctx_we)) begin
@@ -1104,41 +1174,67 @@ module srlr_slice_ctrl
     end
   end
 
-  // writeback of the row's context for the next slice
+  // Writeback of the row's context for the next slice. The horizontal filter returns the
+  // upscaled context of every pass's last pair, six cycles after its launch. The token of a
+  // capturing pass's last pair is marked, so each result is matched to its own pass however
+  // close the passes launch. A narrow pass can bring its result while the pass before still
+  // writes, so the upscaled half has a second place; a pass cannot start before the source
+  // half of the pass before is captured, which keeps at most two results waiting.
+  assign wb_up_take = ctx_up_valid && token_valid[6] && token[6].capture
+                      && !(kill && token[6].stripe == kill_target);
+  assign wb_done = wb_active && ctx_ack && wb_index == 2'd2;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (ctx_up_valid == (token_valid[6] && token[6].last));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wb_source_ok <= 1'b0;
-      wb_up_ok     <= 1'b0;
-      wb_up_wanted <= 1'b0;
-      wb_index     <= '0;
+      wb_source_ok  <= 1'b0;
+      wb_up_ok      <= 1'b0;
+      wb_up_next_ok <= 1'b0;
+      wb_index      <= '0;
     end else begin
-      if (state_p == P_RUN && advance && last_pair && pass_capture) begin
-        wb_up_wanted <= 1'b1;
-      end
-      if (ctx_up_valid && wb_up_wanted) begin
-        wb_up_wanted <= 1'b0;
-        wb_up_ok     <= 1'b1;
-      end
       if (capture_pending && row_in && !wb_source_ok) begin
         wb_source_ok <= 1'b1;
       end
       if (wb_active && ctx_ack) begin
         wb_index <= wb_index + 2'd1;
-        if (wb_index == 2'd2) begin
-          wb_index     <= '0;
-          wb_source_ok <= 1'b0;
-          wb_up_ok     <= 1'b0;
-        end
       end
-      if (abort) begin
-        wb_up_wanted <= 1'b0;
+      if (wb_done) begin
+        wb_index      <= '0;
+        wb_source_ok  <= 1'b0;
+        wb_up_ok      <= wb_up_next_ok || wb_up_take;
+        wb_up_next_ok <= wb_up_next_ok && wb_up_take;
+      end else if (wb_up_take) begin
+        wb_up_ok      <= 1'b1;
+        wb_up_next_ok <= wb_up_ok;
+      end
+
+      // an aborted stripe's half-built writeback would pair with the next stripe's rows
+      if (abort_pass) begin
+        wb_index      <= '0;
+        wb_source_ok  <= 1'b0;
+        wb_up_ok      <= 1'b0;
+        wb_up_next_ok <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ctx_up_valid && wb_up_wanted) begin
-      wb_up <= ctx_up;
+    if (wb_done) begin
+      wb_up <= wb_up_next_ok ? wb_up_next : ctx_up;
+      if (wb_up_take) begin
+        wb_up_next <= ctx_up;
+      end
+    end else if (wb_up_take) begin
+      if (wb_up_ok) begin
+        wb_up_next <= ctx_up;
+      end else begin
+        wb_up <= ctx_up;
+      end
     end
     if (capture_pending && row_in && !wb_source_ok) begin
       wb_source <= tail_pixels;
@@ -1148,6 +1244,9 @@ module srlr_slice_ctrl
 
   assign wb_active = wb_source_ok && wb_up_ok;
   assign wb_words = {62'd0, wb_up, wb_source};
+
+  assign ctx_read = !wb_active && ctx_wanted && !ctx_loaded && ctx_issued != 2'd3 && !ctx_restart
+                    && state_p != P_LOAD;
 
   always_comb begin
     ctx_req   = 1'b0;
@@ -1159,7 +1258,7 @@ module srlr_slice_ctrl
       ctx_we    = 1'b1;
       ctx_addr  = wb_addr + {6'd0, wb_index};
       ctx_wdata = wb_words[wb_index*64 +: 64];
-    end else if (ctx_wanted && !ctx_loaded && ctx_issued != 2'd3 && !ctx_restart) begin
+    end else if (ctx_read) begin
       ctx_req  = 1'b1;
       ctx_addr = 8'(ctx_target) * 8'd3 + {6'd0, ctx_issued};
     end
@@ -1205,7 +1304,7 @@ module srlr_slice_ctrl
         low_beats_left <= low_beats_left - 6'd1;
         low_beat       <= low_word_done ? 2'd0 : low_beat + 2'd1;
       end
-      if (abort) begin
+      if (abort_pass) begin
         low_words_left <= '0;
         low_beats_left <= '0;
       end

@@ -176,7 +176,6 @@ module srlr_top
   logic                  low_wr_ack;
   logic [23:0]           low_beats;
   logic [1:0]            low_release;
-  logic                  input_error;
 
   srlr_in_port #(.LANES(LANES)) u_in_port (
     .clk          (clk),
@@ -198,8 +197,7 @@ module srlr_top
     .low_wr_data  (low_wr_data),
     .low_wr_ack   (low_wr_ack),
     .low_beats    (low_beats),
-    .low_release  (low_release),
-    .stream_error (input_error)
+    .low_release  (low_release)
   );
 
   // context store
@@ -320,6 +318,7 @@ module srlr_top
   logic [1:0]   ev_keep;
   logic [1:0]   ev_lanes;
   logic [5:0]   ev_index;
+  logic [1:0]   ev_stripe;
   logic         sgr_pass_start;
   logic         sgr_ev_valid;
   logic         pass_dup;
@@ -330,6 +329,7 @@ module srlr_top
   logic [59:0]  pass_ctx;
   logic [29:0]  centre_ctx;
   logic         kill;
+  logic [1:0]   kill_stripe;
 
   srlr_slice_ctrl u_slice_ctrl (
     .clk             (clk),
@@ -396,7 +396,6 @@ module srlr_top
     .low_pop         (low_pop),
     .low_beats       (low_beats),
     .low_release     (low_release),
-    .input_error     (input_error),
     .ctx_req         (ctx_req),
     .ctx_we          (ctx_we),
     .ctx_addr        (ctx_addr),
@@ -433,6 +432,7 @@ module srlr_top
     .ev_keep         (ev_keep),
     .ev_lanes        (ev_lanes),
     .ev_index        (ev_index),
+    .ev_stripe       (ev_stripe),
     .sgr_pass_start  (sgr_pass_start),
     .sgr_pass_abort  (sgr_pass_abort),
     .sgr_ev_valid    (sgr_ev_valid),
@@ -444,6 +444,7 @@ module srlr_top
     .pass_ctx        (pass_ctx),
     .centre_ctx      (centre_ctx),
     .kill            (kill),
+    .kill_stripe     (kill_stripe),
     .status          (status),
     .sgr_enable      (sgr_enable),
     .wiener_enable   (wiener_enable),
@@ -711,6 +712,7 @@ module srlr_top
     .port_rst_n   (rst_n),
     .port_en        (port_en),
     .kill           (kill),
+    .kill_stripe    (kill_stripe),
     .advance        (advance),
     .reserve        (reserve),
     .credit_ok      (credit_ok),
@@ -720,6 +722,7 @@ module srlr_top
     .event_eos      (ev_eos),
     .event_reserved (ev_reserved),
     .event_keep     (ev_keep),
+    .event_stripe   (ev_stripe),
     .event_centre   (event_pixels[79:60]),
     .centre_ctx     (centre_ctx),
     .unit_type0     (unit_type0),

@@ -6,10 +6,10 @@ module in_port_interlock_tb;
   logic [19:0] cdef_data = 0;
   logic head_valid, head_eol, head_eos; logic [19:0] head_data;
   logic low_wr_req, low_wr_ack; logic [7:0] low_wr_addr; logic [63:0] low_wr_data;
-  logic [1:0][1:0][5:0] low_beats; logic [1:0] low_release = 0; logic stream_error;
+  logic [1:0][1:0][5:0] low_beats; logic [1:0] low_release = 0;
   srlr_in_port dut (.clk, .rst_n, .port_rst_n(rst_n), .port_en(1'b1), .cdef_valid, .cdef_ready, .cdef_data,
     .cdef_eol, .cdef_eos, .head_valid, .head_data, .head_eol, .head_eos, .head_pop(head_valid),
-    .low_wr_req, .low_wr_addr, .low_wr_data, .low_wr_ack, .low_beats, .low_release, .stream_error);
+    .low_wr_req, .low_wr_addr, .low_wr_data, .low_wr_ack, .low_beats, .low_release);
   assign low_wr_ack = low_wr_req;
   int writes0 = 0, writes1 = 0, cycle = 0, released_at = -1, bad = 0, slice2_write_at = -1;
   int beats_sent = 0;
@@ -24,11 +24,15 @@ module in_port_interlock_tb;
       end
     end
   end
+  // beats change on the falling edge; took tells at the next one whether the rising edge took the beat
+  logic took = 0;
+  always @(posedge clk) took <= cdef_valid && cdef_ready;
   task send(input logic eol, input logic eos);
-    cdef_valid <= 1; cdef_eol <= eol; cdef_eos <= eos; cdef_data <= beats_sent;
-    do @(posedge clk); while (!cdef_ready);
+    @(negedge clk);
+    cdef_valid = 1; cdef_eol = eol; cdef_eos = eos; cdef_data = beats_sent;
+    do @(negedge clk); while (!took);
     beats_sent++;
-    cdef_valid <= 0; cdef_eol <= 0; cdef_eos <= 0;
+    cdef_valid = 0; cdef_eol = 0; cdef_eos = 0;
   endtask
   initial begin
     repeat (4) @(posedge clk); rst_n <= 1; repeat (4) @(posedge clk);
