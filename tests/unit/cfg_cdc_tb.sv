@@ -734,12 +734,16 @@ module cfg_cdc_tb;
   // header passes once that frame has started and then claims and copies at once (variant 0). A
   // core reset puts the waiting set into use and releases the hold (1). A header taken in the
   // cycle the hold rises does not claim, and the request goes to the header after it (2). After
-  // an error the hold is off until the next frame start, and a header then claims with its copy
-  // deferred to the waiting frame's start (3).
+  // an error the hold is off until rst_n, and a header then claims with its copy deferred to the
+  // waiting frame's start (3). Variant 3 ends with a core reset, because the error flag outlives
+  // every frame start and would keep the hold off in the variants that follow.
   task automatic check_waiting_set(input int variant);
     frame_cfg_t in_use;
     frame_cfg_t first;
     frame_cfg_t second;
+    frame_cfg_t third;
+    frame_cfg_t fourth;
+    realtime    watch_start;
     logic [31:0] status_value;
     in_use = cfg;
     first = random_config();
@@ -841,6 +845,36 @@ module cfg_cdc_tb;
         start_pulse();
         @(posedge clk);
         if (cfg !== second) fail("deferred claim after an error", "the later frame did not get its set");
+
+        // still no hold once both frames have started
+        third = random_config();
+        write_config(third);
+        commit_now();
+        #12.0;
+        header_pulse();
+        wait_pending_clear("no hold until rst_n", 40);
+        fourth = random_config();
+        write_config(fourth);
+        commit_now();
+        ran("no hold until rst_n");
+        watch_start = $realtime;
+        while ($realtime - watch_start < 30.0) begin
+          @(posedge clk);
+          if (param_hold !== 1'b0) begin
+            fail("no hold until rst_n", "the hold came back after an error without rst_n");
+            break;
+          end
+        end
+
+        // rst_n clears the error, so the next variants see the hold again
+        core_reset_pulse(2);
+        claims.delete();
+        @(posedge clk);
+        if (cfg !== third) fail("no hold until rst_n", "the waiting set did not go into use at rst_n");
+        take_pulse();
+        @(posedge clk);
+        if (cfg !== fourth) fail("no hold until rst_n", "the pending set was not taken after rst_n");
+        wait_pending_clear("no hold until rst_n", 40);
       end
     endcase
   endtask
