@@ -275,7 +275,7 @@ is given after the later reviews below.
        0.94 + 7.5 + 2.5 + 2.83 + 0.94 + 7.5 = 22.2 ns after the take, not
        18.1 ns as "Configuration and status crossings" says.
      - Give 22.2 ns, which leaves 2.8 ns against the interface's 25 ns.
-     - the crossing's unit test (15.2 ns measured over eight seeds)
+     - the crossing's unit test (15.34 ns measured over eight seeds)
      - fixed
    * - C6
      - medium
