@@ -54,6 +54,7 @@ module srlr_src_window #(
   logic [5:0]  beats;
   logic [5:0]  beat_index;
   logic        expect_eos;
+  logic        eos_block;
   logic [9:0]  last_pixel;
 
   // advance and shift
@@ -98,7 +99,7 @@ module srlr_src_window #(
 
   always_comb begin
     case (use_source)
-      SOURCE_FIFO:  source_valid = head_valid;
+      SOURCE_FIFO:  source_valid = head_valid && !eos_block;
       SOURCE_LOWER: source_valid = low_valid;
       SOURCE_CLAMP: source_valid = 1'b1;
       default:      source_valid = 1'b0;
@@ -210,6 +211,19 @@ module srlr_src_window #(
   end
 
   assign eos_popped = head_pop && head_eos;
+
+  // A pass takes nothing from the FIFO after an eos, which ends the slice's pixels. An eos that
+  // comes early is an error, and the abort comes a cycle later; without the block that cycle
+  // could take the next slice's first beat.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eos_block <= 1'b0;
+    end else if (push && use_source == SOURCE_FIFO && head_eos) begin
+      eos_block <= 1'b1;
+    end else if (load) begin
+      eos_block <= 1'b0;
+    end
+  end
 
   // lane window and the row's last seven pixels
   always_comb begin
