@@ -147,6 +147,23 @@ def case_list():
         frame(64, 56, 8, 10, 6, 161),
         frame(128, 40, 16, 8, 6, 162),
     ]
+
+    # 1:1 with a 4-column chroma last slice (2 beats a row), all units Wiener
+    cases["short_chroma_slice"] = [frame(129, 60, 8, 8, 6, 197, {
+        0: [["w", "w"]], 1: [["w"]], 2: [["w"]],
+    }, chroma=True, chroma_unit_log2=6)]
+
+    # 1:1 luma with an 8-column last slice, all units Wiener
+    cases["short_luma_slice"] = [frame(193, 146, 8, 8, 7, 171, {0: [["w", "w"]]})]
+
+    # streams for the malformed-stream runs in mid-frame, one geometry each
+    cases["yuv_1to1"] = [frame(200, 120, 8, 8, 6, 172, chroma=True, chroma_unit_log2=5)]
+    cases["yuv_5to4"] = [frame(300, 69, 10, 10, 7, 173, chroma=True, chroma_unit_log2=6)]
+    cases["yuv_3to2"] = [frame(270, 22, 12, 8, 6, 174, chroma=True, chroma_unit_log2=5)]
+    cases["yuv_11to8"] = [frame(204, 11, 11, 10, 8, 175, chroma=True, chroma_unit_log2=8)]
+
+    # chroma stripe 2 of a 61-row plane is a single row
+    cases["yuv_13to8"] = [frame(265, 121, 13, 10, 7, 176, chroma=True, chroma_unit_log2=7)]
     return cases
 
 
