@@ -137,6 +137,11 @@ module srlr_tb;
   int     bad_header = -1;
   int     short_row = -1;
   int     bad_row = -1;
+  int     first_stripe = -1;
+  int     last_stripe = -1;
+  bit     ready_random = 1'b0;
+  int     ready_high = 0;
+  int     ready_low = 0;
   int     seed       = 1;
   real    period_ns  = 0.943;
 
@@ -210,6 +215,7 @@ module srlr_tb;
   int     sink_row = 0;
   int     sink_column = 0;
   longint eos_cycle [0:MARKS_DEPTH-1];
+  int     ready_phase = 0;
 
   // reset guard: cycles in which ready and valid outputs must be low
   bit     core_reset_seen = 1'b0;
@@ -543,7 +549,10 @@ module srlr_tb;
     // backpressure
     if (dst_hold) begin
       dst_ready <= 1'b0;
-    end else if (stall_mode == 0) begin
+    end else if (ready_high > 0) begin
+      dst_ready <= ready_phase < ready_high;
+      ready_phase = ready_phase + 1 < ready_high + ready_low ? ready_phase + 1 : 0;
+    end else if (stall_mode == 0 && !ready_random) begin
       dst_ready <= 1'b1;
     end else if (dst_stall > 0) begin
       dst_stall--;
@@ -869,6 +878,7 @@ module srlr_tb;
     sink_slice = 0;
     sink_row = 0;
     sink_column = 0;
+    ready_phase = 0;
     last_progress = cycle;
   endtask
 
@@ -969,7 +979,6 @@ module srlr_tb;
 
   task automatic load_case();
     string base;
-    int eos_count;
     int top_frame;
     int ff_headers;
     base = {"tests/cases/", test_name, "/"};
@@ -1004,7 +1013,13 @@ module srlr_tb;
     if (ff_headers != frame_count)
       abort_run($sformatf("%0d FRAME_FIRST headers for %0d committed frames", ff_headers, frame_count));
 
-    eos_count = 0;
+    find_pass_ends();
+    $display("case %s: %0d register writes in %0d frame(s), %0d parameter words, %0d pixel beats, %0d output beats in %0d passes",
+             test_name, regs_count, frame_count, lrp_count, cdef_count, dst_count, marks_count);
+  endtask
+
+  task automatic find_pass_ends();
+    int eos_count = 0;
     for (int i = 1; i <= dst_count; i++)
       if (dst_mem[i][23]) begin
         if (eos_count < MARKS_DEPTH) eos_beat[eos_count] = i;
@@ -1012,8 +1027,77 @@ module srlr_tb;
       end
     if (eos_count != marks_count)
       abort_run($sformatf("dst.hex has %0d slice ends, marks.hex %0d", eos_count, marks_count));
-    $display("case %s: %0d register writes in %0d frame(s), %0d parameter words, %0d pixel beats, %0d output beats in %0d passes",
-             test_name, regs_count, frame_count, lrp_count, cdef_count, dst_count, marks_count);
+  endtask
+
+  // Stripes first to last of a single-frame case, counted in stream order, as a case of their
+  // own. The first header kept gets FRAME_FIRST.
+  task automatic keep_stripes(input int first, input int last);
+    int slice_stripe [$];
+    int pass_stripe [$];
+    int stripe;
+    int slice;
+    int pass;
+    int kept;
+
+    if (frame_count != 1) abort_run("+stripes needs a single-frame case");
+    stripe = -1;
+    for (int i = 1; i <= lrp_count; i++)
+      if (lrp_mem[i][63]) begin
+        if (lrp_mem[i][59]) stripe++;
+        slice_stripe.push_back(stripe);
+        pass_stripe.push_back(stripe);
+        if (lrp_mem[i][58]) pass_stripe.push_back(stripe);
+      end
+    if (first < 0 || last < first || last > stripe)
+      abort_run($sformatf("+stripes=%0d-%0d, but the case has stripes 0 to %0d", first, last, stripe));
+
+    // parameter words
+    kept = 0;
+    slice = -1;
+    for (int i = 1; i <= lrp_count; i++) begin
+      if (lrp_mem[i][63]) slice++;
+      if (slice_stripe[slice] >= first && slice_stripe[slice] <= last) begin
+        kept++;
+        lrp_mem[kept] = lrp_mem[i];
+        if (lrp_mem[kept][63]) lrp_mem[kept][60] = kept == 1;
+      end
+    end
+    lrp_count = kept;
+
+    // pixel beats
+    kept = 0;
+    slice = 0;
+    for (int i = 1; i <= cdef_count; i++) begin
+      if (slice_stripe[slice] >= first && slice_stripe[slice] <= last) begin
+        kept++;
+        cdef_mem[kept] = cdef_mem[i];
+      end
+      if (cdef_mem[i][21]) slice++;
+    end
+    cdef_count = kept;
+
+    // output beats and pass marks
+    kept = 0;
+    pass = 0;
+    for (int i = 1; i <= dst_count; i++) begin
+      if (pass_stripe[pass] >= first && pass_stripe[pass] <= last) begin
+        kept++;
+        dst_mem[kept] = dst_mem[i];
+      end
+      if (dst_mem[i][23]) pass++;
+    end
+    dst_count = kept;
+    kept = 0;
+    for (int m = 0; m < marks_count; m++)
+      if (pass_stripe[m] >= first && pass_stripe[m] <= last) begin
+        kept++;
+        marks_mem[kept] = marks_mem[m + 1];
+      end
+    marks_count = kept;
+
+    find_pass_ends();
+    $display("stripes %0d to %0d alone: %0d parameter words, %0d pixel beats, %0d output beats in %0d passes",
+             first, last, lrp_count, cdef_count, dst_count, marks_count);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1892,12 +1976,32 @@ module srlr_tb;
     void'($value$plusargs("bad_header=%d", bad_header));
     void'($value$plusargs("short_row=%d", short_row));
     void'($value$plusargs("bad_row=%d", bad_row));
+    if ($value$plusargs("stripes=%s", value)) begin
+      if (value.len() == 0 || value[0] < "0" || value[0] > "9")
+        abort_run({"+stripes takes FIRST or FIRST-LAST, not ", value});
+      first_stripe = value.atoi();
+      last_stripe = first_stripe;
+      for (int i = 1; i < value.len(); i++)
+        if (value[i] == "-") last_stripe = value.substr(i + 1, value.len() - 1).atoi();
+    end
+    if ($value$plusargs("dst_ready=%s", value)) begin
+      if (value == "random") begin
+        ready_random = 1'b1;
+      end else begin
+        ready_high = value.atoi();
+        for (int i = 1; i < value.len(); i++)
+          if (value[i] == "/") ready_low = value.substr(i + 1, value.len() - 1).atoi();
+        if (ready_high < 1 || ready_low < 1)
+          abort_run({"+dst_ready takes random or HIGH/LOW, not ", value});
+      end
+    end
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     foreach (release_after[i]) release_after[i] = 0.0;
     foreach (eos_cycle[i]) eos_cycle[i] = 0;
     foreach (pass_mismatches[i]) pass_mismatches[i] = 0;
     load_case();
+    if (first_stripe >= 0) keep_stripes(first_stripe, last_stripe);
 
     // both resets, each in its own clock
     repeat (12) @(negedge clk);
