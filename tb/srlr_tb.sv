@@ -137,6 +137,14 @@ module srlr_tb;
   int     bad_header = -1;
   int     short_row = -1;
   int     bad_row = -1;
+  int     bad_unit = -1;
+  int     stray_unit = -1;
+  int     end_stripe = -1;
+  int     early_eos = -1;
+  int     lost_eol = -1;
+  int     at_beat = -1;
+  bit     after_output = 1'b0;
+  bit     after_status = 1'b0;
   int     first_stripe = -1;
   int     last_stripe = -1;
   bit     ready_random = 1'b0;
@@ -216,6 +224,11 @@ module srlr_tb;
   int     sink_column = 0;
   longint eos_cycle [0:MARKS_DEPTH-1];
   int     ready_phase = 0;
+
+  // malformed-stream runs: first beats of the malformed stripe and of the stripe after it
+  int     fault_first_beat = 0;
+  int     fault_next_beat = 0;
+  int     fault_next_pass = 0;
 
   // reset guard: cycles in which ready and valid outputs must be low
   bit     core_reset_seen = 1'b0;
@@ -513,6 +526,25 @@ module srlr_tb;
   always @(posedge clk) begin
     if (core_checks_on && dst_valid && dst_ready) begin
       got_beat = {dst_eos, dst_eol, dst_keep, dst_data};
+
+      // The malformed stripe may end anywhere. A beat that breaks its prefix and equals the next
+      // stripe's first beat starts that stripe.
+      if (fault_next_beat > 0 && sink_index < fault_next_beat && got_beat != dst_mem[sink_index]
+          && got_beat == dst_mem[fault_next_beat]) begin
+        if (sink_index < fault_first_beat)
+          fail($sformatf("the stripes before the malformed one stopped after beat %0d of %0d, and the next stripe began",
+                         sink_index - 1, fault_first_beat - 1));
+        else
+          $display("%0d of the malformed stripe's %0d beats came out", sink_index - fault_first_beat,
+                   fault_next_beat - fault_first_beat);
+        sink_index = fault_next_beat;
+        sink_slice = fault_next_pass;
+        sink_row = 0;
+        sink_column = 0;
+        sink_phase = "stripes after the malformed one";
+        fault_next_beat = 0;
+      end
+
       if (sink_index > dst_count) begin
         fail($sformatf("dst beat beyond the %0d expected: %s", dst_count, beat_text(got_beat)));
       end else begin
@@ -541,6 +573,10 @@ module srlr_tb;
           sink_column += LANES;
         end
         sink_index++;
+        if (fault_next_beat > fault_first_beat && sink_index == fault_next_beat) begin
+          $display("all %0d beats of the malformed stripe came out", fault_next_beat - fault_first_beat);
+          fault_next_beat = 0;
+        end
       end
       last_progress = cycle;
       last_dst_cycle = cycle;
@@ -1858,103 +1894,238 @@ module srlr_tb;
     while (cycle - last_dst_cycle < cycles) @(negedge clk);
   endtask
 
-  // One fault in slice K of a plain single-frame case, while both streams run on without a pause:
-  // header K with PLANE 3 (+bad_header), the last row of slice K cut after four beats, the fourth
-  // with cdef_eos (+short_row), or cdef_eol on the 16th beat of slice K's first stripe row
-  // (+bad_row). The stripes before slice K must come out whole, its own stripe as a prefix of the
-  // model's beats, and every stripe after it exactly. The sink moves to the next stripe's first
-  // beat once irq has risen and dst_ has been quiet for 500 cycles, long before that stripe's
-  // first restored row.
+  function automatic bit stream_fault_run();
+    return bad_header >= 0 || bad_unit >= 0 || stray_unit >= 0 || end_stripe >= 0 || short_row >= 0
+           || bad_row >= 0 || early_eos >= 0 || lost_eol >= 0;
+  endfunction
+
+  // One fault in slice K of a plain single-frame case, while both streams run on:
+  //   +bad_header=K  header K has PLANE 3 (PARAM)
+  //   +bad_unit=K    the first unit word of slice K has TYPE 3 (PARAM)
+  //   +stray_unit=K  a lone unit word ahead of header K, which has STRIPE_FIRST, and a pixel slice
+  //                  shaped like slice K, with other pixels, ahead of slice K's (PARAM)
+  //   +end_stripe=K  slice K is the last one sent of its stripe (ORDER)
+  //   +short_row=K   the last row of slice K ends after four beats, the fourth with cdef_eos (STREAM)
+  //   +bad_row=K     cdef_eol on the 16th beat of slice K's first stripe row (STREAM)
+  //   +early_eos=K   cdef_eos on beat +at_beat of slice K instead of its last beat (STREAM)
+  //   +lost_eol=K    no cdef_eol on beat +at_beat of slice K (STREAM)
+  // The stripes before slice K's stripe must come out whole, that stripe's beats as a prefix of
+  // the model's, and every stripe after it exactly. The stray slice of +stray_unit is the
+  // malformed stripe there, so slice K's stripe must come out whole. With +after_output the
+  // malformed stripe is sent once the stripes before it have returned every beat, and with
+  // +after_status the next stripe once IRQ_STATUS has been read; with +stray_unit that holds the
+  // pixels from the stray slice on.
   task automatic run_stream_fault();
     int slice;
     int expected_bit;
-    int word;
     int headers;
     int broken_first;
     int next_first;
+    int after_cut;
     int first_beat;
     int next_beat;
-    int row_start;
+    int slice_first;
+    int slice_last;
+    int last_row_first;
+    int row_first;
     int row;
+    int lrp_held;
+    int lrp_next;
+    int cdef_held;
+    int cdef_next;
+    bit left_out;
+    logic [63:0] word;
+    logic [21:0] beat;
     string what;
 
     if (frame_count != 1) abort_run("the malformed-stream runs need a single-frame case");
-    slice = bad_header >= 0 ? bad_header : short_row >= 0 ? short_row : bad_row;
-    word = -1;
+    if (bad_header >= 0) begin
+      slice = bad_header;
+      expected_bit = PARAM_BIT;
+      what = "header of PLANE 3";
+    end else if (bad_unit >= 0) begin
+      slice = bad_unit;
+      expected_bit = PARAM_BIT;
+      what = "unit word of TYPE 3";
+    end else if (stray_unit >= 0) begin
+      slice = stray_unit;
+      expected_bit = PARAM_BIT;
+      what = "unit word where a header is expected";
+    end else if (end_stripe >= 0) begin
+      slice = end_stripe;
+      expected_bit = ORDER_BIT;
+      what = "next stripe's header before STRIPE_LAST";
+    end else if (short_row >= 0) begin
+      slice = short_row;
+      expected_bit = STREAM_BIT;
+      what = "last row cut short by cdef_eos";
+    end else if (bad_row >= 0) begin
+      slice = bad_row;
+      expected_bit = STREAM_BIT;
+      what = "cdef_eol in the middle of a row";
+    end else if (early_eos >= 0) begin
+      slice = early_eos;
+      expected_bit = STREAM_BIT;
+      what = "early cdef_eos";
+    end else begin
+      slice = lost_eol;
+      expected_bit = STREAM_BIT;
+      what = "missing cdef_eol";
+    end
+
+    // the malformed stripe and the next one, by header
     headers = 0;
     broken_first = -1;
     next_first = -1;
+    word = '0;
     for (int i = 1; i <= lrp_count; i++)
       if (lrp_mem[i][63]) begin
         if (headers <= slice && lrp_mem[i][59]) broken_first = headers;
         if (headers > slice && lrp_mem[i][59] && next_first < 0) next_first = headers;
-        if (headers == slice) word = i;
+        if (headers == slice) word = lrp_mem[i];
         headers++;
       end
-    if (word < 0) abort_run($sformatf("the case has no slice %0d", slice));
-    first_beat = pass_first_beat(header_pass(broken_first));
+    if (slice >= headers) abort_run($sformatf("the case has no slice %0d", slice));
+    if (bad_header >= 0 && word[60]) abort_run("the malformed header must not be the frame's first");
+    if (stray_unit >= 0) begin
+      if (!word[59]) abort_run("+stray_unit needs a slice with STRIPE_FIRST");
+      next_first = slice;
+    end
+    if (end_stripe >= 0 && (word[58] || next_first < 0))
+      abort_run("+end_stripe needs a slice that is not its stripe's last, and a stripe after it");
+    after_cut = next_first < 0 ? headers : next_first;
     next_beat = next_first < 0 ? dst_count + 1 : pass_first_beat(header_pass(next_first));
+    first_beat = stray_unit >= 0 ? next_beat : pass_first_beat(header_pass(broken_first));
 
-    if (bad_header >= 0) begin
-      if (lrp_mem[word][60]) abort_run("the malformed header must not be the frame's first");
-      lrp_queue[word - 1][62:61] = 2'd3;
-      expected_bit = PARAM_BIT;
-      what = "header of PLANE 3";
-    end else begin
-      // the pixel slice's rows: two above, two below, then the stripe
-      row_start = 1;
-      row = 0;
-      headers = 0;
-      for (int i = 1; i <= cdef_count && headers <= slice; i++) begin
-        if (headers == slice && bad_row >= 0 && row == 4 && i == row_start + 15)
-          cdef_queue[i - 1][20] = 1'b1;
-        if (headers == slice && short_row >= 0 && cdef_mem[i][21]) begin
-          cdef_queue[row_start + 2][21:20] = 2'b11;
-          for (int j = i; j > row_start + 3; j--) cdef_queue.delete(j - 1);
-        end
-        if (cdef_mem[i][20]) begin
-          row++;
-          row_start = i + 1;
-        end
+    // slice K's pixel beats
+    headers = 0;
+    slice_first = 0;
+    slice_last = 0;
+    last_row_first = 0;
+    row_first = 1;
+    for (int i = 1; i <= cdef_count; i++) begin
+      if (headers == slice) begin
+        if (slice_first == 0) slice_first = i;
         if (cdef_mem[i][21]) begin
-          headers++;
-          row = 0;
+          slice_last = i;
+          last_row_first = row_first;
         end
       end
-      expected_bit = STREAM_BIT;
-      what = short_row >= 0 ? "last row cut short by cdef_eos" : "cdef_eol in the middle of a row";
+      if (cdef_mem[i][20]) row_first = i + 1;
+      if (cdef_mem[i][21]) headers++;
     end
-    $display("slice %0d: %s; its stripe's beats are %0d to %0d", slice, what, first_beat, next_beat - 1);
+    if ((early_eos >= 0 || lost_eol >= 0) && (at_beat < 0 || slice_first + at_beat >= slice_last))
+      abort_run($sformatf("+at_beat=%0d is not a beat of slice %0d before its last", at_beat, slice));
+    if (lost_eol >= 0 && !cdef_mem[slice_first + at_beat][20])
+      abort_run($sformatf("beat %0d of slice %0d carries no cdef_eol", at_beat, slice));
+
+    // parameter words
+    lrp_queue.delete();
+    lrp_held = -1;
+    lrp_next = -1;
+    headers = -1;
+    for (int i = 1; i <= lrp_count; i++) begin
+      word = lrp_mem[i];
+      if (word[63]) begin
+        headers++;
+        if (headers == broken_first && after_output) lrp_held = lrp_queue.size();
+        if (headers == next_first && after_status && stray_unit < 0) lrp_next = lrp_queue.size();
+        if (headers == stray_unit) begin
+          if (i == lrp_count || lrp_mem[i + 1][63]) abort_run("+stray_unit needs a slice with unit words");
+          lrp_queue.push_back(lrp_mem[i + 1]);
+        end
+        if (headers == bad_header) word[62:61] = 2'd3;
+      end else if (headers == bad_unit && lrp_mem[i - 1][63]) begin
+        word[62:61] = 2'd3;
+      end
+      if (!(end_stripe >= 0 && headers > end_stripe && headers < after_cut)) lrp_queue.push_back(word);
+    end
+
+    // pixel beats: two rows above, two below, then the stripe
+    cdef_queue.delete();
+    cdef_held = -1;
+    cdef_next = -1;
+    headers = 0;
+    row = 0;
+    row_first = 1;
+    for (int i = 1; i <= cdef_count; i++) begin
+      if (i == 1 || cdef_mem[i - 1][21]) begin
+        if (headers == broken_first && after_output) cdef_held = cdef_queue.size();
+        if (headers == next_first && after_status) cdef_next = cdef_queue.size();
+        if (headers == stray_unit)
+          for (int j = i; j <= slice_last; j++) begin
+            beat = cdef_mem[j];
+            beat[19:0] = beat[19:0] ^ {10'h0AA, 10'h0AA};
+            cdef_queue.push_back(beat);
+          end
+      end
+      beat = cdef_mem[i];
+      left_out = end_stripe >= 0 && headers > end_stripe && headers < after_cut;
+      if (headers == slice) begin
+        if (bad_row >= 0 && row == 4 && i == row_first + 15) beat[20] = 1'b1;
+        if (short_row >= 0 && i == last_row_first + 3) beat[21:20] = 2'b11;
+        if (short_row >= 0 && i > last_row_first + 3) left_out = 1'b1;
+        if (early_eos >= 0 && i == slice_first + at_beat) beat[21] = 1'b1;
+        if (early_eos >= 0 && i == slice_last) beat[21] = 1'b0;
+        if (lost_eol >= 0 && i == slice_first + at_beat) beat[20] = 1'b0;
+      end
+      if (!left_out) cdef_queue.push_back(beat);
+      if (cdef_mem[i][20]) begin
+        row++;
+        row_first = i + 1;
+      end
+      if (cdef_mem[i][21]) begin
+        headers++;
+        row = 0;
+      end
+    end
+
+    hold_lrp_at = after_output ? lrp_held : lrp_next;
+    cdef_hold_at = after_output ? cdef_held : cdef_next;
+    fault_first_beat = first_beat;
+    fault_next_beat = next_first < 0 ? 0 : next_beat;
+    fault_next_pass = next_first < 0 ? marks_count : header_pass(next_first);
+    sink_phase = "stripes up to the malformed one";
+    $display("slice %0d: %s; the malformed stripe's beats are %0d to %0d", slice, what, first_beat, next_beat - 1);
 
     ahb_write(IRQ_ENABLE_ADDR, 32'hF);
     write_frame_staging(0);
     commit_frame(0);
-    sink_phase = "stripe with the malformed stream";
+
+    if (after_output) begin
+      while (sink_index < first_beat) @(negedge clk);
+      hold_lrp_at = lrp_next;
+      cdef_hold_at = cdef_next;
+      $display("malformed stripe sent from clk cycle %0d, once the stripes before it have come out", cycle);
+    end
 
     // until the error is seen, or the case runs out without one
     while (!irq && (sink_index <= dst_count || cdef_queue.size() > 0 || lrp_queue.size() > 0)) @(negedge clk);
     if (!irq) abort_run({"irq never rose for the ", what});
-    wait_dst_quiet(500);
-    if (sink_index < first_beat)
-      fail($sformatf("the stripes before the malformed one stopped at beat %0d of %0d", sink_index - 1,
-                     first_beat - 1));
-    else
-      $display("%0d of the malformed stripe's %0d beats came out", sink_index - first_beat,
-               next_beat - first_beat);
-    if (sink_index > next_beat)
-      fail($sformatf("%0d beats of the malformed stripe came out, more than the model's %0d",
-                     sink_index - first_beat, next_beat - first_beat));
     ahb_expect(IRQ_STATUS_ADDR, 32'hF, 32'h1 << expected_bit, {"IRQ_STATUS after the ", what});
+    if (fault_next_beat > 0) sink_phase = "malformed stripe, its error seen";
+    if (after_status) begin
+      hold_lrp_at = -1;
+      cdef_hold_at = -1;
+      $display("next stripe sent from clk cycle %0d, once IRQ_STATUS has been read", cycle);
+    end
     ahb_write(IRQ_STATUS_ADDR, 32'hF);
     repeat (2) @(hclk_sampled);
     if (irq) fail("irq high after IRQ_STATUS was cleared");
     ahb_write(IRQ_ENABLE_ADDR, 32'h0);
 
-    sink_index = next_beat;
-    sink_slice = next_first < 0 ? marks_count : header_pass(next_first);
-    sink_row = 0;
-    sink_column = 0;
-    sink_phase = "stripes after the malformed one";
+    // with no stripe after it, the malformed one ends once dst_ has gone quiet
+    if (next_first < 0) begin
+      wait_dst_quiet(500);
+      if (sink_index < first_beat)
+        fail($sformatf("the stripes before the malformed one stopped at beat %0d of %0d", sink_index - 1,
+                       first_beat - 1));
+      else
+        $display("%0d of the malformed stripe's %0d beats came out", sink_index - first_beat,
+                 next_beat - first_beat);
+      sink_index = next_beat;
+      sink_slice = marks_count;
+    end
     wait_case_done("malformed stream");
     final_checks(1, 1'b0);
   endtask
@@ -1976,6 +2147,14 @@ module srlr_tb;
     void'($value$plusargs("bad_header=%d", bad_header));
     void'($value$plusargs("short_row=%d", short_row));
     void'($value$plusargs("bad_row=%d", bad_row));
+    void'($value$plusargs("bad_unit=%d", bad_unit));
+    void'($value$plusargs("stray_unit=%d", stray_unit));
+    void'($value$plusargs("end_stripe=%d", end_stripe));
+    void'($value$plusargs("early_eos=%d", early_eos));
+    void'($value$plusargs("lost_eol=%d", lost_eol));
+    void'($value$plusargs("at_beat=%d", at_beat));
+    if ($test$plusargs("after_output")) after_output = 1'b1;
+    if ($test$plusargs("after_status")) after_status = 1'b1;
     if ($value$plusargs("stripes=%s", value)) begin
       if (value.len() == 0 || value[0] < "0" || value[0] > "9")
         abort_run({"+stripes takes FIRST or FIRST-LAST, not ", value});
@@ -2029,8 +2208,7 @@ module srlr_tb;
 
     @(negedge clk);
     restart_streams();
-    stall_gating = stall_mode != 0 && reset_mode == "none" && error_mode == 0
-                   && bad_header < 0 && short_row < 0 && bad_row < 0;
+    stall_gating = stall_mode != 0 && reset_mode == "none" && error_mode == 0 && !stream_fault_run();
     watchdog_on = 1'b1;
     if (error_mode != 0) begin
       cdef_queue.delete();
@@ -2038,7 +2216,7 @@ module srlr_tb;
       run_errors();
     end else begin
       input_hold = 1'b0;
-      if (bad_header >= 0 || short_row >= 0 || bad_row >= 0) begin
+      if (stream_fault_run()) begin
         run_stream_fault();
       end else if (reset_mode == "core") begin
         run_core_reset();
