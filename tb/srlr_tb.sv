@@ -2086,7 +2086,10 @@ module srlr_tb;
     fault_next_beat = next_first < 0 ? 0 : next_beat;
     fault_next_pass = next_first < 0 ? marks_count : header_pass(next_first);
     sink_phase = "stripes up to the malformed one";
-    $display("slice %0d: %s; the malformed stripe's beats are %0d to %0d", slice, what, first_beat, next_beat - 1);
+    if (first_beat == next_beat)
+      $display("slice %0d: %s; slice %0d's stripe starts at beat %0d", slice, what, slice, next_beat);
+    else
+      $display("slice %0d: %s; the malformed stripe's beats are %0d to %0d", slice, what, first_beat, next_beat - 1);
 
     ahb_write(IRQ_ENABLE_ADDR, 32'hF);
     write_frame_staging(0);
