@@ -27,7 +27,7 @@ step flow make final
 # The checks below read the final database. Without it they fail here, since their make targets would otherwise
 # start the failed stage again.
 if [ "$(cat "$out/results/flow")" != pass ]; then
-  for name in signoff power scan_flush scan_broken_chain reset_x latency floorplan_targets utilization_at_placement \
+  for name in signoff power scan_flush scan_broken_chain reset_x latency recovery floorplan_targets utilization_at_placement \
     slvt_share loop_one_cycle views clock_tree $([ "${RELEASE:-0}" = 1 ] && echo release); do
     echo fail > "$out/results/$name"
     echo "FAIL  $name (not run: the flow did not reach GDS)"
@@ -41,7 +41,7 @@ fi
 # build/srlr/signoff_record. Power reads the workload's activity from that copy and runs beside RELEASE=1's run of
 # the release bars (every pending item fails there), which has a run of its own: the signoff command compares a
 # release with the recorded figures, so the two cannot share a run.
-expected=13
+expected=14
 (
   step signoff signoff run signoff/srlr.toml --record -j "${SIGNOFF_CORES:-11}"
   rm -rf build/srlr/signoff_record
@@ -57,6 +57,7 @@ expected=13
   step scan_broken_chain tests/scan/broken_chain.sh $final/final.odb build/srlr/scan_broken
   step reset_x env OUT="$PWD/build/srlr/reset_x" tests/reset_x/run.sh
   step latency tests/latency/run.sh build/srlr/latency
+  step recovery tests/recovery/run.sh build/srlr/recovery
   step floorplan_targets make -s checks-floorplan CHECK_DB=$final/final.odb
   step utilization_at_placement make -s checks-utilization CHECK_DB=build/srlr/place/place.odb
   step slvt_share make -s checks-vt CHECK_DB=$final/final.odb
@@ -81,5 +82,5 @@ for result in "$out"/results/*; do
   fi
 done
 echo "$passed passed, $failed failed"
-[ "${RELEASE:-0}" = 1 ] && expected=14
+[ "${RELEASE:-0}" = 1 ] && expected=15
 [ "$failed" -eq 0 ] && [ "$passed" -eq "$expected" ]

@@ -48,6 +48,7 @@ step unit_tests tests/unit/run.sh build/ci/unit
 step sgr_unit_tests env SGR_BUILD="$PWD/build/ci/sgr" tests/unit/sgr/run.sh
 step reset_x env OUT="$PWD/build/ci/reset_x" tests/reset_x/run.sh
 step latency tests/latency/run.sh build/ci/latency
+step recovery tests/recovery/run.sh build/ci/recovery
 step signoff_function signoff run signoff/srlr.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_function -j 6
 
 echo "=== flow_through_placement"
