@@ -48,9 +48,9 @@
       "+test=commit +then=commit_deferred +late_units +take_check",
       "+test=small +stall=1 +take_check",
       "+test=small +reset=core +take_check",
-      "+test=small +reset=ahb +take_check",
+      "+test=yuv_1to1 +bad_unit=4 +then=short_luma_slice",
       "+test=small +error=2 +take_check",
-      "+test=yuv_9to8 +stall=1 +take_check",
+      "+test=yuv_9to8 +stall=1 +then=short_chroma_slice +take_check",
       "+test=frame_edges +reset=ahb +take_check"
     ]
   },

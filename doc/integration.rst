@@ -451,28 +451,27 @@ rules". In short:
   independent streams, but the first slice of a frame must carry
   FRAME_FIRST, and its COMMIT must have completed at least 10 ns before that
   header is accepted.
-- From release 1.2, the next frame's FRAME_FIRST header can wait at the
-  port when software commits ahead: while a one-slice frame's header has
+- The next frame's FRAME_FIRST header can wait at the port when software
+  commits ahead: while a one-slice frame's header has
   taken its set and waits behind a frame in work, and a newer COMMIT is
   pending, the port takes no FRAME_FIRST header until that frame starts, and
   other words at half rate. ``lrp_ready`` then rises only for a word that is
   already offered, so the parameter source must raise ``lrp_valid`` without
   waiting for ``lrp_ready``, as "Croaker-SRLR interface", section "Streams",
-  requires. Release 1.1 accepts the header and lets PENDING stay set until
-  the frame starts, up to about 8.3 us.
+  requires.
 - While ``dst_`` is stalled the block stops taking pixels and parameters
   once its buffers are full, so the receiver of ``dst_`` must never wait for
   transfers on ``cdef_`` or ``lrp_``.
 
 A header for another plane or stripe before STRIPE_LAST, or a malformed
 stream, sets a bit of ``IRQ_STATUS`` and the block drops the rest of the
-stripe. It resumes at the next header with STRIPE_FIRST. The RTL of release
-1.1 has four known faults in this recovery, listed in the specification's
-section "Malformed streams in mid-frame": after an error that comes while
-slices follow each other back to back, the block can stop for good, drop the
-last beats of the stripe before, or drop all but the first slice of the stripe
-after. Software that sees an error bit and then no progress on ``dst_`` must
-reset the core with ``rst_n`` and restart with a STRIPE_FIRST slice.
+stripe, which is the stripe that holds the faulty word or beat. Stripes before
+it come out whole, and it resumes at the next header with STRIPE_FIRST. The
+stripes after it need not wait: their headers and pixels can follow the faulty
+ones at full rate. A stray unit word between two stripes drops one pixel
+slice and no stripe. Software that sees an error bit and then no progress on
+``dst_`` while it offers input can reset the core with ``rst_n`` and restart
+with a STRIPE_FIRST slice.
 
 Registers
 ---------
@@ -485,15 +484,13 @@ when the parameter port accepts the next header marked FRAME_FIRST, and
 PENDING clears within 25 ns of that. The set goes into use when that header's
 slice starts, so a frame never mixes two configurations, except after
 ``rst_n``: a set already taken for a FRAME_FIRST header whose frame had not
-started goes into use at the reset. In release 1.1 one case is slower: when a
-one-slice frame's FRAME_FIRST header and the next frame's both wait in the
-parameter FIFO behind a frame still in work and the second one meets a new
-COMMIT, PENDING stays 1 until the first one's frame starts, up to about 8.3 us
-(``commit_deferred`` in ``signoff/pending``). Release 1.2 holds the second
-header at the port until then, so PENDING clears within 25 ns of its
-acceptance. After a stream, parameter or order error and until the next
-``rst_n``, release 1.2 behaves as release 1.1 here. Each frame gets its own
-set in both. A second COMMIT while one is pending is rejected at once and
+started goes into use at the reset. When a one-slice frame's FRAME_FIRST
+header waits behind a frame still in work and a new COMMIT is pending, the
+port holds the next FRAME_FIRST header until that frame starts, so PENDING
+clears within 25 ns of its acceptance. After a stream, parameter or order
+error and until the next ``rst_n`` there is no such hold: the second header
+is accepted and PENDING stays 1 until the first one's frame starts, up to
+about 8.3 us. Each frame gets its own set in both cases. A second COMMIT while one is pending is rejected at once and
 sets ``IRQ_STATUS.REJECTED``, so software polls ``STATUS.PENDING`` before it
 commits. The register file has zero wait states and always answers OKAY, and
 only word transfers have an effect. ``ID`` reads 0x534C5231.

@@ -353,7 +353,7 @@ Ordering rules
   The pixels of a slice can wait at ``cdef_`` until its header has been
   accepted, so the host must not hold a header back until its slice's pixels
   have moved.
-- From release 1.2, while the core holds a taken set for a FRAME_FIRST header
+- While the core holds a taken set for a FRAME_FIRST header
   whose frame has not started and a newer COMMIT is pending, the block
   accepts no further FRAME_FIRST header until that frame starts, and other
   parameter words at most every second cycle. ``lrp_ready`` then rises only
