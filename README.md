@@ -102,7 +102,8 @@ The test command is
 
 It runs the reference model's unit tests, checks that the committed test
 cases match their generator, runs the unit testbenches, the four-state reset
-simulation, the input-to-row-buffer latency test and
+simulation, the input-to-row-buffer latency test, the 23 recovery and
+narrow-slice runs of the testbench (`tests/recovery/run.sh`) and
 `signoff run signoff/srlr.toml --only lock,design,bench,coverage,mutants`,
 then the flow through placement and its repair, with the
 project's floorplan, Vt and loop checks, their bad-input cases,
@@ -148,7 +149,8 @@ beyond the standard library of Python 3.11.
 
 `make signoff` rebuilds the level from a clean checkout to GDS, then runs the
 project's own checks (scan flush of every chain and its broken-chain case, the
-four-state reset simulation, the latency test, floorplan and scan targets,
+four-state reset simulation, the latency test, the recovery runs, floorplan
+and scan targets,
 utilization over the L at placement, SLVT share, the one-cycle window-advance
 loop on the extracted layout, the clock report of each corner, the views)
 beside `signoff run signoff/srlr.toml --record`, and after it the power
@@ -159,31 +161,10 @@ release with the recorded figures, so it needs a run of its own after the
 recording one. The recording run's folder is kept in
 `build/srlr/signoff_record/`. It takes hours and runs outside CI.
 
-Release 1.2 is a functional ECO on release 1.1's layout. `rtl/` and the flow
-stay as release 1.1 built them; the change is the patch
-`eco/01-commit-hold.patch`, with its bench and unit-test changes in
-`eco/02-bench-commit-deferred.patch`. `make eco-final` rebuilds release 1.1's
-final database if needed and compares it with release 1.1 by content
-(`make release-content`: the SHA-256 of its DEF and netlist against
-`eco/release-1.1.content`), applies the patches to a copy of the RTL, the
-bench and the unit tests in `build/srlr_eco/source/` (`make eco-source`),
-synthesizes the copy with the release's `flow/synth.tcl` (`make eco-synth`),
-and patches the released database with `flow/eco_patch.py`. That script finds
-the registers whose next state changed by comparing both RTLs at their generic
-gates (`flow/eco_generic.tcl`) and, where the gates differ, on random values;
-builds their new input cones from the patched netlist, reusing every net that
-the layout already has; removes the gates that fed only their old inputs;
-places the new cells beside their neighbours with every other cell locked
-and stitches a new register into the nearest scan chain on its clock; and
-removes the wires of the touched nets only, which `flow/eco_route.tcl` routes
-again. The release's ECO rounds and final stage then run on the patched
-layout in `build/srlr_eco/`, and `flow/eco_compare.py` lists the cells added,
-removed, resized and moved and the nets rerouted against release 1.1
-(`build/srlr_eco/final/changes.txt`). `signoff/srlr_eco.toml` is the ECO's
-sign-off configuration, with the same limits, a `[frozen]` table whose start
-is the rebuilt release database, and the patch's size as its goals.
-`make signoff` runs the ECO, its own checks and both of its sign-off runs
-after release 1.1's.
+Release 1.2 was planned as a functional ECO on release 1.1's layout and was
+not released; its change is part of `rtl/`. Its make file, scripts, patches
+and sign-off configuration are kept in `eco/release-1.2/`, outside the build
+and CI, and run as they stand at commit a13d5b7 (`make eco-final` there).
 
 Required tools, all installed on the build machine: Yosys with `read_slang`,
 OpenROAD, KLayout, Verilator, Icarus Verilog, Python 3 with pytest, the ASAP7
@@ -203,7 +184,7 @@ from it counts as signed off.
 | `flow/` | synthesis, floorplan, pin, power-grid, scan, placement, clock-tree, routing, final and view stages |
 | `scripts/` | the project's own checks, `make signoff` and the table of cells by unit |
 | `signoff/` | sign-off configuration, locked limits and pending items |
-| `eco/` | RTL patches for ECOs (`patch -p1` from the root, on a copy); none is applied to `rtl/` |
+| `eco/` | release 1.2's functional ECO on release 1.1's layout, kept as it ran at commit a13d5b7 |
 | `doc/` | specification, interface, integration notes, release notes, design review record |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 
