@@ -1,73 +1,80 @@
 Croaker-SRLR release notes
 ==========================
 
-Release 1.2 (not yet released)
+Release 1.3 (not yet released)
 ------------------------------
 
-Release 1.2 is release 1.1's layout with one functional ECO: the parameter
-port holds a FRAME_FIRST header back while a taken set waits and a newer
-COMMIT is pending, so that PENDING clears within 25 ns of each such
-header's acceptance ("Croaker-SRLR interface", Commit; the specification's
-section on release 1.2). Its RTL is release 1.1's (commit 01f0fa5) with
-``eco/01-commit-hold.patch``, its bench release 1.1's with
-``eco/02-bench-commit-deferred.patch``; ``rtl/`` and release 1.1's flow are
-unchanged. ``make eco-final`` builds it on release 1.1's final database
-(run record "R20: release 1.2's ECO routed, and its sign-off"). It is not
-released: the release run, ``make signoff RELEASE=1`` from a clean checkout
-with an empty build folder, has not reached its end on this design, and
-``signoff run signoff/srlr_eco.toml --release`` has not run.
+Release 1.3 is a new layout of the block from RTL whose recovery from
+malformed streams and whose context writeback of narrow passes have been
+mended, with release 1.2's COMMIT change folded in. It is laid out once, as
+run R21 of the full flow on the RTL of commit c504b71 ("R21: release 1.3").
+
+Changes against release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - effect for the SoC
+   * - the parameter port holds a FRAME_FIRST header back while a taken set
+       waits and a newer COMMIT is pending (release 1.2's change)
+     - PENDING clears within 25 ns of each such header's acceptance; the
+       port then takes other words at half rate ("Croaker-SRLR interface",
+       Ordering rules)
+   * - each pass's upscaled context is matched to its own pass
+     - the first restored row of a tail pass after a narrow last slice (1 to
+       8 source columns) is exact, and such a slice can no longer stop the
+       block under backpressure
+   * - an error drops only the stripe that holds the faulty word or beat
+     - a stripe before it comes out whole, its tail pass included, and the
+       stripes after it come out whole even when they follow at once
+   * - an abort frees a table release that was still counting down, clears
+       a half-built context writeback and loses no context read
+     - no stop after an error near a slice's end, and no wrong left context
+       in the next stripe
+   * - a unit word in place of a header is queued as a dropped slice before
+       the header behind it
+     - the stray pixel slice is dropped, not paired with the next header
+   * - the input port checks every row as it enters and cuts a faulty slice
+       with a poison beat
+     - STREAM for a malformed row below the stripe, before any beat is
+       computed from it, and a one-row stripe with a lost ``cdef_eol`` no
+       longer stops the block without an error bit
+
+Release 1.3 is not released. Where it stands (run record "R21: release
+1.3, the mended RTL laid out from scratch"):
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - value
-   * - verdict of ``signoff run signoff/srlr_eco.toml --record``
-     - not yet given for the ECO as it stands. R20's first ECO database gave SIGNOFF FAIL srlr_eco: 28 checks passed (frozen, equiv, rtl, gatesim, bench, lvs, drc, slack among them) and electrical failed on one item, port_buffers: the patch's new gates sat on ``rst_n``'s port net. The patch now takes them behind the port buffer; that version is not signed off
-   * - verdict of ``signoff run signoff/srlr_eco.toml --release``
-     - not run
-   * - run and commit
-     - R20: ECO stage of commit d24dfe0 (first database) and 084a06d
-       (port buffer fix, not finished) on release 1.1 rebuilt by R19 (DEF
-       and netlist equal to ``eco/release-1.1.content``)
-   * - frozen against release 1.1
-     - pins, pin order, outline, placement and clock tree unchanged but for
-       the ten removed gates and the added register ``stream_fault``;
-       first database: 70 cells added, 10 removed, 4 resized, 0 moved, 210 nets rerouted (sign-off's frozen figures; goals at most 120 and 400)
-   * - setup at SS, hold at FF (sign-off)
-     - first database +1.3 ps and +4.9 ps at sign-off; the fixed patch -18.44 ps setup on the flow's extraction before its repair rounds; release 1.1: +1.3 ps and +4.9 ps
-   * - project's own checks on the ECO's database
-     - 8 of 8 passed on the first database; not run on the fixed one
+     - state
+   * - function
+     - the 23 recovery and narrow-slice runs pass, and the sign-off's
+       function checks pass (bench 16 of 16, coverage 98.67% and 97.57%,
+       mutants 28 of 30 and 15 of 20); slice cycles 4,659 at 2:1
+   * - layout
+     - routed clean by the full flow (R21); setup at SS -31.12 ps on the
+       flow's extraction after its ECO rounds, hold +2.29 ps at FF
+   * - sign-off
+     - the layout checks gave SIGNOFF FAIL on setup, on the port skew of
+       ``clk`` and on size (150,150 cells against 150,000), with 13 checks
+       passing; the full run and the release run, ``make signoff RELEASE=1``
+       from a clean checkout with an empty build folder, have not run
+   * - ``signoff/pending``
+     - no row: the rows of release 1.1's misses are gone, because their runs
+       pass on this RTL
 
-Open items of release 1.2, beside release 1.1's below, which it keeps:
+Release 1.2
+-----------
 
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - figure (R20)
-     - note
-   * - setup at SS, hold at FF
-     - first database +1.3 ps and +4.9 ps; fixed patch -18.44 ps setup before its rounds
-     - the patch leaves release 1.1's worst paths as they were, with no
-       margin beyond the specification's uncertainties
-   * - ATPG
-     - no patterns, fault coverage unknown
-     - not run; the scan flush test shows that all 17 chains shift on the
-       ECO's database, the new register among them
-   * - memory models
-     - typical-only, no layout
-     - as release 1.1
-   * - recovery from malformed streams
-     - four faults (``table_release``, ``abort_kill``, ``abort_context``,
-       ``abort_kept_slice`` in ``signoff/pending``)
-     - in the RTL of both releases; ``eco/proposed/table_release.patch``
-       fixes the first on a copy and is not part of release 1.2
-   * - release run
-     - not finished
-     - ``make signoff RELEASE=1`` from a clean checkout was started in R20
-       and its route stage was killed for memory beside the ECO's own runs;
-       it has to run alone on a 47 GB machine
+Release 1.2 was to be release 1.1's layout with one functional ECO, the
+COMMIT change above. It was not released: its first ECO database failed the
+sign-off's electrical check on one item (R20), and the fixed patch was not
+signed off before the recovery faults above called for new RTL. The change is
+part of release 1.3's RTL. The ECO's scripts, patches and sign-off
+configuration are kept in ``eco/release-1.2/`` and run as they stand at
+commit a13d5b7 (``make eco-final``), outside the build and CI.
 
 Release 1.1
 -----------

@@ -246,3 +246,14 @@ wrote the present file), and later runs compare against it.
      - incremental
      - 0 router violations after the patch's incremental routing
      - 70 cells added, 10 removed, 4 resized, 210 nets rerouted
+   * - R21 (release 1.3: RTL of c504b71 with the recovery and narrow-pass
+       mends, the full flow from an empty build folder)
+     - final stage and GDS; ECO rounds did not close setup, round 1 kept;
+       sign-off not run in full
+     - -26.17 at placement, -42.75 at global route, -59.72 on the route
+       extraction, -31.12 after ECO round 1
+     - -1.15 at placement, -0.50 after ECO round 1
+     - +2.29 at FF after ECO round 1
+     - 0 on the first global routes
+     - 0 router violations after 16 passes and after ECO round 1
+     - 62.1% of the L at the end

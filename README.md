@@ -10,31 +10,50 @@ video. The block has an L-shaped outline with its northeast quarter left to
 the CDEF engine, ten memories, two clock domains (`clk` for the core, `hclk`
 for the AHB-Lite registers) and full scan.
 
-![Routed layout of run R17, streamed to GDS](runs/r17/routed_layout.png)
+![Routed layout of run R21, streamed to GDS](runs/r21/routed_layout.png)
 
-Routed layout of run R17 (RTL of commit 01f0fa5, flow of commit 81f7fe8),
-drawn from its GDS: the ten memories (empty cells in the stream, as their
-models have no layout) are the pale blocks, the row buffers in a band under
-the notch, the context store at the north edge and the two A/B stores in the
-southeast corner. The notch left to the CDEF engine is the northeast quarter.
+Routed layout of run R21 (RTL of commit c504b71, not signed off), drawn from
+its GDS: the ten memories (empty cells in the stream, as their models have no
+layout) are the pale blocks, the row buffers in a band under the notch, the
+context store at the north edge and the two A/B stores in the southeast
+corner. The notch left to the CDEF engine is the northeast quarter.
 
 ## Targets and results
 
-The block is **signed off at `srlr`** on the outline fixed at RTL freeze.
-Run R17 ran `make signoff` in a clean clone of commit 81f7fe8 with an empty
-build folder: every stage to GDS with the ECO rounds, the project's own
-checks and `signoff run signoff/srlr.toml --record`. Setup, hold, slew,
-routing, DRC, LVS, the RTL and every function check passed there, and the
-die area measured 56,058.9 um2 against the goal of at most 56,060; its one
-failure was the die-area row of `signoff/pending`, which no longer had
-anything under it and was removed (commit 64d9a07). `make signoff RELEASE=1`
-at commit a7b3167, on R17's build folder, whose stages were all up to date
-and did not run again (the commits after 81f7fe8 change only the pending list
-and the specification), then gave **SIGNOFF PASS srlr** with 28 checks
-passing, the lock compared, and every project check passing.
-The release step of the same command, `signoff run signoff/srlr.toml --release`, gave **SIGNOFF PASS srlr** with 29 checks passing (its comparison with the recorded figures among them, 23 of 23); that run is release 1.1 ("Croaker-SRLR release notes"). The figures below name the run and commit that made them; run
-records are in `runs/` (R17 in "R17: the fixed outline routed, and `make
-signoff` from an empty build folder"), and R17's recorded figures are in
+The RTL in `rtl/` (release 1.3, commit c504b71) is **not signed off**. It
+mends the context writeback of narrow passes and the recovery from malformed
+streams, and folds in release 1.2's COMMIT change. Run R21 laid it out once
+with the full flow from an empty build folder ("R21: release 1.3, the mended
+RTL laid out from scratch"). Its function checks pass and its layout is
+routed clean, but the sign-off's layout checks fail on setup at SS, on the
+port skew of `clk` and on the cell count:
+
+| target | specification | measured (release 1.3) | run, commit | state |
+|---|---|---|---|---|
+| core clock at SS with OCV, func | 943 ps, no setup violation | worst setup -31.12 ps (`u_sgr_filter.info[3][45]` to `u_sgr_filter.ctx_seen[1]`), TNS -0.50 ns, on the flow's extraction after ECO round 1; rounds 2 and 3 read -46.92 and -47.90 ps | R21 ECO stage, RTL c504b71 | **not met** |
+| hold at every corner | no violation | +2.3 ps worst, at FF | R21 sign-off (slack), layout checks only | met, thin |
+| global routing | no overflow | 0 overflows (27.9% of resources, M2 51.1%) | R21 global-route stage | met |
+| detailed routing | no violation | 0 router violations after 16 passes, and after the ECO round's routing | R21 route and ECO stages | met |
+| slice cycles, 2:1, 64 rows, 128 columns | at most 4,900 | 4,659 (1:1: 2,496) | function checks of the sign-off command, RTL c504b71 | met |
+| bit-exact restoration | every pixel | bench 16 of 16; recovery and narrow-slice runs 23 of 23 | R21 function checks, `tests/recovery/run.sh` | met |
+| coverage | 90% lines and branches | 98.67% of lines, 97.57% of branches | R21 function checks | met |
+| mutants | 85% of all, 70% in control logic | 28 of 30 (93%), 15 of 20 (75%) | R21 function checks | met |
+| input port to row buffers | at most 12 cycles | 12 cycles for all 252 measured pairs | R21 latency test | met, no margin |
+| four-state reset | no control output unknown after reset | RESET X PASS on the RTL as delivered | R21 reset check | met |
+| size | at most 150,000 cells without buffers and ties (sign-off's limit); about 155,000 in all (the specification's sizing section) | 158,928 synthesized, 150,150 of them without buffers and ties by the sign-off's count; 174,097 placed at the end | R21 sign-off (size), RTL c504b71 | **not met**, 150 cells over |
+| utilization | 54% of the L to start | 62.1% at the end (fillers left out) | R21 final stage | reported |
+| port registers against the mean clock arrival | within 5% of the period or 30 ps | 59 of 173 `clk` port registers outside 47.15 ps of the mean at SS, the worst 49.5 ps | R21 sign-off (clocks), layout checks only | **not met** |
+| LVS, routing, electrical | clean, within limits | passed (7, 5 and 13 items) | R21 sign-off, layout checks only | met |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL on the layout checks (slack, clocks, size); the full run has not run | R21 | **open** |
+
+The last signed-off design is release 1.1 (RTL of commit 01f0fa5). Run R17
+ran `make signoff` in a clean clone of commit 81f7fe8 with an empty build
+folder, and `make signoff RELEASE=1` at commit a7b3167 on R17's build folder
+gave **SIGNOFF PASS srlr** at record (28 checks) and at release (29 checks,
+its comparison with the recorded figures among them, 23 of 23); that run is
+release 1.1 ("Croaker-SRLR release notes"). Its figures follow; run records
+are in `runs/` (R17 in "R17: the fixed outline routed, and `make signoff`
+from an empty build folder"), and R17's recorded figures are in
 `runs/signoff.csv`.
 
 | target | specification | measured | run, commit | state |
@@ -84,6 +103,9 @@ or a failing test. The changes since the freeze, each with its reason:
 | 768fafd | The input port's write queue holds each word's offset in the lower-row area; the base is added at its output. | The rtl check on the synthesized netlist found `u_ctx_store.ram_addr[7:6]` different from the RTL: the queue's two top address bits are always 1, synthesis removed them, and the RTL's copies start unknown. |
 | 8c89b0a | An abort between a pass's load and its first launch sets the window's source to none and clears the self-guided unit's wait for the pass's first event and its pass queue; a pass start clears the context result left under its tag. | A failing run: `small +error=2` aborted a stripe while its first pass waited for pixels, and the clean run after it raised a stream error and returned no beat until the watchdog. The window had taken three beats of the next row after the drain, and the unit queued the next pass start behind the aborted one. |
 | 01f0fa5 | A FRAME_FIRST header claims a pending COMMIT one cycle after the parameter port accepts it: the core copies the shadow set into a taken set and acknowledges, and the taken set goes into use when that header's slice starts. 369 flip-flops more. | A failing run: with `+take_check`, `commit` read PENDING still set 29.9 ns and 27.9 ns after two FRAME_FIRST headers and `sgr_edges +then=clock_stop` 29.7 ns after one, against the interface's 25 ns, because the core took the set only when its header engine took the header, up to 8.4 us after the port. |
+| abe9799 | Release 1.2's COMMIT change, folded into `rtl/`: while a taken set waits for its frame and a newer COMMIT is pending, the parameter port holds the next FRAME_FIRST header until that frame starts; after an error and until `rst_n` there is no hold (`stream_fault`). | A failing run: `commit_deferred +take_check` read PENDING 0 only 8,307.4 ns after a FRAME_FIRST header, against the interface's 25 ns (R19). |
+| f555bb3 | Each pass's upscaled context is matched to its own pass by a mark on its last token, with two places for it; each error acts only on its own stripe (two-bit stripe numbers on descriptors and tokens, and a kill of that stripe's results only); an abort gives a pending table release at once and clears the context writeback; no context read in a pass's start or load cycle; a header is not taken with a stray unit word; the input port checks every row as it enters and cuts a faulty slice with a poison eos, and a slice takes its lower-row buffer with its first beat. | Failing runs: 21 of the 23 recovery and narrow-slice runs (`tests/recovery/run.sh`) on abe9799, among them wrong pixels after 4-column chroma slices, lost stripes after errors of the next stripe, and hangs (R21). |
+| c504b71 | A pass takes nothing from the FIFO after an eos. | A failing run: `lower_row_lost_eol` on f555bb3 lost the next stripe's first beat in the cycle between the poison's pop and the abort (R21). |
 
 Closure starts from this outline (R8, commit 563af10, at placement):
 
@@ -188,78 +210,54 @@ from it counts as signed off.
 | `doc/` | specification, interface, integration notes, release notes, design review record |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 
-## Release 1.2
-
-Release 1.2 is not finished and not signed off. What stands, from runs R19
-("R19: release 1.2, the COMMIT fix as an ECO on release 1.1's layout") and
-R20 ("R20: release 1.2's ECO routed, and its sign-off"):
-
-| item | state |
-|---|---|
-| failing run first | `+test=commit_deferred +take_check` fails on release 1.1 (PENDING read 0 8,307.4 ns after the header) and passes on the patched copy (15.5 ns) (R19) |
-| fix | `eco/01-commit-hold.patch`: FRAME_FIRST headers held at the port while a taken set waits and a newer COMMIT is pending, one flip-flop more (`stream_fault`); three design reviews, 16 findings, all fixed |
-| release 1.1 rebuilt | R19's `make final` in a clean clone with an empty build folder; DEF and netlist recorded in `eco/release-1.1.content`, database SHA-256 9c2842d9 (release 1.1's is e67edd8b) |
-| patch on the layout | 8 registers (7 changed, `stream_fault` added), 70 cells added, 10 removed, placed along their nets with every other cell locked and setup-repaired before routing (R20, commit 02b54ef) |
-| first ECO database | routed patch +1.32 ps setup, +4.94 ps hold, no repair round needed; `signoff run signoff/srlr_eco.toml --record`: SIGNOFF FAIL, 28 checks passed (frozen, equiv, rtl, gatesim, bench, lvs, drc, slack at +1.3 / +4.9 ps among them), electrical failed on port_buffers (new gates on `rst_n`'s port net); frozen figures 70 added, 10 removed, 4 resized, 0 moved, 210 nets rerouted; own checks 8 of 8 passed (R20, commit d24dfe0) |
-| fixed patch | new loads behind the port buffer (commit 084a06d); routed, -18.44 ps setup at SS on `core_rst_n` to `u_slice_ctrl.pass[4]` through the shared reset distribution; one repair round (Vt swaps, no net touched) met the goals at +4.23 ps setup, +4.94 ps hold; final stage and sign-off of this version not finished in R20 |
-| open | ECO sign-off at record and release, `make views` and own checks on the fixed database, `make signoff RELEASE=1` from a clean checkout (R20's attempt was killed for memory beside other routing runs) |
-
 ## State
 
-Closed: `signoff run signoff/srlr.toml` gives SIGNOFF PASS at `srlr` on
-R17's database (28 checks passing, the lock compared), and every project check
-of `make signoff` passed on it: scan flush of all 17 chains and the
-broken-chain case, four-state reset, latency, floorplan and scan targets,
-utilization at placement, SLVT share, the window-advance loop on the extracted
-layout, the clock report and the hand-off views (`make views`), read back with
-their broken-abstract cases failing as they must. The specification and
-interface, the reference model and its cases, the full RTL with every
-design-review fix, the testbench with all twelve runs passing, coverage and
-mutants above their bars, gate-level simulation, both equivalence checks, the
-constraints of both modes, routing, DRC, LVS, IR drop and power are among the
-checks that passed.
+Closed for release 1.3's RTL (commit c504b71): every case of the recovery
+and narrow-slice runs passes (23 of 23, `tests/recovery/run.sh`), with a run
+for each fault that failed before its mend; the narrow-slice geometries pass
+under random `dst_ready`; the sign-off's function checks pass with the bench
+list that reaches the new logic (bench 16 of 16, coverage 98.67% of lines
+and 97.57% of branches, mutants 28 of 30 and 15 of 20 in control logic); the
+sustained run takes 4,659 cycles a slice against 4,900; the unit tests, the
+four-state reset check, on the RTL as delivered, and the latency test
+(12 cycles against 12) pass. `signoff/pending` holds no row: the five rows
+of release 1.1's misses (`commit_deferred`, `table_release`, `abort_kill`,
+`abort_context`, `abort_kept_slice`) are gone, because their runs pass on
+this RTL, four of them in the recovery runs and `commit_deferred` in the
+sign-off list.
 
-Open, or met without margin:
+Open:
 
-- Release 1.1's one COMMIT miss (`commit_deferred` in `signoff/pending`, a
-  row of the project's own): when two FRAME_FIRST headers wait in the
-  parameter FIFO and the second claims a new COMMIT, PENDING stays set until
-  the first one's frame starts, up to about 8.3 us, against the interface's
-  25 ns. The bench run `+test=commit_deferred +take_check` reaches it and
-  fails on release 1.1 (PENDING read 0 8,307.4 ns after the header), so it is
-  kept out of release 1.1's bench list. Release 1.2 fixes it as an ECO: the
-  port holds the next FRAME_FIRST header until the waiting frame starts
-  (`eco/01-commit-hold.patch`, after three design reviews with 16 findings,
-  all fixed, in the design review record). On the patched copy the run
-  passes (15.5 ns), and `signoff run signoff/srlr_eco.toml --only
-  design,bench,coverage,mutants` passes. The ECO on the layout is routed but
-  not signed off: see "Release 1.2" below.
-- Four faults in the recovery from malformed streams, found by the bench
-  options `+bad_header`, `+short_row` and `+bad_row` and kept out of the
-  sign-off list (rows `table_release`, `abort_kill`, `abort_context` and
-  `abort_kept_slice` in `signoff/pending`): an error that comes while slices
-  run back to back can stop the block until `rst_n`, drop the last beats of
-  the stripe before, or cut the next stripe after its first slice. The RTL
-  of release 1.1 has all four. `eco/proposed/table_release.patch` fixes the first (a
-  lost unit-table release) on a copy of the RTL; it is not applied, and no
-  ECO stage or ECO sign-off exists for it. The other three have no fix yet.
-- Setup at SS is met by +1.3 ps and hold at FF by +4.9 ps, with no margin
-  beyond the specification's uncertainties. The worst setup path launches
-  41.7 ps after it captures inside the self-guided clock tree, whose branches
-  are not balanced with the free tree's (`clk` skew 82.3 ps at SS); its data
-  runs through a chain of ten BUFx2 buffers of fan-out ten that
-  synthesis built for the start point's fan-out.
-- The IR drop is 2.75% against 3%, at row buffer 3.
-- R18 rebuilt release 1.1 from a clean clone of 8ebdabf with an empty build
-  folder: its final database has the release's SHA-256 (e67edd8b), every
-  stage figure equals R17's, its sign-off runs gave SIGNOFF PASS srlr at
-  record (28 passed) and release (29 passed), and 14 of 14 project steps
-  passed.
-- The sign-off verdict comes from a second `make signoff` on R17's build
-  folder: the first, from the empty folder, failed only on a pending row
-  that had nothing under it any more (see R17's record). The first ECO round
-  lost about 17 ps between the placement estimate and its new extraction;
-  the second round, at a 15 ps margin, met.
+- Setup at SS of release 1.3's layout: -31.12 ps on the flow's extraction
+  (run record R21). The worst path lies inside the self-guided unit's gated
+  clock tree, whose branches put the capturing leaf 79 ps ahead of the
+  launching one; the ECO rounds, which only swap Vt and size cells, cannot
+  recover it. The fix belongs at the clock-tree stage (balanced branches or
+  useful skew on the capturing leaves), followed by a new layout run.
+- The sign-off of release 1.3: `make signoff RELEASE=1` from a clean
+  checkout with an empty build folder has not run. A run of the layout
+  checks on R21's database (`runs/r21/signoff_partial.txt`) gave SIGNOFF
+  FAIL with 13 checks passing (LVS, routing, electrical, crossings,
+  structure and the constraints among them) and failed on setup (-31.1 ps,
+  41 endpoints), on the port skew of `clk` (59 of 173 port registers more
+  than 47.15 ps from the mean arrival) and on size (above); DRC, IR drop,
+  power, gate-level simulation and the equivalence and RTL checks of the
+  layout did not run. The project's own checks on the final database
+  passed: scan flush of 17 chains, floorplan targets, utilization, SLVT
+  share (15.4%) and the window-advance loop (+96.9 ps).
+- Size: the sign-off counts 150,150 synthesized cells without buffers and
+  ties against its limit of 150,000 (release 1.1 had 148,412). The mends add
+  156 flip-flops with their logic, and synthesis of the two RTL
+  commits of R21 gave 157,932 and 158,928 cells in all. The count has to
+  come down by more than 150 cells, in the RTL or in synthesis, before the
+  next layout run.
+- ATPG: no patterns, fault coverage unknown, as for release 1.1.
+- The mutants that survive and why no run catches them are in the
+  specification's "Surviving mutants"; one of them (107, in the pass engine's
+  hold of a take during an error) is new with this RTL and has no better test
+  yet.
+- The IR drop of release 1.1 was 2.75% against 3%, at row buffer 3; release
+  1.3 has not been measured.
 
 CI runs `.ci/run` on a clean clone with an empty HOME; the last measured run
 (commit 35570fd, on the build machine) passed in 1,454 s (24 minutes), against
