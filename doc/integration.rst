@@ -469,7 +469,9 @@ stripe, which is the stripe that holds the faulty word or beat. Stripes before
 it come out whole, and it resumes at the next header with STRIPE_FIRST. The
 stripes after it need not wait: their headers and pixels can follow the faulty
 ones at full rate. A stray unit word between two stripes drops one pixel
-slice and no stripe. Software that sees an error bit and then no progress on
+slice and no stripe, unless the stripe before was dropped for an error: then
+it is taken with that stripe's words and drops no pixel slice, so the host
+sends no pixel slice for it. Software that sees an error bit and then no progress on
 ``dst_`` while it offers input can reset the core with ``rst_n`` and restart
 with a STRIPE_FIRST slice.
 
