@@ -21,6 +21,9 @@ hierarchy -check -top $::env(DESIGN_NAME)
 # its array's name and word index as in the RTL. Later memory passes would merge words into wide registers whose
 # bits no longer name their word.
 yosys proc
+# Registers named *_split duplicate another register to split its fanout: keep them from being merged back.
+select -assert-count 9 w:*_split %ci1:+\$dff\[Q\] w:*_split %d
+setattr -set keep 1 w:*_split %ci1:+\$dff\[Q\] w:*_split %d
 memory_collect
 memory_map
 

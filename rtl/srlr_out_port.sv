@@ -102,14 +102,18 @@ module srlr_out_port
     end
   end
 
+  // A stage of the two delay lines holds the complement of the stage before it, and the first stage is
+  // inverted when an odd number of stages follow, so that the last holds the value itself. The library's
+  // scan flip-flop has only an inverted output, so a line of true copies needs an inverter on every bit
+  // of every stage; alternate polarity needs none.
   always_ff @(posedge clk) begin
-    slot[0] <= slot_in;
+    slot[0] <= slot_in ^ {$bits(slot_t){1'((TOKEN_DELAY - 1) % 2)}};
     for (int i = 1; i < TOKEN_DELAY; i++) begin
-      slot[i] <= slot[i - 1];
+      slot[i] <= ~slot[i - 1];
     end
-    wiener_delay[0] <= wiener_pixels;
+    wiener_delay[0] <= wiener_pixels ^ {20{1'((WIENER_DELAY - 1) % 2)}};
     for (int i = 1; i < WIENER_DELAY; i++) begin
-      wiener_delay[i] <= wiener_delay[i - 1];
+      wiener_delay[i] <= ~wiener_delay[i - 1];
     end
   end
 

@@ -208,15 +208,18 @@ module srlr_sgr_ab #(
   logic [A_BITS-1:0] a_round;
   logic [D_BITS-1:0] d_round;
   logic [S_BITS-1:0] scale1;
+  // b_sum is a delay line whose odd stages hold the complement, so that the last holds the sum itself.
+  // The library's scan flip-flop has only an inverted output, so alternate polarity saves an inverter on
+  // every bit of every stage.
   logic [B_BITS-1:0] b_sum [1:6];
 
   always_ff @(posedge clk) begin
     a_round  <= bits10 ? A_BITS'((in_a + 25'd8) >> 4) : A_BITS'(in_a);
     d_round  <= bits10 ? D_BITS'((in_b + 15'd2) >> 2) : D_BITS'(in_b);
     scale1   <= SCALE[in_set*S_BITS +: S_BITS];
-    b_sum[1] <= B_BITS'(in_b);
+    b_sum[1] <= ~B_BITS'(in_b);
     for (int k = 2; k <= 6; k++) begin
-      b_sum[k] <= b_sum[k-1];
+      b_sum[k] <= ~b_sum[k-1];
     end
   end
 

@@ -373,8 +373,12 @@ module srlr_sgr_filter (
   end
 
   // event pipeline
-  logic [DEPTH:1] valid_q;
-  event_info_t    info [DEPTH:1];
+  // Stage k of info_q holds the complement of stage k - 1, and info gives each stage's true value. The
+  // library's scan flip-flop has only an inverted output, so alternate polarity saves an inverter on
+  // every bit of every stage.
+  logic [DEPTH:1]                 valid_q;
+  logic [$bits(event_info_t)-1:0] info_q [DEPTH:1];
+  event_info_t                    info [DEPTH:1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -385,10 +389,14 @@ module srlr_sgr_filter (
   end
 
   always_ff @(posedge clk) begin
-    info[1] <= info_in;
+    info_q[1] <= info_in;
     for (int k = 2; k <= DEPTH; k++) begin
-      info[k] <= info[k-1];
+      info_q[k] <= ~info_q[k-1];
     end
+  end
+
+  for (genvar k = 1; k <= DEPTH; k++) begin : g_info
+    assign info[k] = info_q[k] ^ {$bits(event_info_t){1'((k - 1) % 2)}};
   end
 
   // box sums
@@ -477,32 +485,85 @@ module srlr_sgr_filter (
   logic       ctx_job;
   logic [99:0] side_a;
   logic [59:0] side_b;
-  logic [7:0]  side_set;
+  logic [3:0]  side_set [4];
+  logic [99:0] mixed_a;
+  logic [59:0] mixed_b;
+  logic        edge_next;
+  logic [3:0]  lane_edge;
+  logic [3:0]  lane_before;
 
-  assign edge_job     = valid_q[SLOT] && (slot_info.edge_before || slot_info.edge_inside);
+  // The slot stage's job choice is registered from the stage before it, once for the context-job
+  // bookkeeping and once more, with edge_before, for the input select of each boundary lane, so that
+  // no register drives the selects of all four lanes. Synthesis keeps registers named *_split apart.
+  event_info_t pre_slot_info;
+
+  assign pre_slot_info = info[SLOT-1];
+  assign edge_next     = valid_q[SLOT-1] && (pre_slot_info.edge_before || pre_slot_info.edge_inside);
+
+  logic edge_job_split;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      edge_job_split <= 1'b0;
+    end else begin
+      edge_job_split <= edge_next;
+    end
+  end
+
+  assign edge_job = edge_job_split;
+
+  for (genvar k = 0; k < 4; k++) begin : g_select
+    logic edge_split;
+    logic before_split;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        edge_split <= 1'b0;
+      end else begin
+        edge_split <= edge_next;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      before_split <= pre_slot_info.edge_before;
+    end
+
+    assign lane_edge[k]   = edge_split;
+    assign lane_before[k] = before_split;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (edge_job == (valid_q[SLOT] && (slot_info.edge_before || slot_info.edge_inside)));
+      assert (lane_edge == {4{edge_job}});
+      assert (!edge_job || lane_before == {4{slot_info.edge_before}});
+    end
+  end
+
   assign ctx_ready[0] = ctx_pending[0] && ctx_seen[0];
   assign ctx_ready[1] = ctx_pending[1] && ctx_seen[1];
   assign ctx_pick     = (ctx_ready == 2'b11) ? ~newest_first_tag : ctx_ready[1];
   assign ctx_job      = !edge_job && (ctx_ready != 2'b00);
 
   // inputs of the boundary pipelines, group g and value x (0) or y (1) at index 2g + x/y
+  assign mixed_a = {prev_a[75 +: 25], box_a[100 +: 25], prev_a[25 +: 25], box_a[50 +: 25]};
+  assign mixed_b = {prev_b[45 +: 15], box_b[60 +: 15], prev_b[15 +: 15], box_b[30 +: 15]};
+
   always_comb begin
-    if (!edge_job) begin
-      side_a = ctx_a[100*ctx_pick +: 100];
-      side_b = ctx_b[60*ctx_pick +: 60];
-    end else if (slot_info.edge_before) begin
-      side_a = prev_a;
-      side_b = prev_b;
-    end else begin
-      side_a = {prev_a[75 +: 25], box_a[100 +: 25], prev_a[25 +: 25], box_a[50 +: 25]};
-      side_b = {prev_b[45 +: 15], box_b[60 +: 15], prev_b[15 +: 15], box_b[30 +: 15]};
-    end
-    if (!edge_job) begin
-      side_set = {ctx_set[ctx_pick], ctx_set[ctx_pick]};
-    end else if (slot_info.edge_before) begin
-      side_set = {slot_info.key0[3:0], slot_info.key0[3:0]};
-    end else begin
-      side_set = {slot_info.key1[3:0], slot_info.key0[3:0]};
+    for (int k = 0; k < 4; k++) begin
+      if (!lane_edge[k]) begin
+        side_a[25*k +: 25] = ctx_a[100*ctx_pick + 25*k +: 25];
+        side_b[15*k +: 15] = ctx_b[60*ctx_pick + 15*k +: 15];
+        side_set[k]        = ctx_set[ctx_pick];
+      end else if (lane_before[k]) begin
+        side_a[25*k +: 25] = prev_a[25*k +: 25];
+        side_b[15*k +: 15] = prev_b[15*k +: 15];
+        side_set[k]        = slot_info.key0[3:0];
+      end else begin
+        side_a[25*k +: 25] = mixed_a[25*k +: 25];
+        side_b[15*k +: 15] = mixed_b[15*k +: 15];
+        side_set[k]        = (k % 2 == 1) ? slot_info.key1[3:0] : slot_info.key0[3:0];
+      end
     end
   end
 
@@ -584,7 +645,7 @@ module srlr_sgr_filter (
         .bits10    (bits10),
         .in_valid  (edge_job || ctx_job),
         .in_tag    ({ctx_job, ctx_pick}),
-        .in_set    (side_set[4*lane_index +: 4]),
+        .in_set    (side_set[K]),
         .in_a      (side_a[25*K +: 25]),
         .in_b      (side_b[15*K +: 15]),
         .out_valid (side_done_lane[K]),
@@ -828,13 +889,17 @@ module srlr_sgr_filter (
   // output-row pixels, from the slot stage to the products
   localparam int CENTRE_DELAY = AB_OUT + 3 - SLOT;
 
+  // A delay line in which each stage holds the complement of the stage before it, and the first stage
+  // is inverted when an odd number of stages follow, so that the last holds the pixels themselves. The
+  // library's scan flip-flop has only an inverted output, so alternate polarity saves an inverter on
+  // every bit of every stage.
   logic [9:0] centre_q [CENTRE_DELAY:1][2];
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
-      centre_q[1][l] <= centre[10*l +: 10];
+      centre_q[1][l] <= centre[10*l +: 10] ^ {10{1'((CENTRE_DELAY - 1) % 2)}};
       for (int k = 2; k <= CENTRE_DELAY; k++) begin
-        centre_q[k][l] <= centre_q[k-1][l];
+        centre_q[k][l] <= ~centre_q[k-1][l];
       end
     end
   end
