@@ -80,6 +80,12 @@ LOOP_SLACK_MIN_PS = -47
 CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
 CTS_BUFFERS     = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 CTS_REPAIR_TIMING_ARGS = -repair_tns 100 -max_iterations 300
+# Trees whose mean insertion delay at SS, with its allowance, lies within this of the latest tree's get no balancing
+# buffer (ps).
+CTS_BALANCE_TOLERANCE = 5
+# Routing allowance of a tree (root net:ps): how much later routing makes it than the placement estimate, against the
+# free tree. R21 read 58 ps for the self-guided tree (flow/cts.tcl, tree means); the allowance takes most of it.
+CTS_TREE_ALLOWANCE = sgr_clk:45
 # Memory inputs need about 50 ps of hold at every corner.
 HOLD_MARGIN      = 10
 HOLD_REPAIR_ARGS = -max_buffer_percent 30

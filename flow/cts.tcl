@@ -103,6 +103,109 @@ dict for {memory pins} $memory_clocks {
   incr index
 }
 
+# tree means balanced at the slow corner, with the self-guided tree's routing allowance
+# The builder matches the trees' mean insertion delay on the placement estimate. Routing then moves them apart: on
+# R21's extracted layout the self-guided tree (sgr_clk) arrived 58 ps later against the free tree than this stage's
+# estimate gave, from the detoured wire into its clock gate, the gate's routed load and the wires of its western half.
+# That put 59 of the 173 port registers of clk, all on the free tree, more than 5% of the period before the mean.
+# Each tree counts here with its mean plus its allowance (CTS_TREE_ALLOWANCE, ps), and ahead of the root of each
+# tree that is more than CTS_BALANCE_TOLERANCE before the latest we add buffers one at a time, each of the size that
+# brings the tree nearest the latest, before the port budgets are taken from the tree.
+proc tree_registers {net} {
+  set registers {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {[string match BUF* $master]} {
+        lappend queue [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      } elseif {[string match SDF* $master] || [string match DFF* $master]} {
+        lappend registers $pin
+      }
+    }
+  }
+  return $registers
+}
+
+proc tree_mean {net} {
+  set registers [tree_registers $net]
+  if {![llength $registers]} {
+    error "clock tree [get_full_name $net] reaches no register"
+  }
+  set total 0.0
+  foreach pin $registers {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $registers]}]
+}
+
+# tree roots: each clock gate's output and the builder's register tree of clk
+set roots [dict create]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    dict set roots [[[$inst findITerm GCLK] getNet] getName] [get_pins [$inst getName]/CLK]
+  }
+}
+set register_tree [$block findNet clk_regs]
+if {$register_tree eq "NULL"} {
+  error "no register tree clk_regs under the clock root"
+}
+dict set roots clk_regs [get_pins [[[$register_tree getFirstOutput] getInst] getName]/A]
+
+set allowance [dict create]
+dict for {net root} $roots {
+  dict set allowance $net 0.0
+}
+foreach entry $::env(CTS_TREE_ALLOWANCE) {
+  lassign [split $entry :] net value
+  if {![dict exists $roots $net]} {
+    error "CTS_TREE_ALLOWANCE names $net, which is no tree root"
+  }
+  dict set allowance $net $value
+}
+
+estimate_parasitics -placement
+set targets [dict create]
+dict for {net root} $roots {
+  dict set targets $net [expr {[tree_mean [get_nets $net]] + [dict get $allowance $net]}]
+}
+set latest [tcl::mathfunc::max {*}[dict values $targets]]
+set index 0
+dict for {net root} $roots {
+  set gap [expr {$latest - [dict get $targets $net]}]
+  puts [format "clock tree %s: mean %.1f ps, allowance %.1f ps, %.1f ps before the latest" $net \
+    [expr {[dict get $targets $net] - [dict get $allowance $net]}] [dict get $allowance $net] $gap]
+  while {$gap > $::env(CTS_BALANCE_TOLERANCE)} {
+    set buffer [insert_buffer -buffer_cell [lindex $::env(CTS_BUFFERS) 0] -load_pins $root \
+      -buffer_name clkbuf_balance_$index -net_name clknet_balance_$index]
+    set name [get_full_name $buffer]
+    set best ""
+    foreach master $::env(CTS_BUFFERS) {
+      replace_cell $name $master
+      estimate_parasitics -placement
+      set offset [expr {$latest - [tree_mean [get_nets $net]] - [dict get $allowance $net]}]
+      if {$best eq "" || abs($offset) < abs($best_offset)} {
+        set best $master
+        set best_offset $offset
+      }
+    }
+    if {abs($best_offset) >= $gap} {
+      remove_buffers [get_cells $name]
+      estimate_parasitics -placement
+      break
+    }
+    replace_cell $name $best
+    estimate_parasitics -placement
+    puts [format "  %s (%s) ahead of %s: %.1f ps before the latest" $name $best [get_full_name $root] $best_offset]
+    set root [get_pins $name/A]
+    set gap $best_offset
+    incr index
+  }
+}
+
 # constraints again, with port budgets from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
