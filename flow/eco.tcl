@@ -132,6 +132,141 @@ proc buffer_slow_loads {buffer_cell} {
 }
 buffer_slow_loads $::env(ECO_SLEW_BUFFER)
 
+# Useful skew: a later clock for registers that miss setup and whose own outputs have time to spare.
+#
+# The rounds' Vt swaps and size-ups gain little on a path whose capture clock comes early: in R21 the worst path
+# after the first round (-31.1 ps) captured 79 ps before its launch, on two branches of the self-guided tree, and the
+# next two rounds only moved the worst path within that tree (-46.9 and -47.9 ps). Here each register that ends a
+# failing path at SS by at most largest_miss_ps, is no port register and has at least spare_ps of setup slack on every
+# path that it starts gets a buffer in its clock, shared with the other such registers on the same leaf net. A buffer
+# whose delay would leave any of its registers' outgoing paths with less than spare_ps / 2 is taken out again. Hold
+# that the later clock costs is repaired after this step, with the rest of the round's hold repair, and the leaf net
+# and the buffer's own net are routed again with the round's other touched nets.
+#
+# Arguments: the round number, the buffer cell, the least spare slack (ps), the largest miss to treat (ps).
+proc eco_useful_skew {round buffer_cell spare_ps largest_miss_ps} {
+  set block [ord::get_db_block]
+  # registers on port paths: their clocks stay as the tree built them, for the port budgets
+  set port_registers [dict create]
+  foreach path [find_timing_paths -path_delay max -scenes slow -from [all_inputs] -group_path_count 100000 \
+      -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port]} {
+      dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  foreach path [find_timing_paths -path_delay max -scenes slow -to [all_outputs] -group_path_count 100000 \
+      -endpoint_path_count 1] {
+    set pin [get_property $path startpoint]
+    if {![get_property $pin is_port]} {
+      dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+
+  # A later find_timing_paths reuses the paths of the one before, so each list is read out at once.
+  set failing {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 5000 -endpoint_path_count 1 \
+      -slack_max 0] {
+    lappend failing [list [get_property $path endpoint] [get_property $path slack]]
+  }
+  set groups [dict create]
+  set skipped 0
+  foreach entry $failing {
+    lassign $entry pin slack
+    if {[get_property $pin is_port]} continue
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    if {![string match SDF* [get_property $cell ref_name]] || [dict exists $port_registers $name]} {
+      incr skipped
+      continue
+    }
+    if {-$slack > $largest_miss_ps} {
+      incr skipped
+      continue
+    }
+    set clock_pin [get_pins $name/CLK]
+    set out_paths [find_timing_paths -path_delay max -scenes slow -from $clock_pin -group_path_count 1 \
+      -endpoint_path_count 1]
+    if {[llength $out_paths]} {
+      set out_slack [get_property [lindex $out_paths 0] slack]
+    } else {
+      set out_slack 1e9
+    }
+    if {$out_slack < $spare_ps} {
+      incr skipped
+      continue
+    }
+    set net [get_full_name [get_nets -of_objects $clock_pin]]
+    dict lappend groups $net $clock_pin
+  }
+
+  set count 0
+  set registers 0
+  dict for {net_name clock_pins} $groups {
+    set clock_pins [lsort -unique $clock_pins]
+    # the buffer at the registers' centre; detailed placement legalizes it
+    set x 0.0
+    set y 0.0
+    foreach pin $clock_pins {
+      set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $clock_pins]}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $clock_pins]}]
+    }
+    set location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]]
+    set before [dict create]
+    foreach pin $clock_pins {
+      dict set before [get_full_name $pin] [get_property $pin arrival_max_rise]
+    }
+    if {[llength $clock_pins] > 1} {
+      insert_buffer -buffer_cell $buffer_cell -net [get_nets $net_name] -load_pins $clock_pins -location $location \
+        -buffer_name eco_skew_buf_${round}_$count -net_name eco_skew_net_${round}_$count
+    } else {
+      insert_buffer -buffer_cell $buffer_cell -load_pins $clock_pins -location $location \
+        -buffer_name eco_skew_buf_${round}_$count -net_name eco_skew_net_${round}_$count
+    }
+    # the new buffer and net, found from the registers' side
+    set new_net [[sta::sta_to_db_pin [lindex $clock_pins 0]] getNet]
+    set inst [[$new_net getFirstOutput] getInst]
+    if {[$new_net getName] eq $net_name || ![string match BUF* [[$inst getMaster] getName]]} {
+      error "eco: no skew buffer in front of [get_full_name [lindex $clock_pins 0]]"
+    }
+    $new_net setSigType CLOCK
+    # every outgoing path of the group keeps half the spare slack, or the buffer goes
+    set least 1e9
+    foreach pin $clock_pins {
+      set out_paths [find_timing_paths -path_delay max -scenes slow -from $pin -group_path_count 1 \
+        -endpoint_path_count 1]
+      if {[llength $out_paths]} {
+        set least [expr {min($least, [get_property [lindex $out_paths 0] slack])}]
+      }
+    }
+    set delay [expr {[get_property [lindex $clock_pins 0] arrival_max_rise] - [dict get $before [get_full_name [lindex $clock_pins 0]]]}]
+    if {$least < $spare_ps / 2.0} {
+      # undone by hand: remove_buffers with a name that matches nothing would strip every buffer, the tree's too
+      set original [$block findNet $net_name]
+      foreach pin $clock_pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        $iterm disconnect
+        $iterm connect $original
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $new_net
+      puts [format "eco: skew buffer on %s taken out again: %.1f ps later, outgoing slack %.1f ps" $net_name $delay $least]
+      continue
+    }
+    puts [format "eco: skew buffer %s on %s: %d registers %.1f ps later, least outgoing slack %.1f ps" \
+      [$inst getName] $net_name [llength $clock_pins] $delay $least]
+    incr count
+    incr registers [llength $clock_pins]
+  }
+  puts "eco: $count skew buffers for $registers registers; [llength $failing] failing endpoints, $skipped not treated"
+}
+
+# A BUFx2 SLVT buffer puts a leaf's registers about 17 ps later at SS. A register is treated when it misses setup by
+# at most 40 ps and every path that it starts has 40 ps to spare; on the extraction after R21's first round, 33
+# buffers for 40 registers took setup from -31.1 to -17.5 ps before any other repair, in 80 s.
+eco_useful_skew $::env(ECO_ROUND) BUFx2_ASAP7_75t_SL 40 40
+
 # The setup margin of a later round covers what its routing costs: each of R16's rounds at 5 ps reached +5.1 ps on the
 # repair's estimate and lost 9 to 13 ps in routing, and a third round at 15 ps on the second's database reached
 # +15.0 ps on its estimate and +1.5 ps on the new extraction (427 Vt swaps, 46 size-ups, 93 nets touched).
