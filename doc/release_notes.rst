@@ -6,8 +6,9 @@ Release 1.3 (not yet released)
 
 Release 1.3 is a new layout of the block from RTL whose recovery from
 malformed streams and whose context writeback of narrow passes have been
-mended, with release 1.2's COMMIT change folded in. It is laid out once, as
-run R21 of the full flow on the RTL of commit c504b71 ("R21: release 1.3").
+mended, with release 1.2's COMMIT change folded in. Its current layout is
+run R22 of the full flow on the RTL of commit c5bf14d ("R22: release 1.3 with
+fewer cells, re-balanced clock trees and useful skew").
 
 Changes against release 1.1:
 
@@ -41,8 +42,12 @@ Changes against release 1.1:
        computed from it, and a one-row stripe with a lost ``cdef_eol`` no
        longer stops the block without an error bit
 
-Release 1.3 is not released. Where it stands (run record "R21: release
-1.3, the mended RTL laid out from scratch"):
+The RTL of c5bf14d also holds every other stage of five delay lines
+inverted and registers the self-guided boundary job choice a stage early;
+neither changes what the block does at its ports.
+
+Release 1.3 is not released. Where it stands (run record "R22: release 1.3
+with fewer cells, re-balanced clock trees and useful skew"):
 
 .. list-table::
    :header-rows: 1
@@ -51,19 +56,19 @@ Release 1.3 is not released. Where it stands (run record "R21: release
      - state
    * - function
      - the 23 recovery and narrow-slice runs pass, and the sign-off's
-       function checks pass (bench 16 of 16, coverage 98.67% and 97.57%,
+       function checks pass (bench 16 of 16, coverage 98.68% and 97.58%,
        mutants 28 of 30 and 15 of 20); slice cycles 4,659 at 2:1
    * - layout
-     - routed clean by the full flow (R21); setup at SS -31.12 ps on the
-       flow's extraction after its ECO rounds, hold +2.29 ps at FF
+     - routed clean by the full flow (R22); setup at SS -4.74 ps on the
+       flow's extraction after its ECO rounds, hold +2.71 ps at FF
    * - sign-off
-     - the layout checks gave SIGNOFF FAIL on setup, on the port skew of
-       ``clk`` and on size (150,150 cells against 150,000), with 13 checks
-       passing; the full run and the release run, ``make signoff RELEASE=1``
-       from a clean checkout with an empty build folder, have not run
+     - ``make signoff`` on R22's build gave SIGNOFF FAIL with 27 checks
+       passing and slack failing: setup at SS -4.7 ps on one endpoint. The
+       size (146,722 cells) and the port skew of ``clk`` pass. The release
+       run, ``make signoff RELEASE=1`` from a clean checkout with an empty
+       build folder, has not run
    * - ``signoff/pending``
-     - no row: the rows of release 1.1's misses are gone, because their runs
-       pass on this RTL
+     - no row
 
 Release 1.2
 -----------

@@ -257,3 +257,16 @@ wrote the present file), and later runs compare against it.
      - 0 on the first global routes
      - 0 router violations after 16 passes and after ECO round 1
      - 62.1% of the L at the end
+   * - R22 (release 1.3: RTL of c5bf14d with fewer cells, the clock-tree
+       allowance and the ECO rounds' useful skew, flow of 687f0d3, the full
+       flow from an empty build folder)
+     - ``make signoff`` on the final database: SIGNOFF FAIL, 27 passed,
+       slack failed
+     - -57.18 at placement, -11.56 after the clock trees, -40.64 at global
+       route, -63.38 on the route extraction, -16.02, -16.71 and -4.74 after
+       ECO rounds 1 to 3 (round 3 kept); -4.7 at sign-off
+     - -30.52 at placement, -0.005 after ECO round 3
+     - +2.71 at FF after ECO round 3, +2.7 at sign-off
+     - 0 on the first global routes
+     - 0 router violations after 9 passes and after each ECO round
+     - 61.5% of the L at the end

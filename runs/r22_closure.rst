@@ -1,0 +1,224 @@
+R22: release 1.3 with fewer cells, re-balanced clock trees and useful skew
+=========================================================================
+
+R21 laid out release 1.3's RTL (commit c504b71) and its sign-off's layout
+checks failed on three items: the size (150,150 cells without buffers and
+ties against 150,000), the port skew of ``clk`` (59 of 173 port registers
+more than 47.15 ps before the mean arrival) and setup at SS (-31.1 ps). R22
+is the full flow from an empty build folder, at 8 threads and the router at
+14, on commit 687f0d3, with one change for each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - aimed at
+   * - c5bf14d
+     - the five longest delay lines hold every other stage inverted; the
+       self-guided boundary job choice is registered a stage early in five
+       copies
+     - size; R21's worst path, which ran through a chain of twelve buffers
+       on the job-choice net
+   * - 022d180
+     - the clock-tree stage balances the trees once more after the builder,
+       with a routing allowance of 45 ps for the self-guided tree
+     - port skew
+   * - 687f0d3
+     - each ECO round first gives a later clock to registers that miss setup
+       and have time to spare on their own outputs
+     - setup
+
+The RTL
+-------
+
+The RTL change is functional only in structure. On commit c5bf14d the bench
+passed 16 of 16, coverage and mutants passed (28 of 30 and 15 of 20 in
+control logic, the same survivors as on c504b71), the self-guided unit's
+bench and the unit tests passed, and RESET X PASS, LATENCY PASS (12 cycles)
+and the 23 recovery runs passed. With one copy of the job choice forced to 0,
+the assertion that compares the copies with the slot stage failed in 27 of
+the self-guided unit bench's 41 cases.
+
+.. list-table:: Synthesis
+   :header-rows: 1
+
+   * - figure
+     - R21, c504b71
+     - R22, c5bf14d
+   * - cells in all
+     - 158,928
+     - 155,488
+   * - without buffers and ties, the sign-off's count
+     - 150,150
+     - 146,722
+   * - inverters, of them between two flip-flops only
+     - 21,273, 3,476
+     - 18,495, 984
+   * - flip-flops
+     - 22,188
+     - 22,187
+
+The clock trees
+---------------
+
+R21's extracted layout had the self-guided tree 58 ps later against the free
+tree than the clock-tree stage's placement estimate. The new step in the
+clock-tree stage counts that tree with an allowance of 45 ps and pads the
+others: on R22's placement it put two BUFx4 ahead of the core gate (50.8 ps
+short of the latest), three buffers ahead of the Wiener gate (62.6 ps) and
+two ahead of the free tree (47.5 ps). The clock report (``make
+clock-reports``) at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree, mean insertion at SS
+     - R21 clock-tree stage, estimate
+     - R21 final, extracted
+     - R22 clock-tree stage, estimate
+     - R22 ECO round 1, extracted
+   * - free ``clk`` (7,885 registers)
+     - 365.4 ps
+     - 339.6 ps
+     - 414.5 ps
+     - 392.5 ps
+   * - ``core_clk`` (2,001)
+     - 359.5 ps
+     - 338.0 ps
+     - 408.0 ps
+     - 386.8 ps
+   * - ``sgr_clk`` (10,939)
+     - 374.9 ps
+     - 409.5 ps
+     - 372.5 ps
+     - 363.0 ps
+   * - Wiener (587)
+     - 360.4 ps
+     - 338.3 ps
+     - 415.8 ps
+     - 395.8 ps
+   * - all ``clk`` registers
+     - 369.6 ps mean, 50.0 ps skew
+     - 375.1 ps mean, 137.5 ps skew
+     - 392.5 ps mean, 74.6 ps skew
+     - 377.0 ps mean, 85.1 ps skew
+   * - port registers outside 47.2 ps of the mean
+     - 0 of 173
+     - 59 of 173
+     - 0 of 175
+     - 0 of 175
+
+Routing did not repeat R21's shift: against the free tree the self-guided
+tree moved 12.5 ps later from the estimate to the extraction, not 58 ps, so
+it ends 29.5 ps before the others instead of level with them. R21's late
+tree came mostly from the wire into the self-guided gate (routed 126 um for
+57 um, partly on M2 to M4) and the western half's wires; in R22 neither
+recurred. The allowance is thus larger than this run needed, but the port
+registers, all on the free tree, stay within the band either way: they sit
+about 15 ps after the mean.
+
+The layout
+----------
+
+.. image:: r22/routed_layout.png
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - R22
+     - R21
+   * - placement, SS, estimate
+     - WNS -57.18 ps, TNS -30.52 ns
+     - -26.17 ps, -1.15 ns
+   * - after the clock trees
+     - WNS -11.56 ps, TNS -0.14 ns; 3,197 hold buffers; +18.9 ps hold at FF
+     - -12.06 ps; 2,306 hold buffers
+   * - global routing
+     - no overflow (27.6% of resources, M2 51.7%); -40.64 ps, TNS -0.63 ns
+       after the stage's repairs
+     - no overflow; -42.75 ps
+   * - detailed routing
+     - 0 violations after 9 passes, 34 min 33 s, 24.6 GB peak
+     - 0 after 16 passes, 26 min 31 s
+   * - route stage's extraction, SS
+     - -63.38 ps, TNS -2.30 ns; hold -12.37 ps at FF
+     - -59.72 ps
+   * - ECO round 1
+     - 116 skew buffers for 156 registers, then Vt swaps and size-ups:
+       -16.02 ps setup (TNS -0.11 ns), +0.70 ps hold, 438 nets routed again
+     - -31.12 ps (kept)
+   * - ECO round 2
+     - 16 skew buffers for 17 registers: -16.71 ps, +2.24 ps, 89 nets
+     - -46.92 ps
+   * - ECO round 3
+     - 6 skew buffers for 7 registers: -4.74 ps (TNS -4.74 ps, one
+       endpoint), +2.71 ps, 47 nets; kept
+     - -47.90 ps
+   * - final, fill excluded
+     - 169,968 cells, 25,875.3 um2 with the memories, 61.5% of the L
+     - 174,097 cells, 62.1% of the L
+
+The skew step does what R21's rounds could not: on R21's first-round
+extraction it took setup from -31.1 to -17.5 ps alone, and R22's first round
+reached -16.0 ps against R21's -31.1 ps. Each round's repair reached its
+margin on its own estimate (+5.0 ps in round 1, +15.2 ps in round 2), and the
+incremental routing of the touched nets gave back 21 to 32 ps. Every round's
+routing stopped at least once on a pin without access point (DRT-1231) and
+removed the wires around it, two or three attempts a round.
+
+The sign-off
+------------
+
+``make signoff`` ran on R22's build folder (its ``make final`` found every
+stage up to date), that is ``signoff run signoff/srlr.toml --record -j 11``
+beside the project's own checks (``runs/r22/signoff.txt``). It gave **SIGNOFF
+FAIL srlr, 27 passed; failed: slack**:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - setup at SS -4.7 ps, ``u_sgr_filter.queue_count[0]`` to
+       ``u_box.ctx_sq[4][35]``, 1 of 44,989 endpoints; hold +2.7 ps worst,
+       at FF; every other item of the 36 passes
+   * - size
+     - 146,722 cells without buffers and ties (at most 150,000)
+   * - clocks
+     - 16 of 16, the port skew of ``clk`` among them
+   * - lvs, drc, routing, electrical, ir
+     - pass; IR drop 2.74% on VDD and 2.61% on VSS against 3%
+   * - gatesim, equiv, rtl
+     - pass (24, 6 and 7 items); 75 of 69,515 compare points of the rtl
+       check rest on 20,000 random cycles
+   * - bench, coverage, mutants, goals
+     - pass: 16 of 16, 98.68% and 97.58%, 28 of 30 and 15 of 20, 4,659
+       cycles a slice
+   * - power
+     - 129.2 mW at TT on the workload, 67.0 mW of it the memories' Liberty
+
+The record step wrote R22's figures into ``runs/signoff.csv``; that file is
+committed as release 1.1's record (R17), because R22 is not signed off, and
+R22's figures are in ``runs/r22/signoff.txt``. The project's own checks
+passed: scan flush of all 17 chains and the broken-chain case, the
+four-state reset check, the latency test, the 23 recovery runs, the
+floorplan targets (61.5% of the L at the end), utilization at placement
+(59.5%), SLVT share (15.9%), the window-advance loop (+115.6 ps), the views
+and the clock report of each corner (0 of 175 port registers outside the
+band at SS and FF).
+
+What is left
+------------
+
+The worst paths after round 2 (``runs/r22/worst_setup_ss.txt``) are the
+self-guided unit's context load, from the pass queue's count through the
+pixel select into the squarers (``u_sgr_filter.queue_count[1]`` to
+``u_box.ctx_sq[4][35]``, -16.7 ps, whose own outputs feed the vertical sums
+and have no time to spare for a later clock), the output FIFO's count behind
+``dst_ready`` (-9.8 ps) and the pass engine's state into the same squarers.
+They need an RTL stage split (the select registered from the queue's state a
+cycle early) or rounds whose incremental routing does not give back what the
+repair gained; neither was done in this run.

@@ -10,41 +10,49 @@ video. The block has an L-shaped outline with its northeast quarter left to
 the CDEF engine, ten memories, two clock domains (`clk` for the core, `hclk`
 for the AHB-Lite registers) and full scan.
 
-![Routed layout of run R21, streamed to GDS](runs/r21/routed_layout.png)
+![Routed layout of run R22, streamed to GDS](runs/r22/routed_layout.png)
 
-Routed layout of run R21 (RTL of commit c504b71, not signed off), drawn from
-its GDS: the ten memories (empty cells in the stream, as their models have no
-layout) are the pale blocks, the row buffers in a band under the notch, the
-context store at the north edge and the two A/B stores in the southeast
-corner. The notch left to the CDEF engine is the northeast quarter.
+Routed layout of run R22 (RTL of commit c5bf14d, flow of commit 687f0d3, not
+signed off), drawn from its GDS: the ten memories (empty cells in the stream,
+as their models have no layout) are the pale blocks, the row buffers in a
+band under the notch, the context store at the north edge and the two A/B
+stores in the southeast corner. The notch left to the CDEF engine is the
+northeast quarter.
 
 ## Targets and results
 
-The RTL in `rtl/` (release 1.3, commit c504b71) is **not signed off**. It
+The RTL in `rtl/` (release 1.3, commit c5bf14d) is **not signed off**. It
 mends the context writeback of narrow passes and the recovery from malformed
-streams, and folds in release 1.2's COMMIT change. Run R21 laid it out once
-with the full flow from an empty build folder ("R21: release 1.3, the mended
-RTL laid out from scratch"). Its function checks pass and its layout is
-routed clean, but the sign-off's layout checks fail on setup at SS, on the
-port skew of `clk` and on the cell count:
+streams, folds in release 1.2's COMMIT change, and has fewer cells than
+R21's. Run R22 laid it out with the full flow from an empty build folder and
+ran `make signoff` on that build ("R22: release 1.3 with fewer cells,
+re-balanced clock trees and useful skew"). The sign-off gave **SIGNOFF FAIL
+with 27 checks passing and one failing**: setup at SS misses by 4.7 ps on one
+endpoint of 44,989.
 
 | target | specification | measured (release 1.3) | run, commit | state |
 |---|---|---|---|---|
-| core clock at SS with OCV, func | 943 ps, no setup violation | worst setup -31.12 ps (`u_sgr_filter.info[3][45]` to `u_sgr_filter.ctx_seen[1]`), TNS -0.50 ns, on the flow's extraction after ECO round 1; rounds 2 and 3 read -46.92 and -47.90 ps | R21 ECO stage, RTL c504b71 | **not met** |
-| hold at every corner | no violation | +2.3 ps worst, at FF | R21 sign-off (slack), layout checks only | met, thin |
-| global routing | no overflow | 0 overflows (27.9% of resources, M2 51.1%) | R21 global-route stage | met |
-| detailed routing | no violation | 0 router violations after 16 passes, and after the ECO round's routing | R21 route and ECO stages | met |
-| slice cycles, 2:1, 64 rows, 128 columns | at most 4,900 | 4,659 (1:1: 2,496) | function checks of the sign-off command, RTL c504b71 | met |
-| bit-exact restoration | every pixel | bench 16 of 16; recovery and narrow-slice runs 23 of 23 | R21 function checks, `tests/recovery/run.sh` | met |
-| coverage | 90% lines and branches | 98.67% of lines, 97.57% of branches | R21 function checks | met |
-| mutants | 85% of all, 70% in control logic | 28 of 30 (93%), 15 of 20 (75%) | R21 function checks | met |
-| input port to row buffers | at most 12 cycles | 12 cycles for all 252 measured pairs | R21 latency test | met, no margin |
-| four-state reset | no control output unknown after reset | RESET X PASS on the RTL as delivered | R21 reset check | met |
-| size | at most 150,000 cells without buffers and ties (sign-off's limit); about 155,000 in all (the specification's sizing section) | 158,928 synthesized, 150,150 of them without buffers and ties by the sign-off's count; 174,097 placed at the end | R21 sign-off (size), RTL c504b71 | **not met**, 150 cells over |
-| utilization | 54% of the L to start | 62.1% at the end (fillers left out) | R21 final stage | reported |
-| port registers against the mean clock arrival | within 5% of the period or 30 ps | 59 of 173 `clk` port registers outside 47.15 ps of the mean at SS, the worst 49.5 ps | R21 sign-off (clocks), layout checks only | **not met** |
-| LVS, routing, electrical | clean, within limits | passed (7, 5 and 13 items) | R21 sign-off, layout checks only | met |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL on the layout checks (slack, clocks, size); the full run has not run | R21 | **open** |
+| core clock at SS with OCV, func | 943 ps, no setup violation | worst setup -4.7 ps (`u_sgr_filter.queue_count[0]` to `u_sgr_filter.u_box.ctx_sq[4][35]`), 1 of 44,989 endpoints; the flow's extraction after ECO round 3 read -4.74 ps | R22 sign-off (slack), RTL c5bf14d, flow 687f0d3 | **not met**, 4.7 ps short |
+| hold at every corner, func and shift | no violation | +2.7 ps worst, at FF | R22 sign-off (slack) | met, thin |
+| port registers against the mean clock arrival | within 5% of the period or 30 ps | 0 of 175 `clk` port registers outside 47.2 ps of the mean at SS and FF (mean 377.0 ps at SS); sign-off's clocks check 16 of 16 | R22 clock report on the extracted layout, sign-off (clocks) | met |
+| size | at most 150,000 cells without buffers and ties (sign-off's limit); about 155,000 in all (the specification's sizing section) | 155,488 synthesized, 146,722 of them without buffers and ties | R22 sign-off (size), RTL c5bf14d | met |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over a limit | R22 sign-off (electrical) | met |
+| global routing | no overflow | 0 overflows (27.6% of resources, M2 51.7%) | R22 global-route stage | met |
+| detailed routing | no violation | 0 router violations after 9 passes, and after each ECO round's routing; sign-off's routing check 5 of 5 | R22 route and ECO stages, sign-off (routing) | met |
+| LVS, DRC | clean | LVS 7 of 7; DRC 3 of 3 (no marker of a judged rule on 116 of 580 windows) | R22 sign-off (lvs, drc) | met |
+| static IR drop | at most 3% per rail | VDD 2.74%, VSS 2.61%, at the row buffers | R22 sign-off (ir) | met, little margin |
+| gate-level simulation, equivalence, final netlist against the RTL | pass, proved | gatesim 24 of 24, equiv 6 of 6, rtl 7 of 7 (75 of 69,515 compare points on 20,000 random cycles) | R22 sign-off | met |
+| slice cycles, 2:1, 64 rows, 128 columns | at most 4,900 | 4,659 (1:1: 2,496) | R22 sign-off (bench, goals) | met |
+| bit-exact restoration | every pixel | bench 16 of 16; recovery and narrow-slice runs 23 of 23 | R22 sign-off (bench), `make signoff` (recovery) | met |
+| coverage | 90% lines and branches | 98.68% of lines, 97.58% of branches | R22 sign-off (coverage) | met |
+| mutants | 85% of all, 70% in control logic | 28 of 30, 15 of 20; the survivors are in the specification's "Surviving mutants" | R22 sign-off (mutants) | met |
+| input port to row buffers | at most 12 cycles | 12 cycles for all 252 measured pairs | R22 latency test | met, no margin |
+| four-state reset | no control output unknown after reset | RESET X PASS | R22 reset check | met |
+| scan | 17 chains, none ending on a synchronizer | all 17 flush on the final database; the broken-chain case fails as it must | R22 scan tests | met |
+| window-advance loop | one cycle, no exception | +115.6 ps on the extracted layout | R22 loop check | met |
+| utilization, SLVT share | 54% of the L to start; SLVT at most 25% | 59.5% at placement, 61.5% at the end; SLVT 15.9% | R22 own checks | met |
+| power | measured on a workload | 129.2 mW at TT on the sign-off's workload, 67.0 mW of it the memories' Liberty | R22 sign-off (power) | measured (estimate) |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 passed, slack failed | R22 | **open** |
 
 The last signed-off design is release 1.1 (RTL of commit 01f0fa5). Run R17
 ran `make signoff` in a clean clone of commit 81f7fe8 with an empty build
@@ -106,6 +114,7 @@ or a failing test. The changes since the freeze, each with its reason:
 | abe9799 | Release 1.2's COMMIT change, folded into `rtl/`: while a taken set waits for its frame and a newer COMMIT is pending, the parameter port holds the next FRAME_FIRST header until that frame starts; after an error and until `rst_n` there is no hold (`stream_fault`). | A failing run: `commit_deferred +take_check` read PENDING 0 only 8,307.4 ns after a FRAME_FIRST header, against the interface's 25 ns (R19). |
 | f555bb3 | Each pass's upscaled context is matched to its own pass by a mark on its last token, with two places for it; each error acts only on its own stripe (two-bit stripe numbers on descriptors and tokens, and a kill of that stripe's results only); an abort gives a pending table release at once and clears the context writeback; no context read in a pass's start or load cycle; a header is not taken with a stray unit word; the input port checks every row as it enters and cuts a faulty slice with a poison eos, and a slice takes its lower-row buffer with its first beat. | Failing runs: 21 of the 23 recovery and narrow-slice runs (`tests/recovery/run.sh`) on abe9799, among them wrong pixels after 4-column chroma slices, lost stripes after errors of the next stripe, and hangs (R21). |
 | c504b71 | A pass takes nothing from the FIFO after an eos. | A failing run: `lower_row_lost_eol` on f555bb3 lost the next stripe's first beat in the cycle between the poison's pop and the abort (R21). |
+| c5bf14d | The five longest delay lines (the self-guided unit's event information, centre pixels and A/B `b` sums, the output port's token slots and Wiener delay) hold every other stage inverted; the self-guided boundary job choice is registered a stage early in five copies. | The sign-off's size check: 150,150 cells without buffers and ties on c504b71 against at most 150,000 (R21); 146,722 on c5bf14d. R21's worst setup path ran from the slot's event information through a chain of twelve buffers on the job-choice net (-31.1 ps). |
 
 Closure starts from this outline (R8, commit 563af10, at placement):
 
@@ -135,9 +144,13 @@ that database. CI runs `.ci/run`, which installs what the tests use and calls
 
 The flow stages are `make synth`, `floorplan`, `global-place`, `place`, `cts`,
 `global-route`, `route`, `eco` and `final` (fill, database, DEF, netlist, SPEF
-and GDS). The `eco` stage runs in rounds (`flow/eco_rounds.sh`): each round
-repairs slew, setup at SS and hold at FF on the extracted parasitics of the
-routed database before it, routes the nets that it changed again,
+and GDS). The `cts` stage balances the trees once more after the tree
+builder, with a routing allowance for the self-guided tree
+(`CTS_TREE_ALLOWANCE`). The `eco` stage runs in rounds (`flow/eco_rounds.sh`):
+each round first gives a later clock (a buffer on the leaf) to registers that
+miss setup by at most 40 ps and have 40 ps to spare on their own outputs,
+then repairs slew, setup at SS and hold at FF on the extracted parasitics of
+the routed database before it, routes the nets that it changed again,
 incrementally, in a session of its own (`flow/eco_route.tcl`), and extracts
 the result; the rounds stop when that extraction has no negative slack and no
 pin over a slew, capacitance or fanout limit, or after `ECO_ROUNDS` rounds,
@@ -212,52 +225,41 @@ from it counts as signed off.
 
 ## State
 
-Closed for release 1.3's RTL (commit c504b71): every case of the recovery
+Closed for release 1.3's RTL (commit c5bf14d): every case of the recovery
 and narrow-slice runs passes (23 of 23, `tests/recovery/run.sh`), with a run
 for each fault that failed before its mend; the narrow-slice geometries pass
 under random `dst_ready`; the sign-off's function checks pass with the bench
-list that reaches the new logic (bench 16 of 16, coverage 98.67% of lines
-and 97.57% of branches, mutants 28 of 30 and 15 of 20 in control logic); the
+list that reaches the new logic (bench 16 of 16, coverage 98.68% of lines
+and 97.58% of branches, mutants 28 of 30 and 15 of 20 in control logic); the
 sustained run takes 4,659 cycles a slice against 4,900; the unit tests, the
 four-state reset check, on the RTL as delivered, and the latency test
-(12 cycles against 12) pass. `signoff/pending` holds no row: the five rows
-of release 1.1's misses (`commit_deferred`, `table_release`, `abort_kill`,
-`abort_context`, `abort_kept_slice`) are gone, because their runs pass on
-this RTL, four of them in the recovery runs and `commit_deferred` in the
-sign-off list.
+(12 cycles against 12) pass. In R22's sign-off every check but slack passes,
+the size (146,722 cells against 150,000) and the port skew of `clk` (0 of
+175 port registers outside the band) among them, which failed on R21.
+`signoff/pending` holds no row.
 
 Open:
 
-- Setup at SS of release 1.3's layout: -31.12 ps on the flow's extraction
-  (run record R21). The worst path lies inside the self-guided unit's gated
-  clock tree, whose branches put the capturing leaf 79 ps ahead of the
-  launching one; the ECO rounds, which only swap Vt and size cells, cannot
-  recover it. The fix belongs at the clock-tree stage (balanced branches or
-  useful skew on the capturing leaves), followed by a new layout run.
-- The sign-off of release 1.3: `make signoff RELEASE=1` from a clean
-  checkout with an empty build folder has not run. A run of the layout
-  checks on R21's database (`runs/r21/signoff_partial.txt`) gave SIGNOFF
-  FAIL with 13 checks passing (LVS, routing, electrical, crossings,
-  structure and the constraints among them) and failed on setup (-31.1 ps,
-  41 endpoints), on the port skew of `clk` (59 of 173 port registers more
-  than 47.15 ps from the mean arrival) and on size (above); DRC, IR drop,
-  power, gate-level simulation and the equivalence and RTL checks of the
-  layout did not run. The project's own checks on the final database
-  passed: scan flush of 17 chains, floorplan targets, utilization, SLVT
-  share (15.4%) and the window-advance loop (+96.9 ps).
-- Size: the sign-off counts 150,150 synthesized cells without buffers and
-  ties against its limit of 150,000 (release 1.1 had 148,412). The mends add
-  156 flip-flops with their logic, and synthesis of the two RTL
-  commits of R21 gave 157,932 and 158,928 cells in all. The count has to
-  come down by more than 150 cells, in the RTL or in synthesis, before the
-  next layout run.
+- Setup at SS: -4.7 ps on one endpoint (`u_sgr_filter.queue_count[0]` to
+  `u_box.ctx_sq[4][35]`, run record R22), so release 1.3 is not signed off.
+  The path runs from the self-guided unit's pass-queue count through the
+  context pixel select into the squarers, and the register at its end has
+  had a later clock from the skew step in three rounds already. Each ECO
+  round's repair met its margin on its own estimate, and the incremental
+  routing of the touched nets gave back 21 to 32 ps. The next step is an RTL
+  change that registers the select from the queue's state a cycle early, or
+  a further ECO round (the stage stops after `ECO_ROUNDS`, 3).
+- The release run, `make signoff RELEASE=1` from a clean checkout with an
+  empty build folder, has not run for release 1.3.
+- The clock-tree stage's allowance for the self-guided tree (45 ps) comes
+  from R21, where routing made that tree 58 ps late against the free tree;
+  in R22 it moved 12.5 ps, so that tree ended 29.5 ps early. Both runs kept
+  every port register within the band.
 - ATPG: no patterns, fault coverage unknown, as for release 1.1.
 - The mutants that survive and why no run catches them are in the
   specification's "Surviving mutants"; one of them (107, in the pass engine's
-  hold of a take during an error) is new with this RTL and has no better test
-  yet.
-- The IR drop of release 1.1 was 2.75% against 3%, at row buffer 3; release
-  1.3 has not been measured.
+  hold of a take during an error) has no better test yet.
+- IR drop is 2.74% against 3% (R22), at the row buffers.
 
 CI runs `.ci/run` on a clean clone with an empty HOME; the last measured run
 (commit 35570fd, on the build machine) passed in 1,454 s (24 minutes), against
