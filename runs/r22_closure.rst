@@ -210,6 +210,21 @@ floorplan targets (61.5% of the L at the end), utilization at placement
 and the clock report of each corner (0 of 175 port registers outside the
 band at SS and FF).
 
+A fourth round, as a trial
+--------------------------
+
+After the stage had kept round 3, a fourth round ran by hand with the
+stage's own script (``flow/eco.tcl`` with ``ECO_ROUND`` = 4, on round 3's
+database and extraction, in ``build/srlr/eco/round_4``), which is what the
+stage runs when ``ECO_ROUNDS`` is 4. Its first attempt was stopped by the
+machine's memory limit while the sign-off ran beside it, and it was run
+again alone. The skew step put one more buffer in the clock of
+``u_box.ctx_sq[4][35]`` (15.4 ps), the repair touched 23 nets, and the new
+extraction read **+5.45 ps setup at SS and +5.02 ps hold at FF**, with no
+pin over a limit. That database has not been through the final stage or the
+sign-off: the committed flow still runs three rounds, and R22's sign-off
+above is of round 3.
+
 What is left
 ------------
 
@@ -219,6 +234,7 @@ pixel select into the squarers (``u_sgr_filter.queue_count[1]`` to
 ``u_box.ctx_sq[4][35]``, -16.7 ps, whose own outputs feed the vertical sums
 and have no time to spare for a later clock), the output FIFO's count behind
 ``dst_ready`` (-9.8 ps) and the pass engine's state into the same squarers.
-They need an RTL stage split (the select registered from the queue's state a
-cycle early) or rounds whose incremental routing does not give back what the
-repair gained; neither was done in this run.
+The fourth round above closed them on the flow's extraction, so the next
+step is ``ECO_ROUNDS`` = 4 and ``make signoff`` again; an RTL stage split
+(the select registered from the queue's state a cycle early) would give the
+path margin of its own.

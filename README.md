@@ -248,7 +248,10 @@ Open:
   round's repair met its margin on its own estimate, and the incremental
   routing of the touched nets gave back 21 to 32 ps. The next step is an RTL
   change that registers the select from the queue's state a cycle early, or
-  a further ECO round (the stage stops after `ECO_ROUNDS`, 3).
+  a further ECO round (the stage stops after `ECO_ROUNDS`, 3). A fourth
+  round, run by hand with the stage's script on round 3's database, read
+  +5.45 ps setup and +5.02 ps hold on its extraction (run record R22); it
+  has not been through the final stage or the sign-off.
 - The release run, `make signoff RELEASE=1` from a clean checkout with an
   empty build folder, has not run for release 1.3.
 - The clock-tree stage's allowance for the self-guided tree (45 ps) comes
