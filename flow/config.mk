@@ -116,8 +116,10 @@ ECO_SLEW_BUFFER  = BUFx4f_ASAP7_75t_R
 ECO_REPAIR_TIMING_ARGS = -repair_tns 100 -max_iterations 300
 # Rounds of repair and incremental routing, each on the round before's routed database and extraction, until the new
 # extraction meets these goals (ps; the flow's extraction gave sign-off's figures in R9 and R14) with no pin over a
-# slew, capacitance or fanout limit. The goals are sign-off's: any slack at or above zero.
-ECO_ROUNDS     = 3
+# slew, capacitance or fanout limit. The goals are sign-off's: any slack at or above zero. In R22 the third round
+# left -4.74 ps at SS on one endpoint and a fourth, on the third's database and extraction, reached +5.45 ps setup and
+# +5.02 ps hold (run record R22, ECO stage).
+ECO_ROUNDS     = 4
 ECO_SETUP_GOAL = 0
 ECO_HOLD_GOAL  = 0
 
