@@ -6,7 +6,10 @@ router's congestion, the detailed router's violations by pass and its time and m
 stage's database is listed with the time at which it was written, so that stage times can be read off. A report or
 line that is not found is printed as 'not found', never left out.
 
-    python3 scripts/stage_figures.py [BUILD_DIR] > runs/rN/stages.txt
+    python3 scripts/stage_figures.py [BUILD_DIR [LABEL]] > runs/rN/stages.txt
+
+LABEL (the run, its RTL and flow commits) is printed in the first line. The ECO's useful-skew step logs one line for
+each clock buffer that it adds; those lines are counted in the round's own summary line and are not repeated here.
 """
 
 import glob
@@ -41,6 +44,12 @@ def grep(path, pattern, first=None):
         return None
     found = [line.strip() for line in text if re.search(pattern, line)]
     return found[:first] if first else found
+
+
+def own_lines(path, pattern):
+    """grep, less the useful-skew step's line for each buffer (its round's summary line counts them)."""
+    found = grep(path, pattern)
+    return None if found is None else [line for line in found if not line.startswith("eco: skew buffer ")]
 
 
 def head(path, count):
@@ -86,9 +95,10 @@ def router_passes(path):
 
 def main():
     build = sys.argv[1] if len(sys.argv) > 1 else "build/srlr"
+    label = f" ({sys.argv[2]})" if len(sys.argv) > 2 else ""
     path = lambda *parts: os.path.join(build, *parts)
 
-    print(f"Stage figures of {os.path.realpath(build)}")
+    print(f"Stage figures of {build}{label}, written by python3 scripts/stage_figures.py")
     print()
     databases = []
     for stage, name in [("synth", "synth.v"), ("floorplan", "floorplan.odb"), ("global", "place_global.odb"),
@@ -117,13 +127,13 @@ def main():
     # attempt (eco_route_N.log); earlier flows ran one round in the stage folder itself.
     number = lambda name: int(re.search(r"_(\d+)(\.log)?$", name).group(1))
     rounds = sorted(glob.glob(path("eco", "round_*")), key=number) or [path("eco")]
-    show("ECO rounds", path("eco", "eco_rounds.log"), grep(path("eco", "eco_rounds.log"), r"^eco:"))
+    show("ECO rounds", path("eco", "eco_rounds.log"), own_lines(path("eco", "eco_rounds.log"), r"^eco:"))
     for folder in rounds:
         where = os.path.relpath(folder, build)
         show(f"{where}: extracted parasitics before repair", os.path.join(folder, "timing_before.rpt"),
              head(os.path.join(folder, "timing_before.rpt"), 8))
         show(f"{where}: repair", os.path.join(folder, "eco.log"),
-             grep(os.path.join(folder, "eco.log"), r"RSZ-00(34|38|43|46|32|51|94)\]|^\s*final \||^eco:"))
+             own_lines(os.path.join(folder, "eco.log"), r"RSZ-00(34|38|43|46|32|51|94)\]|^\s*final \||^eco:"))
         attempts = sorted(glob.glob(os.path.join(folder, "eco_route_*.log")), key=number)
         for log in attempts or [os.path.join(folder, "eco.log")]:
             show(f"{where}: incremental routing", log, router_passes(log))
