@@ -1,14 +1,16 @@
 Croaker-SRLR release notes
 ==========================
 
-Release 1.3 (not yet released)
-------------------------------
+Release 1.3
+-----------
 
 Release 1.3 is a new layout of the block from RTL whose recovery from
 malformed streams and whose context writeback of narrow passes have been
-mended, with release 1.2's COMMIT change folded in. Its current layout is
-run R22 of the full flow on the RTL of commit c5bf14d ("R22: release 1.3 with
-fewer cells, re-balanced clock trees and useful skew").
+mended, with release 1.2's COMMIT change folded in. Its layout is run R22 of
+the flow of commit 2f54447 on the RTL of commit c5bf14d, signed off by ``make
+signoff RELEASE=1`` at commit 2f54447 ("R22: release 1.3 with fewer cells,
+re-balanced clock trees and useful skew", section "Release 1.3 signed
+off").
 
 Changes against release 1.1:
 
@@ -46,8 +48,7 @@ The RTL of c5bf14d also holds every other stage of five delay lines
 inverted and registers the self-guided boundary job choice a stage early;
 neither changes what the block does at its ports.
 
-Release 1.3 is not released. Where it stands (run record "R22: release 1.3
-with fewer cells, re-balanced clock trees and useful skew"):
+Where release 1.3 stands:
 
 .. list-table::
    :header-rows: 1
@@ -59,16 +60,22 @@ with fewer cells, re-balanced clock trees and useful skew"):
        function checks pass (bench 16 of 16, coverage 98.68% and 97.58%,
        mutants 28 of 30 and 15 of 20); slice cycles 4,659 at 2:1
    * - layout
-     - routed clean by the full flow (R22); setup at SS -4.74 ps on the
-       flow's extraction after its ECO rounds, hold +2.71 ps at FF
+     - routed clean by the flow (R22) with four ECO rounds; setup +5.4 ps
+       at SS, hold +5.0 ps at FF, IR drop 2.74% against 3%
    * - sign-off
-     - ``make signoff`` on R22's build gave SIGNOFF FAIL with 27 checks
-       passing and slack failing: setup at SS -4.7 ps on one endpoint. The
-       size (146,722 cells) and the port skew of ``clk`` pass. The release
-       run, ``make signoff RELEASE=1`` from a clean checkout with an empty
-       build folder, has not run
+     - SIGNOFF PASS srlr at record (28 checks) and at release (29 checks,
+       the record check 23 of 23); the project's own checks 15 of 15
    * - ``signoff/pending``
      - no row
+   * - hand-off views
+     - ``make views`` on R22's final database (GDS, LEF clipped to the L,
+       Liberty at SS and FF, netlists, SPEF, one SDC per mode), built and
+       read back in the release run; they are built, never committed
+   * - known limits
+     - thin setup and hold margins (above); no ATPG patterns; the fourth
+       ECO round ran on its own on R22's build folder after the stage had
+       stopped at three rounds, and a full flow from an empty folder with four rounds had not
+       finished when the release was signed off
 
 Release 1.2
 -----------

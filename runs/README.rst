@@ -10,8 +10,8 @@ says otherwise, and hold is at the fast corner (FF, 0.77 V, 25 C).
 Utilization is over the L-shaped area.
 
 ``signoff.csv`` is generated, not written by hand: ``signoff run
-signoff/srlr.toml --record`` writes the run's main figures there (R17's second run
-wrote the present file), and later runs compare against it.
+signoff/srlr.toml --record`` writes the run's main figures there (R22's release run,
+``make signoff RELEASE=1`` at commit 2f54447, wrote the present file), and later runs compare against it.
 
 .. list-table::
    :header-rows: 1
@@ -259,14 +259,18 @@ wrote the present file), and later runs compare against it.
      - 62.1% of the L at the end
    * - R22 (release 1.3: RTL of c5bf14d with fewer cells, the clock-tree
        allowance and the ECO rounds' useful skew, flow of 687f0d3, the full
-       flow from an empty build folder)
-     - ``make signoff`` on the final database: SIGNOFF FAIL, 27 passed,
-       slack failed
+       flow from an empty build folder; a fourth ECO round with the flow of
+       2f54447)
+     - ``make signoff`` with round 3: SIGNOFF FAIL, 27 passed, slack
+       failed; ``make signoff RELEASE=1`` with round 4: SIGNOFF PASS at
+       record and release (release 1.3)
      - -57.18 at placement, -11.56 after the clock trees, -40.64 at global
-       route, -63.38 on the route extraction, -16.02, -16.71 and -4.74 after
-       ECO rounds 1 to 3 (round 3 kept); -4.7 at sign-off
-     - -30.52 at placement, -0.005 after ECO round 3
-     - +2.71 at FF after ECO round 3, +2.7 at sign-off
+       route, -63.38 on the route extraction, -16.02, -16.71, -4.74 and
+       +5.45 after ECO rounds 1 to 4 (round 4 kept); -4.7 at the first
+       sign-off, +5.4 at the release
+     - -30.52 at placement, -0.005 after ECO round 3, 0 after round 4
+     - +2.71 at FF after ECO round 3, +5.02 after round 4, +5.0 at the
+       release
      - 0 on the first global routes
      - 0 router violations after 9 passes and after each ECO round
      - 61.5% of the L at the end

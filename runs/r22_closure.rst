@@ -154,8 +154,12 @@ The layout
      - -46.92 ps
    * - ECO round 3
      - 6 skew buffers for 7 registers: -4.74 ps (TNS -4.74 ps, one
-       endpoint), +2.71 ps, 47 nets; kept
+       endpoint), +2.71 ps, 47 nets
      - -47.90 ps
+   * - ECO round 4 (see "The fourth round")
+     - 1 skew buffer for 1 register, 22 resized cells, 1 hold buffer:
+       +5.45 ps setup, +5.02 ps hold, 23 nets; kept
+     - --
    * - final, fill excluded
      - 169,968 cells, 25,875.3 um2 with the memories, 61.5% of the L
      - 174,097 cells, 62.1% of the L
@@ -168,13 +172,14 @@ incremental routing of the touched nets gave back 21 to 32 ps. Every round's
 routing stopped at least once on a pin without access point (DRT-1231) and
 removed the wires around it, two or three attempts a round.
 
-The sign-off
-------------
+The sign-off of round 3
+-----------------------
 
-``make signoff`` ran on R22's build folder (its ``make final`` found every
-stage up to date), that is ``signoff run signoff/srlr.toml --record -j 11``
-beside the project's own checks (``runs/r22/signoff.txt``). It gave **SIGNOFF
-FAIL srlr, 27 passed; failed: slack**:
+``make signoff`` ran on R22's build folder with round 3 kept (its ``make
+final`` found every stage up to date), that is ``signoff run
+signoff/srlr.toml --record -j 11`` beside the project's own checks
+(``runs/r22/signoff.txt`` as committed in 8f2d954). It gave **SIGNOFF FAIL
+srlr, 27 passed; failed: slack**:
 
 .. list-table::
    :header-rows: 1
@@ -200,9 +205,8 @@ FAIL srlr, 27 passed; failed: slack**:
    * - power
      - 129.2 mW at TT on the workload, 67.0 mW of it the memories' Liberty
 
-The record step wrote R22's figures into ``runs/signoff.csv``; that file is
-committed as release 1.1's record (R17), because R22 is not signed off, and
-R22's figures are in ``runs/r22/signoff.txt``. The project's own checks
+Its record step wrote its figures into ``runs/signoff.csv``; they were not
+committed, since the run failed. The project's own checks
 passed: scan flush of all 17 chains and the broken-chain case, the
 four-state reset check, the latency test, the 23 recovery runs, the
 floorplan targets (61.5% of the L at the end), utilization at placement
@@ -210,31 +214,110 @@ floorplan targets (61.5% of the L at the end), utilization at placement
 and the clock report of each corner (0 of 175 port registers outside the
 band at SS and FF).
 
-A fourth round, as a trial
---------------------------
 
-After the stage had kept round 3, a fourth round ran by hand with the
-stage's own script (``flow/eco.tcl`` with ``ECO_ROUND`` = 4, on round 3's
-database and extraction, in ``build/srlr/eco/round_4``), which is what the
-stage runs when ``ECO_ROUNDS`` is 4. Its first attempt was stopped by the
-machine's memory limit while the sign-off ran beside it, and it was run
-again alone. The skew step put one more buffer in the clock of
-``u_box.ctx_sq[4][35]`` (15.4 ps), the repair touched 23 nets, and the new
-extraction read **+5.45 ps setup at SS and +5.02 ps hold at FF**, with no
-pin over a limit. That database has not been through the final stage or the
-sign-off: the committed flow still runs three rounds, and R22's sign-off
-above is of round 3.
+The fourth round
+----------------
+
+After the stage had kept round 3, a fourth round ran with the stage's own
+script (``flow/eco.tcl`` with ``ECO_ROUND`` = 4, on round 3's database and
+extraction, in ``build/srlr/eco/round_4``), which is what
+``flow/eco_rounds.sh`` runs as its fourth round. Its first attempt was
+stopped by the machine's memory limit while a sign-off ran beside it, and it
+was run again alone. The skew step put one more buffer in the clock of
+``u_box.ctx_sq[4][35]`` (15.4 ps), the repair resized 22 cells (8 up, 14 to
+a faster Vt) and added one hold buffer, 23 nets were routed again in one
+attempt (0 violations after 4 passes, 8 min 21 s), and the new extraction
+read **+5.45 ps setup at SS and +5.02 ps hold at FF**, with no pin over a
+limit.
+
+Commit 2f54447 sets ``ECO_ROUNDS`` to 4. Round 4's results were then
+adopted in ``build/srlr/eco`` as the script adopts its best round (hard
+links of the round's database, extraction and reports, and the router's
+violation summary), with the stage's input stamp rewritten for the new
+setting, and ``make final`` ran the final stage on it alone
+(``runs/r22/stages.txt``). The worst setup path at SS on the final
+extraction (``runs/r22/worst_setup_ss.txt``) is the same context load,
+``u_sgr_filter.queue_count[0]`` to ``u_box.ctx_sq[4][37]``, at +5.4 ps.
+
+Release 1.3 signed off
+----------------------
+
+``make signoff RELEASE=1`` ran at commit 2f54447 on that build folder
+(``runs/r22/signoff.txt``): the recording run, ``signoff run
+signoff/srlr.toml --record -j 11``, beside the project's own checks, then
+the release run, ``signoff run signoff/srlr.toml --release -j 11``, beside
+``make power``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - time
+   * - recording
+     - **SIGNOFF PASS srlr: 28 passed**; not applicable: frozen, antenna,
+       rebuilt, levels, faults, record
+     - 36 min 34 s
+   * - release
+     - **SIGNOFF PASS srlr: 29 passed**, the record check 23 of 23 against
+       the figures just recorded; not applicable: frozen, antenna, rebuilt,
+       levels, faults
+     - 37 min 53 s
+   * - project's own checks
+     - 15 passed, 0 failed
+     - --
+
+.. list-table:: The sign-off's figures
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - setup +5.4 ps at SS (``u_sgr_filter.queue_count[0]`` to
+       ``u_box.ctx_sq[4][37]``), +145.4 ps at TT, +200.9 ps at FF; hold
+       +21.4 ps at SS, +10.1 ps at TT, +5.0 ps at FF
+       (``u_box.ctx_vsq[2][108]`` to the scan input of
+       ``u_box.ctx_vsq[2][65]``); shift mode +689.6 ps setup at SS; 90,114
+       timed endpoints; 36 of 36 items
+   * - clocks
+     - 16 of 16; port skew of ``clk`` 29.1 ps at SS against 47.15 ps, 0 of
+       175 port registers over; clock slew 27.5 ps at TT against 60 ps
+   * - size
+     - 146,722 cells without buffers and ties (at most 150,000)
+   * - lvs, drc, routing, electrical
+     - pass (7, 3, 5 and 13 items); 77,994 DRC markers in 15 rules that
+       stock blocks break too are not judged
+   * - ir
+     - VDD 19.2 mV (2.74%) at row buffer 3, VSS 18.3 mV (2.61%) at row
+       buffer 5, against 3%
+   * - gatesim, equiv, rtl
+     - pass (24, 6 and 7 items); 75 of 69,515 compare points of the rtl
+       check rest on 20,000 random cycles
+   * - bench, coverage, mutants, goals
+     - pass: 16 of 16, 98.68% and 97.58%, 28 of 30 and 15 of 20, 4,659
+       cycles a slice
+   * - power
+     - 129.2 mW at TT on the workload, 67.0 mW of it the memories' Liberty;
+       ``make power``: 123, 129 and 149 mW at SS, TT and FF on the
+       workload, 44.0, 43.6 and 51.2 mW idle
+
+The recording run wrote its figures into ``runs/signoff.csv``, which is
+committed as release 1.3's record. The project's own checks passed: scan
+flush of all 17 chains and
+the broken-chain case, the four-state reset check, the latency test, the 23
+recovery runs, floorplan targets (61.5% of the L at the end), utilization at
+placement (59.5%), SLVT share (16.0%), the window-advance loop (+115.6 ps),
+the views, and the clock report of each corner (0 of 175 port registers
+outside the band at SS and FF).
 
 What is left
 ------------
 
-The worst paths after round 2 (``runs/r22/worst_setup_ss.txt``) are the
-self-guided unit's context load, from the pass queue's count through the
-pixel select into the squarers (``u_sgr_filter.queue_count[1]`` to
-``u_box.ctx_sq[4][35]``, -16.7 ps, whose own outputs feed the vertical sums
-and have no time to spare for a later clock), the output FIFO's count behind
-``dst_ready`` (-9.8 ps) and the pass engine's state into the same squarers.
-The fourth round above closed them on the flow's extraction, so the next
-step is ``ECO_ROUNDS`` = 4 and ``make signoff`` again; an RTL stage split
-(the select registered from the queue's state a cycle early) would give the
-path margin of its own.
+The design is signed off with thin margins: +5.4 ps setup on the
+self-guided unit's context load, +5.0 ps hold at FF. An RTL stage split of
+that load (the select registered from the queue's state a cycle early) would
+give the path margin of its own. The release ran on R22's build folder, in
+which the fourth round was run on its own after the stage had stopped at
+three rounds; a full flow
+from an empty build folder at commit 2f54447, which runs the four rounds in
+one go, has not finished at the time of this record.

@@ -12,87 +12,57 @@ for the AHB-Lite registers) and full scan.
 
 ![Routed layout of run R22, streamed to GDS](runs/r22/routed_layout.png)
 
-Routed layout of run R22 (RTL of commit c5bf14d, flow of commit 687f0d3, not
-signed off), drawn from its GDS: the ten memories (empty cells in the stream,
-as their models have no layout) are the pale blocks, the row buffers in a
-band under the notch, the context store at the north edge and the two A/B
-stores in the southeast corner. The notch left to the CDEF engine is the
-northeast quarter.
+Routed layout of run R22 (RTL of commit c5bf14d, flow of commit 2f54447,
+signed off as release 1.3), drawn from its GDS: the ten memories (empty cells
+in the stream, as their models have no layout) are the pale blocks, the row
+buffers in a band under the notch, the context store at the north edge and
+the two A/B stores in the southeast corner. The notch left to the CDEF engine
+is the northeast quarter.
 
 ## Targets and results
 
-The RTL in `rtl/` (release 1.3, commit c5bf14d) is **not signed off**. It
-mends the context writeback of narrow passes and the recovery from malformed
-streams, folds in release 1.2's COMMIT change, and has fewer cells than
-R21's. Run R22 laid it out with the full flow from an empty build folder and
-ran `make signoff` on that build ("R22: release 1.3 with fewer cells,
-re-balanced clock trees and useful skew"). The sign-off gave **SIGNOFF FAIL
-with 27 checks passing and one failing**: setup at SS misses by 4.7 ps on one
-endpoint of 44,989.
+Release 1.3 is **signed off**: the RTL in `rtl/` (commit c5bf14d), laid out
+by run R22 with the flow of commit 2f54447. `make signoff RELEASE=1` on R22's
+build folder gave **SIGNOFF PASS srlr** at record (28 checks) and at release
+(29 checks, the comparison with the recorded figures among them, 23 of 23),
+and the project's own checks passed, 15 of 15 ("R22: release 1.3 with fewer
+cells, re-balanced clock trees and useful skew", section "Release 1.3
+signed off"). R22 ran the full flow from an empty build folder; its fourth
+ECO round was run with the stage's own script on that folder after the stage
+had stopped at three rounds, and the flow now runs four. The recorded
+figures are in `runs/signoff.csv`.
 
 | target | specification | measured (release 1.3) | run, commit | state |
 |---|---|---|---|---|
-| core clock at SS with OCV, func | 943 ps, no setup violation | worst setup -4.7 ps (`u_sgr_filter.queue_count[0]` to `u_sgr_filter.u_box.ctx_sq[4][35]`), 1 of 44,989 endpoints; the flow's extraction after ECO round 3 read -4.74 ps | R22 sign-off (slack), RTL c5bf14d, flow 687f0d3 | **not met**, 4.7 ps short |
-| hold at every corner, func and shift | no violation | +2.7 ps worst, at FF | R22 sign-off (slack) | met, thin |
-| port registers against the mean clock arrival | within 5% of the period or 30 ps | 0 of 175 `clk` port registers outside 47.2 ps of the mean at SS and FF (mean 377.0 ps at SS); sign-off's clocks check 16 of 16 | R22 clock report on the extracted layout, sign-off (clocks) | met |
-| size | at most 150,000 cells without buffers and ties (sign-off's limit); about 155,000 in all (the specification's sizing section) | 155,488 synthesized, 146,722 of them without buffers and ties | R22 sign-off (size), RTL c5bf14d | met |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over a limit | R22 sign-off (electrical) | met |
+| core clock at SS with OCV, func | 943 ps, no setup violation | worst setup +5.4 ps (`u_sgr_filter.queue_count[0]` to `u_sgr_filter.u_box.ctx_sq[4][37]`), TNS 0, 90,114 timed endpoints; +145.4 ps at TT, +200.9 ps at FF; the flow's extraction after ECO round 4 read +5.45 ps | R22 sign-off (slack), RTL c5bf14d, flow 2f54447 | met, thin |
+| hold at every corner, func and shift | no violation | worst +5.0 ps at FF, +10.1 ps at TT, +21.4 ps at SS, both modes | R22 sign-off (slack) | met, thin at FF |
+| fabric clock | 2.5 ns | +426.5 ps setup at SS and +9.4 ps hold at FF on the flow's extraction | R22 final stage, sign-off (slack) | met |
+| window-advance loop | one cycle, no timing exception | +115.6 ps on the extracted layout, no exception in either SDC | R22 loop check | met |
+| port registers against the mean clock arrival | within 5% of the period or 30 ps | 0 of 175 `clk` port registers outside 47.2 ps of the mean at SS and FF (mean 377.0 ps at SS; sign-off's port skew 29.1 ps); `clk` skew 85.1 ps at SS, 62.0 ps at FF | R22 clock report on the extracted layout, sign-off (clocks, 16 of 16) | met |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over a limit at any corner in either mode | R22 sign-off (electrical) | met |
+| size | at most 150,000 cells without buffers and ties (sign-off's limit); about 50,000 in all in the Croaker-SRLR requirements' estimate, corrected to about 155,000 in the specification's sizing section | 155,488 synthesized, 146,722 of them without buffers and ties; 169,968 cells at the end, fill excluded | R22 sign-off (size), final stage | met |
+| outline | L, about 1.5:1, northeast quarter notched; die area at most 56,060 um2 | 289.98 x 193.32 um box, 56,058.9 um2, L of 42,044.2 um2, aspect 1.50 | R22 sign-off (placement, goals), floorplan check | met |
+| utilization, SLVT share | 54% of the L to start; SLVT at most 25% | 59.5% at placement, 61.5% at the end (fillers left out); SLVT 16.0% | R22 own checks | met |
 | global routing | no overflow | 0 overflows (27.6% of resources, M2 51.7%) | R22 global-route stage | met |
-| detailed routing | no violation | 0 router violations after 9 passes, and after each ECO round's routing; sign-off's routing check 5 of 5 | R22 route and ECO stages, sign-off (routing) | met |
-| LVS, DRC | clean | LVS 7 of 7; DRC 3 of 3 (no marker of a judged rule on 116 of 580 windows) | R22 sign-off (lvs, drc) | met |
-| static IR drop | at most 3% per rail | VDD 2.74%, VSS 2.61%, at the row buffers | R22 sign-off (ir) | met, little margin |
-| gate-level simulation, equivalence, final netlist against the RTL | pass, proved | gatesim 24 of 24, equiv 6 of 6, rtl 7 of 7 (75 of 69,515 compare points on 20,000 random cycles) | R22 sign-off | met |
+| detailed routing | no violation | 0 router violations after 9 passes, and after each of the four ECO rounds' routing; sign-off's routing check 5 of 5 | R22 route and ECO stages, sign-off (routing) | met |
+| LVS, DRC | clean | LVS 7 of 7; DRC 3 of 3 (no marker of a judged rule on 116 of 580 windows; 77,994 markers in 15 rules that stock blocks break too are not judged) | R22 sign-off (lvs, drc) | met |
+| antennas | clean | the kit states no antenna rules (N/A); the flow's checks found none | R22 sign-off (antenna), route and ECO stages | nothing to judge |
+| static IR drop | at most 3% per rail | VDD 19.2 mV (2.74%), VSS 18.3 mV (2.61%), at the row buffers | R22 sign-off (ir) | met, little margin |
+| gate-level simulation, equivalence, final netlist against the RTL | pass, proved | gatesim 24 of 24, equiv 6 of 6, rtl 7 of 7 (75 of 69,515 compare points rest on 20,000 random cycles with no difference) | R22 sign-off | met |
 | slice cycles, 2:1, 64 rows, 128 columns | at most 4,900 | 4,659 (1:1: 2,496) | R22 sign-off (bench, goals) | met |
+| 4K120 4:2:0 frame | at most 8.83 M cycles | 7.36 M at 2:1, 7.88 M at 1:1 | R22 sign-off (bench) | met |
 | bit-exact restoration | every pixel | bench 16 of 16; recovery and narrow-slice runs 23 of 23 | R22 sign-off (bench), `make signoff` (recovery) | met |
 | coverage | 90% lines and branches | 98.68% of lines, 97.58% of branches | R22 sign-off (coverage) | met |
 | mutants | 85% of all, 70% in control logic | 28 of 30, 15 of 20; the survivors are in the specification's "Surviving mutants" | R22 sign-off (mutants) | met |
 | input port to row buffers | at most 12 cycles | 12 cycles for all 252 measured pairs | R22 latency test | met, no margin |
 | four-state reset | no control output unknown after reset | RESET X PASS | R22 reset check | met |
-| scan | 17 chains, none ending on a synchronizer | all 17 flush on the final database; the broken-chain case fails as it must | R22 scan tests | met |
-| window-advance loop | one cycle, no exception | +115.6 ps on the extracted layout | R22 loop check | met |
-| utilization, SLVT share | 54% of the L to start; SLVT at most 25% | 59.5% at placement, 61.5% at the end; SLVT 15.9% | R22 own checks | met |
-| power | measured on a workload | 129.2 mW at TT on the sign-off's workload, 67.0 mW of it the memories' Liberty | R22 sign-off (power) | measured (estimate) |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 passed, slack failed | R22 | **open** |
+| scan | 17 chains, one clock each, none ending on a synchronizer | all 17 flush on the final database; the broken-chain case fails as it must | R22 scan tests | met |
+| power | measured on a workload | 129.2 mW at TT on the sign-off's workload, 67.0 mW of it the memories' Liberty; 43.6 mW idle at TT (`make power`) | R22 sign-off (power), `make power` | measured (estimate) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS at record and at release | R22, `make signoff RELEASE=1` at commit 2f54447 | **closed** |
 
-The last signed-off design is release 1.1 (RTL of commit 01f0fa5). Run R17
-ran `make signoff` in a clean clone of commit 81f7fe8 with an empty build
-folder, and `make signoff RELEASE=1` at commit a7b3167 on R17's build folder
-gave **SIGNOFF PASS srlr** at record (28 checks) and at release (29 checks,
-its comparison with the recorded figures among them, 23 of 23); that run is
-release 1.1 ("Croaker-SRLR release notes"). Its figures follow; run records
-are in `runs/` (R17 in "R17: the fixed outline routed, and `make signoff`
-from an empty build folder"), and R17's recorded figures are in
-`runs/signoff.csv`.
-
-| target | specification | measured | run, commit | state |
-|---|---|---|---|---|
-| core clock at SS with OCV, func | 943 ps, no setup violation | worst setup +1.3 ps at SS (`u_sgr_filter.fa_info[56]` to `ctx_r1_above[1][0]`), TNS 0, 89,494 timed endpoints; the flow's extraction after the second ECO round read +1.32 ps | R17 sign-off (slack), flow 81f7fe8, RTL 01f0fa5 | met, no margin |
-| hold at every corner, func and shift | no violation | worst +4.9 ps at FF, +10.5 ps at TT, +18.9 ps at SS, both modes | R17 sign-off (slack) | met, thin at FF |
-| window-advance loop | one cycle, no timing exception | +95.2 ps on the extracted layout, no exception in either SDC | R17 loop check, 81f7fe8 | met |
-| fabric clock | 2.5 ns | +464.4 ps setup at SS on the flow's extraction; hold met at every corner | R17 final stage and sign-off (slack), 81f7fe8 | met |
-| port registers against the mean clock arrival | within 5% of the period or 30 ps | 0 of 157 `clk` port registers outside 47.2 ps of the mean at SS and FF (sign-off's port skew 27.5 ps); `clk` skew 82.3 ps at SS, 58.3 ps at FF | R17 clock report on the extracted layout (`runs/r17/clock_slow.rpt`, `clock_fast.rpt`), sign-off (clocks) | met |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over a limit at any corner in either mode | R17 sign-off (electrical) | met |
-| slice cycles, 2:1, 64 rows, 128 columns | at most 4,900 | 4,659 | R17 sign-off (bench, goals), RTL 01f0fa5 | met |
-| 4K120 4:2:0 frame | at most 8.83 M cycles | 7.36 M at 2:1, 7.88 M at 1:1 | R17 sign-off (bench) | met |
-| input port to row buffers | at most 12 cycles | 12 cycles for all 252 measured pairs | R17 latency test, 81f7fe8 | met, no margin |
-| bit-exact restoration | every pixel | all 12 bench runs pass, with the COMMIT take check in each | R17 sign-off (bench, 16 of 16) | met |
-| gate-level simulation | every run from random and all-ones starts | passes on the synthesized and on the final netlist (24 items) | R17 sign-off (gatesim) | met |
-| equivalence | final netlist equal to the synthesized one | proved (6 items) | R17 sign-off (equiv) | met |
-| final netlist against the RTL | proved, or simulated where the proof is incomplete | passes (7 items); 76 of 69,044 compare points rest on 20,000 random cycles with no difference | R17 sign-off (rtl) | met |
-| coverage | 90% lines and branches | 98.97% of lines, 98.08% of branches | R17 sign-off (coverage) | met |
-| mutants | 85% of all, 70% in control logic | 27 of 30 (90%, 2 others proved equivalent), 15 of 20 (75%) with the tile_edges case; R17 had 28 of 30 and 14 of 20. The survivors and why no run catches them are in the specification's section "Surviving mutants" | function checks with the bench of 7b1ab3c, RTL 01f0fa5 (run record "Function checks"); R17 sign-off (mutants) | met |
-| scan | 17 chains, one clock each, none ending on a synchronizer | all 17 flush on R17's final database (1,328 to 1,331 flops on `clk`, 775 on `hclk`); the broken-chain case fails as it must | R17 scan flush test, 81f7fe8 | met |
-| size | about 50,000 cells (Croaker-SRLR requirements' estimate); about 155,000 cells (plan corrected in the specification's sizing section) | 157,181 synthesized (148,412 without buffers and ties, against the limit of 150,000), 165,202 placed cells at the end | R17 sign-off (size, placement), RTL 01f0fa5 | three times the estimate, at the corrected plan |
-| outline | L, about 1.5:1, northeast quarter notched; die area at most 56,060 um2 | 289.98 x 193.32 um box, 56,058.9 um2, L of 42,044.2 um2, aspect 1.50 | R17 sign-off (goals), floorplan check | met |
-| utilization | 54% of the L to start | 54.2% at synthesis, 59.4% placed, 61.3% at the end (fillers left out) | R17 own checks, 81f7fe8 | met |
-| SLVT share | at most 25% of cells | 15.1% at the end | R17 own check, 81f7fe8 | met |
-| global routing | no overflow | 0 overflows on the first routes (27.1% of resources used, M6 18.9%) and none reported after the stage's repairs | R17 global-route stage, 81f7fe8 | met |
-| detailed routing | no violation | 0 router violations after 17 passes, and after each ECO round's routing; sign-off's routing check passes (5 of 5) | R17 route and ECO stages, sign-off (routing) | met |
-| LVS | every pin on its net | no short or open (7 of 7 items) | R17 sign-off (lvs) | met |
-| DRC | clean | no marker of a judged rule on the deck's 116 of 580 windows (76,530 markers in 16 rules that stock blocks break too are not judged) | R17 sign-off (drc) | met |
-| antennas | clean | the kit states no antenna rules (N/A); the flow's checks found none | R17 sign-off (antenna), route and ECO stages | nothing to judge |
-| static IR drop | at most 3% per rail | VDD 19.3 mV (2.75%), VSS 18.3 mV (2.62%) worst, at row buffer 3 | R17 sign-off (ir) | met, little margin |
-| power | measured on a workload | 128.1 mW at TT on the sign-off's simulated workload at 943 ps, 67.1 mW of it the memories' Liberty | R17 sign-off (power) | measured (estimate) |
+Release 1.1 (RTL of commit 01f0fa5) was the release before; run R17 signed
+it off ("R17: the fixed outline routed, and `make signoff` from an empty
+build folder", and "Croaker-SRLR release notes").
 
 ## RTL freeze
 
@@ -225,47 +195,46 @@ from it counts as signed off.
 
 ## State
 
-Closed for release 1.3's RTL (commit c5bf14d): every case of the recovery
-and narrow-slice runs passes (23 of 23, `tests/recovery/run.sh`), with a run
-for each fault that failed before its mend; the narrow-slice geometries pass
-under random `dst_ready`; the sign-off's function checks pass with the bench
-list that reaches the new logic (bench 16 of 16, coverage 98.68% of lines
-and 97.58% of branches, mutants 28 of 30 and 15 of 20 in control logic); the
-sustained run takes 4,659 cycles a slice against 4,900; the unit tests, the
-four-state reset check, on the RTL as delivered, and the latency test
-(12 cycles against 12) pass. In R22's sign-off every check but slack passes,
-the size (146,722 cells against 150,000) and the port skew of `clk` (0 of
-175 port registers outside the band) among them, which failed on R21.
-`signoff/pending` holds no row.
+Closed: release 1.3 (RTL of commit c5bf14d, layout R22, flow of commit
+2f54447) is signed off, SIGNOFF PASS at record and at release, with the
+project's own checks passing (15 of 15 in `make signoff RELEASE=1`). Every
+case of the recovery and narrow-slice runs passes (23 of 23,
+`tests/recovery/run.sh`), with a run for each fault that failed before its
+mend; the narrow-slice geometries pass under random `dst_ready`; the unit
+tests, the four-state reset check on the RTL as delivered, and the latency
+test (12 cycles against 12) pass. `signoff/pending` holds no row.
 
 Open:
 
-- Setup at SS: -4.7 ps on one endpoint (`u_sgr_filter.queue_count[0]` to
-  `u_box.ctx_sq[4][35]`, run record R22), so release 1.3 is not signed off.
-  The path runs from the self-guided unit's pass-queue count through the
-  context pixel select into the squarers, and the register at its end has
-  had a later clock from the skew step in three rounds already. Each ECO
-  round's repair met its margin on its own estimate, and the incremental
-  routing of the touched nets gave back 21 to 32 ps. The next step is an RTL
-  change that registers the select from the queue's state a cycle early, or
-  a further ECO round (the stage stops after `ECO_ROUNDS`, 3). A fourth
-  round, run by hand with the stage's script on round 3's database, read
-  +5.45 ps setup and +5.02 ps hold on its extraction (run record R22); it
-  has not been through the final stage or the sign-off.
-- The release run, `make signoff RELEASE=1` from a clean checkout with an
-  empty build folder, has not run for release 1.3.
+- Margins are thin: setup +5.4 ps at SS on the self-guided unit's context
+  load (the pass-queue count through the context pixel select into the
+  squarers), hold +5.0 ps at FF, IR drop 2.74% against 3% at the row
+  buffers, and the latency test at its bound of 12 cycles. An RTL stage
+  split of the context select would give the setup path margin of its own;
+  it has not been made.
+- The fourth ECO round of R22 ran with the stage's own script on R22's build
+  folder after the stage had stopped at three rounds (`ECO_ROUNDS` was 3);
+  the release run then ran on that folder. A full flow from an empty build
+  folder at commit 2f54447, which runs the four rounds in one go, has not
+  finished at the time of writing.
+- Each ECO round's incremental routing gives back 21 to 32 ps of what its
+  repair gained, and stops at least once a round on a pin without access
+  point (DRT-1231) before it routes.
 - The clock-tree stage's allowance for the self-guided tree (45 ps) comes
   from R21, where routing made that tree 58 ps late against the free tree;
-  in R22 it moved 12.5 ps, so that tree ended 29.5 ps early. Both runs kept
+  in R22 it moved 12.5 ps, so that tree ends 29.5 ps early. Both runs kept
   every port register within the band.
 - ATPG: no patterns, fault coverage unknown, as for release 1.1.
 - The mutants that survive and why no run catches them are in the
   specification's "Surviving mutants"; one of them (107, in the pass engine's
   hold of a take during an error) has no better test yet.
-- IR drop is 2.74% against 3% (R22), at the row buffers.
+- The recovery runs simulate the clock-gate cell with a model written from
+  its Liberty function (`tests/unit/icg_model.sv`), which is kept among the
+  unit tests rather than beside the memory models in `tb/models/`.
 
-CI runs `.ci/run` on a clean clone with an empty HOME; the last measured run
-(commit 35570fd, on the build machine) passed in 1,454 s (24 minutes), against
-the 20 minutes that CI aims at. Most of it is the flow through placement (synthesis, floorplan,
-global placement and the placement's repair at 8 threads), which already runs
-beside the function checks; it was not shortened further.
+CI runs `.ci/run` on a clean clone with an empty HOME; the last CI run
+(commit 02456b0, on the build machine) passed in 1,901 s (32 minutes),
+against the 20 minutes that CI aims at. Most of it is the flow through
+placement (synthesis, floorplan, global placement and the placement's
+repair at 8 threads), which already runs beside the function checks; it was
+not shortened further.
