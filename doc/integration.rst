@@ -13,16 +13,19 @@ These notes say what the SoC must provide and what it may rely on. What is
 seen at the ports and registers is specified in "Croaker-SRLR interface", and
 how the block works inside in "Croaker-SRLR specification".
 
-The block is signed off at its own level. Run R17 took the current RTL
-(commit 01f0fa5) to GDS with the flow of commit 81f7fe8, in one
-``make signoff`` from an empty build folder, and ``signoff run
-signoff/srlr.toml`` on its database gave SIGNOFF PASS with 28 checks
-passing: setup at SS (+1.3 ps), hold at every corner (+4.9 ps at FF), slew,
-capacitance and fanout, LVS, DRC, routing, IR drop, the netlist against the
-RTL and the die area of the box fixed at RTL freeze among them. What remains
-open, and the limits that the SoC's use must respect, are listed under
-"Limitations and open items" below. Every figure below names the run that
-made it, R17 unless stated otherwise.
+The block is signed off at its own level as release 1.3. Run R22 took the
+current RTL (commit c5bf14d) to GDS with the flow of commit 2f54447, and
+``make signoff RELEASE=1`` on its build folder gave SIGNOFF PASS, with 28
+checks passing at record and 29 at release: setup at SS (+5.4 ps), hold at
+every corner (+5.0 ps at FF), slew, capacitance and fanout, LVS, DRC,
+routing, IR drop, the netlist against the RTL, the cell count and the die
+area of the box fixed at RTL freeze among them. Note that R22's ECO stage
+stopped after three rounds, as the flow was then set. Its fourth round was
+run on its own, with the stage's script on R22's build folder, and only
+after that was the flow set to four rounds. What remains open, and the
+limits that the SoC's use must respect, are listed under "Limitations and
+open items" below. Every figure below names the run that made it, R22
+unless stated otherwise.
 
 Clocks
 ------
@@ -43,20 +46,20 @@ it runs again.
      - setup / hold uncertainty
      - pin
      - drives
-     - mean insertion, skew (R17, SS / FF)
+     - mean insertion, skew (R22, SS / FF)
    * - ``clk``
      - 943 ps (1.06 GHz)
      - 30 / 8 ps
      - south edge, M5, x = 2.508 um
      - the core, the ten memories and the ports ``cdef_``, ``lrp_``,
        ``dst_``
-     - 350.0 / 232.9 ps, skew 82.3 / 58.3 ps
+     - 377.0 / 248.9 ps, skew 85.1 / 62.0 ps
    * - ``hclk``
      - 2.5 ns (400 MHz)
      - 75 / 8 ps
      - west edge, M4, y = 114.828 um
      - the register file, the fabric side of the crossing, ``irq``
-     - 132.3 / 85.7 ps, skew 10.3 / 8.8 ps
+     - 131.6 / 85.1 ps, skew 9.1 / 7.3 ps
    * - both, scan shift
      - 5 ns (200 MHz)
      - 75 / 8 ps
@@ -67,7 +70,7 @@ it runs again.
 The port budgets count from the mean arrival of the clock at the block's
 registers, not from the clock pin. Every port register is on the ungated tree
 and lies within 5% of the period or 30 ps, whichever is larger, of that mean:
-within 47.2 ps for ``clk`` and 125 ps for ``hclk``. In R17 none of the 157
+within 47.2 ps for ``clk`` and 125 ps for ``hclk``. In R22 none of the 175
 ``clk`` port registers and none of the 775 ``hclk`` registers lay outside it,
 at SS or at FF, on the extracted layout. To the SoC this means that the
 block's clock pin must be fed early by the insertion delay, so that the
@@ -75,11 +78,12 @@ registers inside meet the CDEF engine's and the writer's registers at the same
 edge. The Liberty views carry the insertion delay as clock-tree path arcs and
 in the setup and hold arcs at the clock pin, so an SoC timing run with them,
 or with the netlist and SPEF, sees it without a manual offset. For example,
-R17's SS model asks ``cdef_valid`` for 153 to 165 ps of setup and 218 to 255 ps
-of hold at the ``clk`` pin, because the registers inside see the edge some 300 ps later.
+R22's SS model asks ``cdef_valid`` for 76 to 89 ps of setup and 307 to 310 ps
+of hold at the ``clk`` pin, because the registers inside see the edge 314 to
+452 ps later (the model's clock-tree path arcs).
 
 The memories' clock pins are on the register tree of ``clk`` and arrive at
-342.6 to 402.9 ps at SS (R17). Three clock gates inside the block stop parts of the
+396.8 to 447.3 ps at SS (R22). Three clock gates inside the block stop parts of the
 core, see "Clock gating".
 
 Resets
@@ -194,7 +198,7 @@ Pins and the notch
 Pins are 0.024 x 0.24 um stubs, on M4 on the vertical edges and on M5 on the
 south edge, centred on tracks. Within a group they follow the order below,
 and buses run from bit 0 upwards. Positions are pin centres in the block's
-coordinates (origin at the southwest corner), from R17's abstract.
+coordinates (origin at the southwest corner), from R22's abstract.
 
 .. list-table::
    :header-rows: 1
@@ -240,16 +244,18 @@ The notch is the box's northeast quarter, from (144.99, 96.66) to the
 northeast corner (289.98, 193.32), 144.99 x 96.66 um. The block has no rows,
 cells, wires or straps in it, and the abstract LEF is clipped to the L, so
 the notch is free on every layer for the CDEF engine. Over the L itself the
-abstract obstructs M1 to M9: the SoC routes nothing across the block, and its
-signals reach the pins from outside the outline. Inside, signals are routed on
-M2 to M7 (M1 within the cells) and the clock trees on M5 to M7.
+abstract obstructs M1 to M7 in full and the M8 straps, so the SoC can route
+on M8 between the straps and on M9 between the supply pins, but on no lower
+layer across the block. Its signals reach the pins from outside the
+outline. Inside, signals are routed on M2 to M7 (M1 within the cells) and the
+clock trees on M5 to M7.
 
 Supply
 ------
 
 VDD and VSS are block pins on M9: vertical straps 1.6 um wide at a pitch of
 21.6 um, VDD at x = 8.28 um + 21.6 n and VSS at x = 5.08 um + 21.6 n (13 VDD
-and 14 VSS straps in R17). West of the notch they run from y = 1.07 to 192.25
+and 14 VSS straps in R22). West of the notch they run from y = 1.07 to 192.25
 um, under the notch to y = 95.66 um. Inside, the grid goes down through
 horizontal M8 straps at the same pitch, M7 straps, an M5/M6 mesh at 5.4 um and
 M1/M2 rails; the memories' M4 supply pins are joined by M5 straps
@@ -260,21 +266,21 @@ match, which changes the floorplan stage and everything after it.
 
 The specification's limit on static IR drop is 3% per rail. The sign-off
 measures the block's own drop, from ideal supplies at the M9 pins to the
-cells. In R17, at the 128.1 mW that the sign-off computed for the sustained
-workload, the worst drop was 19.3 mV on VDD (2.75%) and 18.3 mV on VSS
-(2.62%), both at row buffer 3, in the band below the notch.
+cells. In R22, at the 129.2 mW that the sign-off computed for the sustained
+workload, the worst drop was 19.2 mV on VDD (2.74%), at row buffer 3, and
+18.3 mV on VSS (2.61%), at row buffer 5, both in the band below the notch.
 The SoC's own drop down
 to the M9 pins adds to this, so the SoC must budget its grid above the block
 with the block's share counted as the full 3%. The power behind these figures
 rests on the memories' typical-only Liberty, from which the sign-off's power
-check took 67.1 mW of the 128.1 mW, so the power and the drop are estimates.
+check took 67.0 mW of the 129.2 mW, so the power and the drop are estimates.
 
 Power
 ~~~~~
 
-The table gives the power of R17's final database (SHA-256 e67edd8b of the
-database) from ``make power``, with its extracted parasitics in the
-functional mode (``runs/r17/power.rst``). The workload activity is the
+The table gives the power of R22's final database (SHA-256 a90ce980 of the
+database) from ``make power`` in the release run, with its extracted
+parasitics in the functional mode (``runs/r22/power.rst``). The workload activity is the
 sign-off's simulation of the sustained 2:1 workload on the final netlist.
 The idle activity comes from a bench on the final netlist that resets both
 domains, programs and commits the first frame and then sends no slice data,
@@ -283,7 +289,7 @@ limits' allowance for each memory instance (16 mW in all), at idle too,
 because the memory models are typical-only. These figures are therefore
 estimates.
 
-.. list-table:: Power in mW (R17)
+.. list-table:: Power in mW (R22)
    :header-rows: 1
 
    * - figure
@@ -294,26 +300,26 @@ estimates.
      - TT idle
      - FF idle
    * - total
-     - 122
-     - 128
-     - 148
-     - 42.1
-     - 41.7
-     - 48.6
+     - 123
+     - 129
+     - 149
+     - 44.0
+     - 43.6
+     - 51.2
    * - clock network
-     - 23.5
-     - 25.7
-     - 35.6
-     - 10.1
-     - 10.4
-     - 14.5
+     - 24.2
+     - 26.6
+     - 36.8
+     - 11.8
+     - 12.1
+     - 16.8
    * - self-guided unit
-     - 22.8
-     - 25.0
-     - 29.1
-     - 0.627
-     - 0.299
-     - 0.281
+     - 22.9
+     - 25.1
+     - 29.2
+     - 0.630
+     - 0.301
+     - 0.282
    * - memories
      - 67
      - 67
@@ -322,18 +328,18 @@ estimates.
      - 20.1
      - 20.1
    * - leakage
-     - 4.14
-     - 1.71
-     - 1.55
-     - 5.01
-     - 1.82
-     - 1.62
+     - 4.23
+     - 1.72
+     - 1.56
+     - 5.08
+     - 1.84
+     - 1.63
 
-At idle the clock gates leave the self-guided unit at 0.3 mW of its 25.0 mW
-and the clock network at 10.4 of 25.7 mW (TT). The self-guided gate's enable
+At idle the clock gates leave the self-guided unit at 0.3 mW of its 25.1 mW
+and the clock network at 12.1 of 26.6 mW (TT). The self-guided gate's enable
 follows the unit's work and its 28-cycle drain (commit 9b655f8), with no hold
 time after it; R9's idle figure (0.3 mW of 25.6 mW) came from the earlier RTL,
-whose 1,023-cycle hold had run out before its idle window began. The idle activity annotates 22.6% of
+whose 1,023-cycle hold had run out before its idle window began. The idle activity annotates 22.5% of
 the pins (the netlist's named nets and the pins of registers, clock gates and
 memories), and OpenSTA propagates the rest.
 
@@ -351,27 +357,27 @@ ends there.
 
    * - chain
      - clock
-     - flip-flops (R17)
+     - flip-flops (R22)
      - inverts
-   * - 0, 1, 3, 5, 7, 8, 10, 12, 14
+   * - 0 to 6, 8 to 13
      - ``clk``
-     - 1,328 each
+     - 1,338 each
      - no
-   * - 2, 4, 6, 9, 11, 13
+   * - 7, 15
      - ``clk``
-     - 1,329 each
+     - 1,339 each
      - yes
-   * - 15
+   * - 14
      - ``clk``
-     - 1,331
-     - yes
+     - 1,340
+     - no
    * - 16
      - ``hclk``
      - 775
      - yes
 
 The scan flip-flop has only an inverted output, so every stage inverts and a
-chain of odd length inverts the shifted data. The longest chain needs 1,331
+chain of odd length inverts the shifted data. The longest chain needs 1,340
 shift cycles. ``scan_en`` high selects the scan input of every flip-flop and
 opens all three clock gates. ``scan_mode`` is held high in every test mode;
 no logic reads it, because every reset is synchronous and no clock is
@@ -379,7 +385,7 @@ multiplexed, and the pin is kept for the SoC's test controller. Shift runs
 both clocks at 200 MHz (the ``shift`` mode). Capture with ``scan_en`` low uses
 the functional paths.
 
-In R17 the project's scan flush test shifted a pattern through all 17 chains of
+In R22 the project's scan flush test shifted a pattern through all 17 chains of
 the final database and passed, and the same test failed on a copy with a
 broken chain (chain 5 alone), as it must. No ATPG patterns have been generated, so the fault
 coverage is not known. The chain order is in the final netlist; no separate
@@ -421,7 +427,7 @@ unit's 28-cycle drain, with no hold time after it. The bench run
 ``clock_stop`` stops the unit's clock between passes, between slices and
 between frames and pauses the input for 1,500 to 4,000 cycles between two
 self-guided slices; it failed on a copy of the earlier RTL with its hold cut
-short and passes on the present RTL. Gate-level simulation of R17's synthesized and
+short and passes on the present RTL. Gate-level simulation of R22's synthesized and
 final netlists from three random starts and from all ones passes (the
 sign-off's gatesim check, 24 items). Whether the SoC may stop
 ``clk`` itself while the block is idle has not been specified or tested, so
@@ -438,7 +444,8 @@ rules". In short:
 
 - A plane is cut into stripes one restoration stripe high (64 luma rows, 32
   chroma rows in 4:2:0, offset by 8 and 4 rows), and a stripe into slices of
-  64 source columns, left to right.
+  64 source columns, left to right. The last slice of a stripe holds the
+  columns that are left, however few.
 - The slices of one stripe of one plane arrive consecutively, from the one
   with STRIPE_FIRST to the one with STRIPE_LAST. Stripes and planes may then
   come in any order, for example luma stripe 0, Cb stripe 0, Cr stripe 0,
@@ -510,7 +517,7 @@ The models have a typical timing view only and no layout. The constraints
 therefore derate the memories by 10% early and late, twice the cells' 5%, and
 the GDS keeps them as empty cells under their own names. Every figure that
 rests on them is an estimate: the timing of paths into and out of the
-memories, the power (the memories' Liberty gave about half of R17's 128.1 mW),
+memories, the power (the memories' Liberty gave about half of R22's 129.2 mW),
 the IR drop, and the area of the ten macros (2,902.6 um2). The SoC's own
 memory views must replace them before the block can be signed off for the
 chip. A replacement with another size or pin edge changes the floorplan,
@@ -528,10 +535,10 @@ Hand-off views
 OpenROAD loads the LEF and the Liberty and links both netlists against the
 cell and memory views, and KLayout compares the GDS's outline with the LEF's.
 The views are built, never committed, and ``MANIFEST`` names the database,
-its SHA-256 and the commit. The last build was from R17's final database
-(SHA-256 e67edd8b of the database, commit a7b3167), in ``make signoff``;
-every view read back, and the abstract check failed on each of its three
-broken abstracts, as it must.
+its SHA-256 and the commit. The last build was from R22's final database
+(SHA-256 a90ce980 of the database, commit 2f54447), in
+``make signoff RELEASE=1``. Every view read back, and the abstract check
+failed on each of its three broken abstracts, as it must.
 
 .. list-table::
    :header-rows: 1
@@ -573,19 +580,30 @@ of one's own.
 Limitations and open items
 --------------------------
 
-Open, or met without margin, in R17:
+Open, or met without margin, in R22:
 
-- Setup at SS is met by 1.3 ps (``u_sgr_filter.fa_info[56]`` to
-  ``ctx_r1_above[1][0]``), TT and FF by 134.2 and 199.4 ps. The worst path
-  launches 41.7 ps after it captures inside the self-guided clock tree.
-- Hold at FF is met by 4.9 ps only. Flat timing at the top can read hold
+- Setup at SS is met by 5.4 ps (``u_sgr_filter.queue_count[0]`` to
+  ``u_sgr_filter.u_box.ctx_sq[4][37]``, the self-guided unit's context
+  load), TT and FF by 145.4 and 200.9 ps. The worst path launches 67.0 ps
+  after it captures inside the self-guided clock tree. Registering the
+  context select a cycle earlier would give this path a margin of its own,
+  and that change has not been made.
+- Hold at FF is met by 5.0 ps only. Flat timing at the top can read hold
   inside a block a few picoseconds worse than the block alone.
-- The static IR drop is 2.75% against 3%, see "Supply".
-- A COMMIT case found by reasoning (``commit_deferred`` in
-  ``signoff/pending``, see "Registers").
-- The block synthesizes to 157,181 cells against the 50,000 of the
-  Croaker-SRLR requirements. The specification's sizing section gives the
-  breakdown by unit.
+- The static IR drop is 2.74% against 3%, see "Supply".
+- The block synthesizes to 155,488 cells against the 50,000 of the
+  Croaker-SRLR requirements. Without buffers and ties it has 146,722, close
+  to the sign-off's limit of 150,000. The specification's sizing section
+  gives the breakdown by unit.
+- The signed-off database comes from R22's build folder, in which the fourth
+  ECO round ran on its own after the stage had stopped at three rounds. A
+  full flow from an empty build folder at commit 2f54447, which runs the four
+  rounds in one go, has not finished, so the database has not yet been
+  rebuilt by one flow run.
+- The bench catches 28 of 30 mutants, and 15 of 20 in control logic. The
+  specification's "Surviving mutants" gives the reason for each survivor.
+  One of them (107, a stray unit word in place of a header in the one cycle
+  in which the pass engine is idle) has no better test yet.
 
 Limits of the implementation, which the SoC's use must respect:
 
