@@ -596,10 +596,9 @@ Open, or met without margin, in R22:
   to the sign-off's limit of 150,000. The specification's sizing section
   gives the breakdown by unit.
 - The signed-off database comes from R22's build folder, in which the fourth
-  ECO round ran on its own after the stage had stopped at three rounds. A
-  full flow from an empty build folder at commit 2f54447, which runs the four
-  rounds in one go, has not finished, so the database has not yet been
-  rebuilt by one flow run.
+  ECO round ran on its own after the stage had stopped at three rounds. Run
+  R23, the full flow from an empty build folder at commit 2f54447, gave the
+  same final DEF, netlist and timing report; the sign-off was not run on it.
 - The bench catches 28 of 30 mutants, and 15 of 20 in control logic. The
   specification's "Surviving mutants" gives the reason for each survivor.
   One of them (107, a stray unit word in place of a header in the one cycle

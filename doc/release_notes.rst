@@ -72,10 +72,10 @@ Where release 1.3 stands:
        Liberty at SS and FF, netlists, SPEF, one SDC per mode), built and
        read back in the release run; they are built, never committed
    * - known limits
-     - thin setup and hold margins (above); no ATPG patterns; the fourth
+     - thin setup and hold margins (above) and no ATPG patterns. The fourth
        ECO round ran on its own on R22's build folder after the stage had
-       stopped at three rounds, and a full flow from an empty folder with four rounds had not
-       finished when the release was signed off
+       stopped at three rounds; R23, the full flow from an empty folder at
+       2f54447, gave the same final DEF, netlist and timing report
 
 Release 1.2
 -----------

@@ -274,3 +274,13 @@ signoff/srlr.toml --record`` writes the run's main figures there (R22's release 
      - 0 on the first global routes
      - 0 router violations after 9 passes and after each ECO round
      - 61.5% of the L at the end
+   * - R23 (release 1.3 rebuilt: a clean clone of 2f54447, the full flow
+       from an empty build folder)
+     - GDS; no sign-off (the DEF and netlist equal R22's signed-off ones)
+     - -57.18 at placement, -16.02, -16.71, -4.74 and +5.45 after ECO
+       rounds 1 to 4, as R22
+     - 0 after ECO round 4
+     - +5.02 at FF after ECO round 4
+     - 0 on the first global routes
+     - 0 router violations after 9 passes and after each ECO round
+     - 61.5% of the L at the end

@@ -237,7 +237,13 @@ violation summary), with the stage's input stamp rewritten for the new
 setting, and ``make final`` ran the final stage on it alone
 (``runs/r22/stages.txt``). The worst setup path at SS on the final
 extraction (``runs/r22/worst_setup_ss.txt``) is the same context load,
-``u_sgr_filter.queue_count[0]`` to ``u_box.ctx_sq[4][37]``, at +5.4 ps.
+``u_sgr_filter.queue_count[0]`` to ``u_box.ctx_sq[4][37]``, at +5.4 ps. The
+final database holds 169,970 cells without fill (25,875.7 um2 with the
+memories), two more than with round 3. Note that the final stage's
+``area.rpt`` is appended to, not rewritten, when the stage runs again in the
+same folder (``report_design_area > file`` writes nothing there), so R22's
+file holds round 3's cell report ahead of round 4's; the figures here are
+from the second.
 
 Release 1.3 signed off
 ----------------------
@@ -318,6 +324,6 @@ self-guided unit's context load, +5.0 ps hold at FF. An RTL stage split of
 that load (the select registered from the queue's state a cycle early) would
 give the path margin of its own. The release ran on R22's build folder, in
 which the fourth round was run on its own after the stage had stopped at
-three rounds; a full flow
-from an empty build folder at commit 2f54447, which runs the four rounds in
-one go, has not finished at the time of this record.
+three rounds. R23, the full flow from an empty build folder at commit
+2f54447, gave the same final DEF, netlist and timing report ("R23: release
+1.3 rebuilt from a clean clone").

@@ -30,7 +30,10 @@ cells, re-balanced clock trees and useful skew", section "Release 1.3
 signed off"). R22 ran the full flow from an empty build folder; its fourth
 ECO round was run with the stage's own script on that folder after the stage
 had stopped at three rounds, and the flow now runs four. The recorded
-figures are in `runs/signoff.csv`.
+figures are in `runs/signoff.csv`. Run R23, the full flow in a clean clone
+of commit 2f54447 with an empty build folder, gave the same final DEF,
+netlist and timing report, byte for byte ("R23: release 1.3 rebuilt from a
+clean clone"); the sign-off was not run again on it.
 
 | target | specification | measured (release 1.3) | run, commit | state |
 |---|---|---|---|---|
@@ -40,7 +43,7 @@ figures are in `runs/signoff.csv`.
 | window-advance loop | one cycle, no timing exception | +115.6 ps on the extracted layout, no exception in either SDC | R22 loop check | met |
 | port registers against the mean clock arrival | within 5% of the period or 30 ps | 0 of 175 `clk` port registers outside 47.2 ps of the mean at SS and FF (mean 377.0 ps at SS; sign-off's port skew 29.1 ps); `clk` skew 85.1 ps at SS, 62.0 ps at FF | R22 clock report on the extracted layout, sign-off (clocks, 16 of 16) | met |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over a limit at any corner in either mode | R22 sign-off (electrical) | met |
-| size | at most 150,000 cells without buffers and ties (sign-off's limit); about 50,000 in all in the Croaker-SRLR requirements' estimate, corrected to about 155,000 in the specification's sizing section | 155,488 synthesized, 146,722 of them without buffers and ties; 169,968 cells at the end, fill excluded | R22 sign-off (size), final stage | met |
+| size | at most 150,000 cells without buffers and ties (sign-off's limit); about 50,000 in all in the Croaker-SRLR requirements' estimate, corrected to about 155,000 in the specification's sizing section | 155,488 synthesized, 146,722 of them without buffers and ties; 169,970 cells at the end, fill excluded | R22 sign-off (size), final stage | met |
 | outline | L, about 1.5:1, northeast quarter notched; die area at most 56,060 um2 | 289.98 x 193.32 um box, 56,058.9 um2, L of 42,044.2 um2, aspect 1.50 | R22 sign-off (placement, goals), floorplan check | met |
 | utilization, SLVT share | 54% of the L to start; SLVT at most 25% | 59.5% at placement, 61.5% at the end (fillers left out); SLVT 16.0% | R22 own checks | met |
 | global routing | no overflow | 0 overflows (27.6% of resources, M2 51.7%) | R22 global-route stage | met |
@@ -212,11 +215,6 @@ Open:
   buffers, and the latency test at its bound of 12 cycles. An RTL stage
   split of the context select would give the setup path margin of its own;
   it has not been made.
-- The fourth ECO round of R22 ran with the stage's own script on R22's build
-  folder after the stage had stopped at three rounds (`ECO_ROUNDS` was 3);
-  the release run then ran on that folder. A full flow from an empty build
-  folder at commit 2f54447, which runs the four rounds in one go, has not
-  finished at the time of writing.
 - Each ECO round's incremental routing gives back 21 to 32 ps of what its
   repair gained, and stops at least once a round on a pin without access
   point (DRT-1231) before it routes.
@@ -224,6 +222,11 @@ Open:
   from R21, where routing made that tree 58 ps late against the free tree;
   in R22 it moved 12.5 ps, so that tree ends 29.5 ps early. Both runs kept
   every port register within the band.
+- The placement, clock-tree and final stages write `area.rpt` with
+  `report_design_area > file`, which writes nothing, and then append the
+  cell report, so a stage that runs again in the same folder keeps the old
+  report ahead of the new one (R22's final stage, run record R22). The
+  scripts are unchanged, since an edit would start those stages again.
 - ATPG: no patterns, fault coverage unknown, as for release 1.1.
 - The mutants that survive and why no run catches them are in the
   specification's "Surviving mutants"; one of them (107, in the pass engine's
