@@ -1,5 +1,5 @@
 R22: release 1.3 with fewer cells, re-balanced clock trees and useful skew
-=========================================================================
+==========================================================================
 
 R21 laid out release 1.3's RTL (commit c504b71) and its sign-off's layout
 checks failed on three items: the size (150,150 cells without buffers and
